@@ -1,0 +1,116 @@
+.. ============================================================================
+.. design_review.rst
+.. Failing cases found in the plan and their fixes
+.. ============================================================================
+
+=========================
+Obernai-RQP Design Review
+=========================
+
+1. Findings
+===========
+
+The plan was reviewed against the requirements before design work, by working
+concrete cases through it and recomputing its budgets. Rows R1 to R10 come
+from that review, and rows S1 to S5 from a second review of the plan. Each row
+gives the failing case, its severity, the fix that the plan and the interface
+now carry, and the testbench run, script or layout step that covers it. No
+requirement was eased by any fix. The findings are listed in the table below.
+
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| Ref. | Failing case                                   | Severity | Fix                                          | Covered by                          |
++======+================================================+==========+==============================================+=====================================+
+| R1   | After reset no set is active, so no token is   | High     | A set that completes while no set is active  | ``+test=single``, ``+test=resets``  |
+|      | admitted, while a loaded set waited for a      |          | becomes active at once, and the first token  |                                     |
+|      | token start to become active. The block hung   |          | after a reset or memory test is tagged for   |                                     |
+|      | with both streams valid.                       |          | it.                                          |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R2   | At d = 8,192 a set that completed during token | High     | Each partition holds ``coef_ready`` low      | ``+test=workload``,                 |
+|      | T waited for T+1, and the next set's first     |          | after its 256th word until compute has moved | ``+test=random``                    |
+|      | beats overwrote its block 0, so T+1 was        |          | to that set and left the old one, so at most |                                     |
+|      | rotated by a mix of two sets.                  |          | one set is pending.                          |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R3   | With both output readies low at d = 1,024, a   | High     | Four-entry scale FIFO, an admission bound,   | ``+test=stall``                     |
+|      | two-entry scale FIFO overflowed and a later    |          | one reciprocal entry for each token SRAM,    |                                     |
+|      | reciprocal overwrote an earlier one. Holding   |          | and no coupling between the output and scale |                                     |
+|      | the output on a full FIFO could deadlock an    |          | streams.                                     |                                     |
+|      | array that takes scales after words.           |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R4   | A single token followed by an idle stream left | High     | The 32nd product's sum moves to the holding  | ``+test=single``                    |
+|      | its last pass in the accumulators, so 16       |          | register in the cycle it completes.          |                                     |
+|      | values a partition and the scale never left.   |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R5   | With absmax 21 (s = 3.0), y = 7.5 and y = 10.5 | Medium   | q is defined by the product with a 16-bit    | ``+test=special``                   |
+|      | are ties of y / s that no binary reciprocal    |          | table reciprocal, with every width and       |                                     |
+|      | rounds alike, so a model built on the quotient |          | rounding given once in the interface         |                                     |
+|      | could not match the RTL.                       |          | document.                                    |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R6   | A throughput mean over the whole run counted   | Medium   | ``token_cycles`` is the mean interval        | ``FIGURE token_cycles`` of          |
+|      | about 590 cycles of fill and drain, giving     |          | between consecutive ``out_last`` beats after | ``+test=workload``, 4,096 at 16     |
+|      | 1.018 against a limit of 1 for tokens of       |          | the first token, with both output readies    | lanes                               |
+|      | exactly 4,096 cycles.                          |          | high, and no bubble is allowed between       |                                     |
+|      |                                                |          | tokens.                                      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R7   | A memory test started mid-token met functional | Medium   | A start is taken only with the datapath,     | ``+test=bist``, memory-test fault   |
+|      | accesses on single-port macros, and one        |          | reorder buffer, scale FIFO and loader empty, | bench                               |
+|      | started while idle left zeroed coefficient     |          | both streams are held during the test, and   |                                     |
+|      | SRAMs marked active, so the next token left    |          | no set is active after it. Any other start   |                                     |
+|      | with s = 0 and no error.                       |          | is refused and flagged.                      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R8   | A change of d from 4,096 to 2,048 while the    | Medium   | Configuration changes only while the core is | ``+test=apb``, ``+test=random``     |
+|      | last old token was held by ``out_ready``       |          | disabled and drained, STATUS shows when new  |                                     |
+|      | framed two new tokens as one, or ended a token |          | values apply, and each token's block count   |                                     |
+|      | after 64 of its 128 words.                     |          | travels with its first beat.                 |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R9   | With every partition port register             | Medium   | Wide port data registers load only on their  | ``scripts/clock_gate_coverage.py``  |
+|      | free-running, about 350 of 3,910 flops were    |          | valid and are gated, leaving about 70        | at each level, ``+test=idle``       |
+|      | ungated (91.0%, and 89.6% at 8 lanes), which   |          | free-running flops a partition.              |                                     |
+|      | also threatened the idle ratio.                |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| R10  | The reorder-buffer SRAMs beside the spine      | Medium   | A 10 um corridor of rows between the west    | ``scripts/check_floorplan.py``,     |
+|      | faced 84 of the 100 um pin edge of each west   |          | partitions and those SRAMs, so the spine is  | global route of the top             |
+|      | partition, leaving room for about 166 M4 pins  |          | about 50 um wide and wires cross the SRAMs   |                                     |
+|      | against about 340 ports.                       |          | on M5 to M7.                                 |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S1   | Admission counted the scales already in the    | High     | A token counts as open from its admission    | ``+test=stall``                     |
+|      | FIFO. With ``scale_ready`` low, a token        |          | until its scale is accepted at the scale     |                                     |
+|      | admitted before the previous token's scale was |          | port, and a token is admitted only while     |                                     |
+|      | pushed let a fifth scale into the full         |          | fewer than four are open.                    |                                     |
+|      | four-entry FIFO, and every later scale was     |          |                                              |                                     |
+|      | paired with the wrong token.                   |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S2   | The set that a token used depended on the      | High     | Each token is tagged at the activation port  | ``+test=order``                     |
+|      | delays of the activation and coefficient       |          | by the order in which the last set beat and  |                                     |
+|      | pipelines, so a token could be rotated by a    |          | its first beat were accepted, and the        |                                     |
+|      | set other than the one port order gives.       |          | partitions swap by the tag.                  |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S3   | A memory test started while a loaded set was   | High     | The start discards every set (active,        | ``+test=bist``                      |
+|      | pending left it pending with overwritten       |          | pending and partly loaded) and restarts the  |                                     |
+|      | contents. The partitions waited for compute to |          | load counters, so a whole new set is needed  |                                     |
+|      | move to it while no token could be admitted,   |          | afterwards.                                  |                                     |
+|      | so both streams stopped, or the set went       |          |                                              |                                     |
+|      | active with test data.                         |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S4   | After a reset of one domain alone, the core    | High     | The end of either reset sends the registers  | ``+test=resets``                    |
+|      | and the registers held different               |          | to the core, STATUS.applied stays 0 until    |                                     |
+|      | configurations, because nothing sent the       |          | they are taken, and no token is accepted     |                                     |
+|      | registers again.                               |          | before.                                      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| S5   | The M6 tracks reserved over the partitions for | Medium   | The same bands are blocked across the spine  | ``scripts/check_floorplan.py``      |
+|      | the array's operand buses stopped at the       |          | at matching heights for the top's signals    |                                     |
+|      | spine, so the buses had no continuous path     |          | and straps, and left open in the top's       |                                     |
+|      | across the block.                              |          | abstract.                                    |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+
+Testbench runs are named by their plusarg (``+test=NAME``). The memory-test
+fault bench runs the same testbench with a copy of the SRAM model that has one
+bit stuck, and passes only when the test reports a failure.
+
+2. Notes Without a Change of Plan
+=================================
+
+Two margins were found tight but sufficient. The band of rows under the
+partition macros keeps its 14 um only with macro halos of 1.5 um or less,
+which the plan states as a limit. The east edge places 149 pins in the 10 um
+channel mouth at about 82% of the two-track M4 and M6 slots, which the pin
+plan must respect.
