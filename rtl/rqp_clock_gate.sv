@@ -1,0 +1,20 @@
+// ---------------------------------------------------------------------------
+// rqp_clock_gate.sv
+// Clock gate wrapper around the library ICG cell
+// ---------------------------------------------------------------------------
+
+module rqp_clock_gate (
+  input  logic clk,
+  input  logic enable,
+  input  logic scan_en,
+  output logic gclk
+);
+
+  ICGx1_ASAP7_75t_L u_icg (
+    .CLK  (clk),
+    .ENA  (enable),
+    .SE   (scan_en),
+    .GCLK (gclk)
+  );
+
+endmodule
