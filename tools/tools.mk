@@ -1,0 +1,48 @@
+# ======================================================================
+# tools.mk : tool names and command lines
+# ======================================================================
+# Every other make file reaches the tools only through these variables.
+
+THREADS        ?= 4
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+# arguments: TOP SDC OUT_DIR THREADS SOURCES..
+SYNTH_TOOL      = gatesyn
+SYNTH_RUN       = $(SYNTH_TOOL) tools/synth.tcl
+
+# ----------------------------------------------------------------------
+# Floorplan, placement and routing
+# ----------------------------------------------------------------------
+# argument: the stage script
+ROUTER_TOOL     = laypnr
+ROUTER_RUN      = $(ROUTER_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+
+# ----------------------------------------------------------------------
+# Simulation
+# ----------------------------------------------------------------------
+# arguments: -f FILES.f [--top TOP] [--seed N]
+SIM_TOOL        = poppy
+SIM_RUN         = $(SIM_TOOL) sim
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+# argument: the job file, one folder above its inputs
+EQUIV_TOOL      = eqcheck
+EQUIV_RUN       = $(EQUIV_TOOL) --config
+
+# ----------------------------------------------------------------------
+# Layout pictures (open tool)
+# ----------------------------------------------------------------------
+PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+
+# ----------------------------------------------------------------------
+# Equivalence of the placed partition with its RTL
+# ----------------------------------------------------------------------
+.PHONY: equiv-part
+equiv-part: $(PART_DIR)/place/rqp_part.odb
+	python3 tools/equiv.py --design designs/rqp_part.json --netlist $(PART_DIR)/place/rqp_part.v \
+	  --hints $(PART_DIR)/synth/hints --out $(PART_DIR)/equiv --clock clk \
+	  --remove-port scan_out --hold scan_en=0
