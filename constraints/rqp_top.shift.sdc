@@ -1,0 +1,112 @@
+# ======================================================================
+# rqp_top.shift.sdc : top constraints, scan shift mode
+# ======================================================================
+# Times in ps, capacitance in fF.
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+create_clock -name clk  -period 10000 [get_ports clk]
+create_clock -name pclk -period 10000 [get_ports pclk]
+set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
+set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+    set_propagated_clock [all_clocks]
+}
+
+# ----------------------------------------------------------------------
+# Crossings between pclk and clk
+# ----------------------------------------------------------------------
+# The two clocks stay asynchronous in shift. Each chain holds flops of
+# one clock only, so no scan path crosses, and the functional crossings
+# keep the bound of one core period that they have in functional mode.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+# The same bound from the APB side into the core.
+set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+# Hold between asynchronous clocks has no meaning.
+set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
+# Hold between asynchronous clocks has no meaning.
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
+
+# ----------------------------------------------------------------------
+# On-chip variation
+# ----------------------------------------------------------------------
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late  1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late  1.05 -net_delay
+
+# The SRAM macro has a typical view only, so it is derated by 10% at every corner.
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
+
+# ----------------------------------------------------------------------
+# Mode
+# ----------------------------------------------------------------------
+# Shift mode holds scan enable high, so every flop takes its scan input,
+# every clock gate passes the clock and every SRAM enable is low.
+set_case_analysis 1 [get_ports scan_en]
+
+# ----------------------------------------------------------------------
+# Drivers and loads
+# ----------------------------------------------------------------------
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 10 [all_outputs]
+set_load 5  [get_ports {out_data[*] out_valid out_last scale_data[*] scale_valid}]
+
+# ----------------------------------------------------------------------
+# Asynchronous resets
+# ----------------------------------------------------------------------
+# Both resets are asynchronous at the pin and enter through a two-stage
+# synchronizer, so only a bound of one core period is kept on them and
+# their hold is not checked, as in functional mode.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# Hold on an asynchronous input has no meaning.
+set_false_path -hold -from [get_ports {rst_n presetn}]
+
+# ----------------------------------------------------------------------
+# Port budgets
+# ----------------------------------------------------------------------
+source /opt/signoff/sdc.tcl
+set core_outside [at_mean_arrival clk]
+set apb_outside  [at_mean_arrival pclk]
+
+# Every port has 4 ns each way in shift.
+
+# activations
+set_input_delay  {*}$core_outside -max 4000 [get_ports {act_data[*] act_valid}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {act_data[*] act_valid}]
+set_output_delay {*}$core_outside -max 4000 [get_ports act_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports act_ready]
+
+# coefficients
+set_input_delay  {*}$core_outside -max 4000 [get_ports {coef_data[*] coef_valid}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {coef_data[*] coef_valid}]
+set_output_delay {*}$core_outside -max 4000 [get_ports coef_ready]
+set_output_delay {*}$core_outside -min 0   [get_ports coef_ready]
+
+# INT4 output
+set_output_delay {*}$core_outside -max 4000 [get_ports {out_data[*] out_valid out_last}]
+set_output_delay {*}$core_outside -min 0   [get_ports {out_data[*] out_valid out_last}]
+set_input_delay  {*}$core_outside -max 4000 [get_ports out_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports out_ready]
+
+# scales
+set_output_delay {*}$core_outside -max 4000 [get_ports {scale_data[*] scale_valid}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scale_data[*] scale_valid}]
+set_input_delay  {*}$core_outside -max 4000 [get_ports scale_ready]
+set_input_delay  {*}$core_outside -min 0   [get_ports scale_ready]
+
+# APB4
+set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*]}]
+set_input_delay  {*}$apb_outside -max 4000 $apb_in
+set_input_delay  {*}$apb_outside -min 0    $apb_in
+set_output_delay {*}$apb_outside -max 4000 [get_ports {prdata[*] pready pslverr}]
+set_output_delay {*}$apb_outside -min 0    [get_ports {prdata[*] pready pslverr}]
+
+# scan
+set_input_delay  {*}$core_outside -max 4000 [get_ports {scan_en scan_in[*]}]
+set_input_delay  {*}$core_outside -min 0   [get_ports {scan_en scan_in[*]}]
+set_output_delay {*}$core_outside -max 4000 [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -min 0   [get_ports {scan_out[*]}]

@@ -1,0 +1,230 @@
+.. ============================================================================
+.. constraints.rst
+.. Timing constraints and partition floorplan of Obernai-RQP
+.. ============================================================================
+
+=====================================
+Obernai-RQP Constraints and Floorplan
+=====================================
+
+1. Design
+=========
+
+Each level has one SDC file for each mode, in picoseconds and
+femtofarads. The partition ``rqp_part`` has the core clock alone, and the
+top ``rqp_top`` adds the APB clock. The sign-off runs time every mode at
+the slow and the fast corner, and the flow times the functional mode at
+SS.
+
+The constraint files are listed below.
+
+======== ====== ==================================
+Level    Mode   File
+======== ====== ==================================
+rqp_part func   ``constraints/rqp_part.func.sdc``
+rqp_part shift  ``constraints/rqp_part.shift.sdc``
+rqp_top  func   ``constraints/rqp_top.func.sdc``
+rqp_top  shift  ``constraints/rqp_top.shift.sdc``
+======== ====== ==================================
+
+2. Clocks and Modes
+===================
+
+The clocks of each mode are given below. In ``func`` the scan enable is
+held at 0 by case analysis, and in ``shift`` at 1, so that every clock
+gate passes the clock and every SRAM enable is low.
+
+====== ====== =========== =========== ============================
+Clock  Port   func (ps)   shift (ps)  Relation
+====== ====== =========== =========== ============================
+clk    clk    888.8       10,000      core clock, both levels
+pclk   pclk   10,000      10,000      top only, asynchronous to clk
+====== ====== =========== =========== ============================
+
+Every clock has an uncertainty of 27 ps for setup and 10 ps for hold.
+Cell and net delays are derated by 5% early and late. The SRAM macro
+``fakeram_256x128`` has a typical view only, so its cell delays are
+derated by 10%.
+
+Every input is driven by ``BUFx4_ASAP7_75t_R``. The SDC files source the
+sign-off arrival procedures and take every port delay from the mean
+clock arrival at the registers, which is the clock edge itself before
+the clock tree is built. The same files therefore serve the flow before
+and after clock tree synthesis.
+
+3. Top Port Budgets
+===================
+
+The top's ports carry the budgets of the specification, shown below for
+``func``. In ``shift`` every port has 4,000 ps each way.
+
+=========================== ======= ======== ========= =========
+Ports                       Clock   In (ps)  Out (ps)  Load (fF)
+=========================== ======= ======== ========= =========
+Activations (``act_*``)     clk     400      400       10
+Coefficients (``coef_*``)   clk     480      480       10
+INT4 output (``out_*``)     clk     360      360       5
+Scales (``scale_*``)        clk     360      360       5
+APB4 (``p*``)               pclk    4,000    4,000     10
+Scan (``scan_*``)           clk     400      400       10
+=========================== ======= ======== ========= =========
+
+The minimum input and output delays are 0 ps.
+
+4. Asynchronous Inputs and Crossings
+====================================
+
+``rst_n`` and ``presetn`` are asynchronous at the top's pins and enter
+through two-stage synchronizers. They have no input delay. Their paths
+are bounded by ``set_max_delay -ignore_clock_latency`` of 888.8 ps, and
+their hold checks are removed.
+
+Every path between ``clk`` and ``pclk`` passes a request and acknowledge
+handshake whose data is stable while the request is up. Each direction
+is bounded by ``set_max_delay -ignore_clock_latency`` of 888.8 ps, with
+``set_false_path -hold``. No clock groups are declared, because they
+would remove the bound. The same exceptions stand in ``shift``, where no
+chain mixes the two clocks.
+
+Inside the partition ``rst_n`` comes from a top register and is timed as
+a synchronous input, and the partition has no crossing.
+
+5. Partition Port Budgets
+=========================
+
+Every partition port is driven by, or drives, a flop of the top in the
+spine corridor, no more than about 60 um away on M4. One side of a
+transfer is made up as follows, from the kit's SS tables.
+
+=================================================== ===========
+Part                                                Delay (ps)
+=================================================== ===========
+Clock to QN of a top flop (DFFHQNx2, 3 fF)          65
+BUFx4 repeater driving 60 um of M4 (12 fF)          40
+Wire delay of 60 um of M4 (1.2 kohm, 11 fF)         5
+Clock arrival spread between the two registers      30
+Sum                                                 140
+=================================================== ===========
+
+Input and output delays of 150 ps are set on every partition port in
+both modes, which leaves the top 150 ps of each 888.8 ps period for its
+side of the path and the partition 738.8 ps less its setup time. The
+minimum delays are 0 ps, because the arrival spread can cancel the clock
+to Q time of the far register. Outputs are loaded with 12 fF, the 60 um
+of M4 and the input of a buffer.
+
+6. Partition Floorplan
+======================
+
+6.1 Die
+-------
+
+The die and the core coincide. The four SRAMs (16.72 x 84.0 um) stand in
+one row flush with the north edge, which faces away from the west
+channel of the top. Their footprint with halos of 1.5 um is 4 x 16.72 +
+5 x 1.5 = 74.38 um wide and 85.5 um tall, since ``u_tok0`` lies on the
+west edge and ``u_tok1`` and ``u_coef0`` stand back to back.
+
+The height is the smallest multiple of the 8.64 um band period (section
+6.3) that holds an SRAM, its halo and a band of at least 14 um of rows.
+That is 12 periods, or 103.68 um, leaving a band of 18.18 um.
+
+The width follows from the synthesized cell area at 52% utilization of
+the core free of macros and halos. Each flop is counted at the area of
+the scan flop that replaces it. For the current netlist the figures are
+these.
+
+=================================================== ==============
+Quantity                                            Value
+=================================================== ==============
+Cell area, scan flops counted                       3,490.7 um2
+Free core area at 52%                               6,712.9 um2
+SRAM footprint with halos (74.38 x 85.5 um)         6,359.5 um2
+Width, (6,712.9 + 6,359.5) / 103.68                 126.08 um
+Width on a 0.432 um grid (8 sites, 9 M5 tracks)     126.144 um
+=================================================== ==============
+
+6.2 Macros and Channels
+-----------------------
+
+The kit's macro has its pins on its west edge, so each pair faces a
+channel of logic. From west to east the row holds the following.
+
+========== ============ ============================================
+Macro      Orientation  Channel it faces
+========== ============ ============================================
+u_tok0     MY           normalizer, maximum and quantizer
+u_tok1     R0           normalizer, maximum and quantizer
+u_coef0    MY           MAC lanes
+u_coef1    R0           MAC lanes
+========== ============ ============================================
+
+Control, the converter and the port registers lie between ``u_coef1``
+and the pin edge. The width left between the SRAMs (51.8 um) is shared
+as 24%, 40% and 36% among the token channel, the MAC channel and the
+east region. The shares follow the flops of each region in the first
+synthesis (quantizer, normalizer, maximum and token store about
+1,150, MAC lanes and coefficient registers about 1,630, converter,
+control and ports about 2,160), with more room given to the MAC channel for its 16 multipliers.
+The band under the SRAMs holds about a third of the free area and
+serves all three regions.
+
+6.3 Reserved M6 Bands
+---------------------
+
+A third of the M6 tracks over the partition is blocked for the array's
+operand buses. The blockage is a band of 2.88 um (45 tracks) at the
+centre of every 8.64 um period (32 rows, 135 tracks), across the whole
+width. Because each band is centred in its period and the height is a
+whole number of periods, a mirrored partition has its bands at the same
+heights. The top continues these bands across the spine.
+
+The bands lie at the heights below, in um from the south edge of the
+partition in its own orientation.
+
+====== ========= =========
+Band   From      To
+====== ========= =========
+0      2.88      5.76
+1      11.52     14.40
+2      20.16     23.04
+3      28.80     31.68
+4      37.44     40.32
+5      46.08     48.96
+6      54.72     57.60
+7      63.36     66.24
+8      72.00     74.88
+9      80.64     83.52
+10     89.28     92.16
+11     97.92     100.80
+====== ========= =========
+
+6.4 Power Grid and Pins
+-----------------------
+
+M1 and M2 carry the rails. M5 straps (0.12 um, pairs every 5.4 um) run
+over the whole core, the SRAMs included, and join the SRAMs' M4 supply
+stripes. M6 straps (0.288 um, pairs every 4.32 um from 1.6 um) lie
+between the bands, at 1.6 and 5.92 um into each period, and are the
+partition's supply pins.
+
+All signal pins lie on the east edge on M4, at least two tracks apart,
+ordered from north to south by interface: ``in_``, ``coef_``, ``max_``,
+``recip_``, ``quant_``, ``config_`` with ``rst_n``, ``bist_`` and
+``scan_``. ``clk`` is placed at the middle of the sequence. M6 tracks
+outside the bands take pins only where M4 is full.
+
+6.5 Scan
+--------
+
+After the floorplan each DFFHQNx is replaced by the SDFHx of the same
+drive and threshold, under the same name, and the SE pins of the scan
+flops and of every clock gate are tied to ``scan_en``. After global
+placement the scan flops are cut into 8 horizontal stripes of equal
+count, and each stripe forms one chain from ``scan_in[i]`` to
+``scan_out[i]``, running west along its upper half and back east along
+its lower half. No chain ends on the first stage of a synchronizer.
+
+The kit's scan flop has only a QN output, so the path from SI to QN
+inverts. A chain of n flops therefore delivers its input inverted n
+times, and the scan patterns must allow for it.

@@ -1,0 +1,71 @@
+#!/usr/bin/env python3
+# ======================================================================
+# clock_gate_coverage.py : share of flops behind a clock gate
+# ======================================================================
+"""Print the share of flops of a flat gate netlist whose clock comes from a
+clock gate, directly or through buffers and inverters, and exit 1 below the
+limit."""
+
+import argparse
+import re
+import sys
+
+FLOP = re.compile(r"^(DFF|SDF)")
+GATE = re.compile(r"^ICG")
+REPEATER = re.compile(r"^(BUF|INV|CKINV)")
+INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*$", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
+
+
+def read_instances(path):
+    text = open(path).read()
+    text = re.sub(r"//[^\n]*", "", text)
+    text = re.sub(r"\(\*.*?\*\)", "", text, flags=re.S)
+    instances = []
+    for statement in text.split(";"):
+        match = INSTANCE.match(statement)
+        if not match or match.group(1) in ("module", "input", "output", "wire", "assign", "inout"):
+            continue
+        pins = {pin: " ".join(net.split()) for pin, net in CONNECTION.findall(match.group(3))}
+        instances.append((match.group(1), match.group(2), pins))
+    return instances
+
+
+def coverage(instances):
+    gated = {pins.get("GCLK") for cell, _, pins in instances if GATE.match(cell)}
+    gated.discard(None)
+
+    # follow buffers and inverters of the gated clocks
+    repeaters = [(pins.get("A"), pins.get("Y")) for cell, _, pins in instances if REPEATER.match(cell)]
+    grown = True
+    while grown:
+        grown = False
+        for source, sink in repeaters:
+            if source in gated and sink and sink not in gated:
+                gated.add(sink)
+                grown = True
+
+    flops = [pins.get("CLK") for cell, _, pins in instances if FLOP.match(cell)]
+    behind = sum(1 for clock in flops if clock in gated)
+    return behind, len(flops)
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("netlist")
+    parser.add_argument("--limit", type=float, default=92.0, help="least share in percent")
+    arguments = parser.parse_args()
+
+    behind, total = coverage(read_instances(arguments.netlist))
+    if total == 0:
+        print(f"clock gate coverage: no flops in {arguments.netlist}")
+        return 1
+    share = 100.0 * behind / total
+    verdict = "pass" if share >= arguments.limit else "FAIL"
+    print(f"clock gate coverage: {behind} of {total} flops, {share:.1f}% "
+          f"(limit {arguments.limit:.0f}%) {verdict}")
+    return 0 if share >= arguments.limit else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

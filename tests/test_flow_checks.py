@@ -1,0 +1,35 @@
+# ==============================================================================
+# test_flow_checks.py
+# Flow checks on deliberately wrong inputs
+# ==============================================================================
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def run(script, *arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / script), *map(str, arguments)],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def test_clock_gate_coverage_fails_on_sparse_gating():
+    result = run("clock_gate_coverage.py", CASES / "clock_gates_sparse.v")
+    assert result.returncode == 1
+    assert "2 of 10 flops, 20.0%" in result.stdout
+
+
+def test_floorplan_check_fails_on_wrong_layout():
+    result = run("check_floorplan.py", "--def", CASES / "floorplan_bad.def",
+                 "--config", CASES / "floorplan_bad.mk", "--chains", 8)
+    assert result.returncode == 1
+    for fault in ("u_tok0 is N, expected FN",
+                  "not flush with the north edge",
+                  "pin in_valid at (0.042, 50.012) is not on the east edge",
+                  "0 scan chains found, expected 8",
+                  "setting MAX_ROUTING_LAYER M7 is not M6 or below",
+                  "bands hold 23.1% of the M6 tracks, not a third"):
+        assert fault in result.stdout
