@@ -57,14 +57,14 @@ set_load 10 [all_outputs]
 set_load 5  [get_ports {out_data[*] out_valid out_last scale_data[*] scale_valid}]
 
 # ----------------------------------------------------------------------
-# Asynchronous resets
+# Resets
 # ----------------------------------------------------------------------
-# Both resets are asynchronous at the pin and enter through a two-stage
-# synchronizer, so only a bound of one core period is kept on them and
-# their hold is not checked.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
+# rst_n is asynchronous to clk at the pin and enters through a two-stage
+# synchronizer, so it keeps a bound of one core period from its port
+# delay and its hold is not checked.
+set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
 # Hold on an asynchronous input has no meaning.
-set_false_path -hold -from [get_ports {rst_n presetn}]
+set_false_path -hold -from [get_ports rst_n]
 
 # ----------------------------------------------------------------------
 # Port budgets
@@ -97,7 +97,13 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scale_data[*] scale_valid
 set_input_delay  {*}$core_outside -max 360 [get_ports scale_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports scale_ready]
 
-# APB4
+# core reset, bounded above
+set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
+
+# APB4, with its reset timed as an APB input
+set_input_delay  {*}$apb_outside -max 4000 [get_ports presetn]
+set_input_delay  {*}$apb_outside -min 0    [get_ports presetn]
 set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*]}]
 set_input_delay  {*}$apb_outside -max 4000 $apb_in
 set_input_delay  {*}$apb_outside -min 0    $apb_in

@@ -53,17 +53,6 @@ set_case_analysis 1 [get_ports scan_en]
 # ----------------------------------------------------------------------
 set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
 set_load 10 [all_outputs]
-set_load 5  [get_ports {out_data[*] out_valid out_last scale_data[*] scale_valid}]
-
-# ----------------------------------------------------------------------
-# Asynchronous resets
-# ----------------------------------------------------------------------
-# Both resets are asynchronous at the pin and enter through a two-stage
-# synchronizer, so only a bound of one core period is kept on them and
-# their hold is not checked, as in functional mode.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports {rst_n presetn}]
-# Hold on an asynchronous input has no meaning.
-set_false_path -hold -from [get_ports {rst_n presetn}]
 
 # ----------------------------------------------------------------------
 # Port budgets
@@ -97,6 +86,12 @@ set_output_delay {*}$core_outside -max 4000 [get_ports {scale_data[*] scale_vali
 set_output_delay {*}$core_outside -min 0   [get_ports {scale_data[*] scale_valid}]
 set_input_delay  {*}$core_outside -max 4000 [get_ports scale_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports scale_ready]
+
+# resets, timed like every other port while shifting
+set_input_delay  {*}$core_outside -max 4000 [get_ports rst_n]
+set_input_delay  {*}$core_outside -min 0    [get_ports rst_n]
+set_input_delay  {*}$apb_outside  -max 4000 [get_ports presetn]
+set_input_delay  {*}$apb_outside  -min 0    [get_ports presetn]
 
 # APB4
 set apb_in [get_ports {paddr[*] psel penable pwrite pwdata[*] pstrb[*] pprot[*]}]
