@@ -1,0 +1,55 @@
+# ==============================================================================
+# test_own_checks.py
+# Own checks on deliberately wrong inputs
+# ==============================================================================
+
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+
+
+def check(target, folder, **variables):
+    settings = [f"{name}={value}" for name, value in variables.items()]
+    return subprocess.run(["make", "-s", "--no-print-directory", "-f", "flow/checks.mk", target,
+                           f"CHECKS_DIR={folder}", *settings],
+                          capture_output=True, text=True, cwd=ROOT, timeout=900)
+
+
+def test_slvt_share_fails_above_limit():
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "slvt_share.py"), CASES / "slvt_heavy.v"],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1
+    assert "4 SLVT of 10 cells, 40.0%" in result.stdout
+
+
+def test_sram_enable_check_fails_on_enable_held_high(tmp_path):
+    result = check("check-sram-enable", tmp_path, CHECK_RUNS="test=single",
+                   CHECK_PATCH=CASES / "sram_enable_always.patch")
+    assert result.returncode != 0
+    assert "u_part0.u_coef_store.u_coef0:" in result.stdout
+    assert "sram enable check:" in result.stdout and result.stdout.rstrip().endswith("FAIL")
+
+
+def test_scale_loop_fails_on_three_extra_stages(tmp_path):
+    result = check("check-scale-loop", tmp_path, CHECK_RUNS="test=single",
+                   CHECK_PATCH=CASES / "scale_loop_long.patch")
+    assert result.returncode != 0
+    assert "scale loop check: longest 10 cycles" in result.stdout
+
+
+def test_reset_x_check_fails_on_ready_without_reset(tmp_path):
+    result = check("check-reset-x", tmp_path, CHECK_PATCH=CASES / "ready_without_reset.patch")
+    assert result.returncode != 0
+    assert "reset x: coef_ready unknown" in result.stdout
+    assert "1 of 8 control outputs unknown after reset" in result.stdout
+
+
+def test_scan_shift_fails_on_broken_chain(tmp_path):
+    result = check("check-scan", tmp_path, SCAN_NETLISTS=CASES / "scan_broken.v", SCAN_TOP="scan_broken",
+                   SCAN_CHAINS=2, SCAN_CLOCKS="clk")
+    assert result.returncode != 0
+    assert "chain 0: 3 flops, output inverted" in result.stdout
+    assert "chain 1: scan_out[1] does not follow scan_in[1]" in result.stdout
