@@ -306,7 +306,7 @@ module rqp_bfp (
 
   // ---- Checks ---------------------------------------------------------------
 
-  raw_buffer_free: assert property (@(posedge clk) disable iff (!rst_n)
+  raw_buffer_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     beat_valid |-> !raw_full[raw_write_sel])
     else $error("beat written into a full raw block buffer");
 

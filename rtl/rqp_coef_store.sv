@@ -225,7 +225,7 @@ module rqp_coef_store #(
 
   // ---- Checks ---------------------------------------------------------------
 
-  swap_complete_set: assert property (@(posedge clk) disable iff (!rst_n)
+  swap_complete_set: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     swap |-> set_pending && !write_valid)
     else $error("set swap before the loading set is complete");
 

@@ -275,11 +275,11 @@ module rqp_quantize (
 
   // ---- Checks ---------------------------------------------------------------
 
-  recip_entry_free: assert property (@(posedge clk) disable iff (!rst_n)
+  recip_entry_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     recip_valid |-> !entry_valid[entry_write_sel])
     else $error("reciprocal arrived for a token whose entry is still in use");
 
-  queue_bound: assert property (@(posedge clk) disable iff (!rst_n)
+  queue_bound: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     queue_count <= 3'(QUEUE_DEPTH))
     else $error("output queue overflow");
 

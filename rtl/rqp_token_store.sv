@@ -137,7 +137,7 @@ module rqp_token_store (
     end
   end
 
-  token_write_free: assert property (@(posedge clk) disable iff (!rst_n)
+  token_write_free: assert property (@(posedge clk) disable iff (rst_n !== 1'b1)
     write_pending |-> !token_complete[write_sel])
     else $error("token buffer written before its quantization finished");
 
