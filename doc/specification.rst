@@ -147,15 +147,24 @@ comes from the partitions and its pin access, not from its cells.
 3.4 Cell Counts at First Synthesis
 ----------------------------------
 
-The table below holds the counts of the first synthesis, from which the
-partition outline is set.
+The table below holds the counts of the first synthesis at SS with register
+names kept. Macros and the partition blocks are left out of the top's row.
 
 =========================  ================  =========================
 Level                      Cells             Standard-cell area (um²)
 =========================  ================  =========================
-Partition (LANES = 16)     to be measured    to be measured
-Top                        to be measured    to be measured
+Partition (LANES = 16)     19,084            3,130
+Top, own cells             7,618             1,191
 =========================  ================  =========================
+
+Both levels come out below the plan's estimates of 25,000 and 13,000 cells.
+``LANES`` stays at 16, the top of its accepted range and the value nearest
+the planned partition size. Under one set of scratch constraints the partition
+synthesized to 24,343 cells at 16 lanes and 20,938 at 8, so fewer lanes only
+move the count further from the plan. No logic is added to reach the
+estimate. The whole block holds about 88,000 placed cells (four partitions of
+20,141 and the top's own) against the 113,000 of the requirements, and the
+partition outline is set from this count (126.1 x 103.7 um).
 
 4. Partition
 ============

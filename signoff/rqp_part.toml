@@ -1,0 +1,57 @@
+# ------------------------------------------------------------------
+# rqp_part.toml  Sign-off configuration of the partition
+# ------------------------------------------------------------------
+include = "signoff/rqp_part.limits.toml"
+design  = "designs/rqp_part.json"
+
+[files]
+synth = "build/rqp_part/synth/rqp_part.v"
+def   = "build/rqp_part/final/rqp_part.def"
+gds   = "build/rqp_part/final/rqp_part.gds"
+
+# ------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------
+# Every partition port faces a top register in the spine corridor, so
+# each side of the transfer gets 150 ps (see the constraints document).
+[[timing.port]]
+name      = "*"
+input_ns  = [0.0, 0.150]
+output_ns = [0.0, 0.150]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 12
+
+# ------------------------------------------------------------------
+# Modes
+# ------------------------------------------------------------------
+[[mode]]
+name = "func"
+sdc  = ["constraints/rqp_part.func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/rqp_part.shift.sdc"]
+
+# ------------------------------------------------------------------
+# Macros
+# ------------------------------------------------------------------
+[[macro]]
+name  = "fakeram_256x128"
+model = ["tb/models/fakeram_256x128.sv"]
+
+# ------------------------------------------------------------------
+# Power and drop
+# ------------------------------------------------------------------
+# The drop limit is judged with every SRAM accessed in every cycle, at
+# the figure that the specification gives for that case.
+[power]
+macro_mw.fakeram_256x128 = 4.5
+
+# ------------------------------------------------------------------
+# Logic added after synthesis
+# ------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement"
