@@ -96,7 +96,7 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | configurations, because nothing sent the       |          | they are taken, and no token is accepted     |                                     |
 |      | registers again.                               |          | before.                                      |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| S5   | The M6 tracks reserved over the partitions for | Medium   | The same bands are blocked across the spine  | ``scripts/check_floorplan.py``      |
+| S5   | The M6 tracks reserved over the partitions for | Medium   | The same bands are blocked across the spine  | ``scripts/check_top_floorplan.py``  |
 |      | the array's operand buses stopped at the       |          | at matching heights for the top's signals    |                                     |
 |      | spine, so the buses had no continuous path     |          | and straps, and left open in the top's       |                                     |
 |      | across the block.                              |          | abstract.                                    |                                     |

@@ -382,8 +382,9 @@ up with the register values.
 
 The core takes a received pair at a token boundary, when no token is partly
 accepted at the activation port. If the pair changes ``d``, the core takes it
-only once it is drained, with no token in flight anywhere. Until it takes the
-pair, the core runs with the values it holds, including its enable. Taking
+only once it is drained, with no token in flight anywhere. Until then it
+clears its own enable at that token boundary, so admission stops and the
+drain cannot be held off by a stream that keeps coming. Taking
 ``enable = 0`` stops admission, and tokens already admitted finish. Every
 token keeps the ``d`` under which it was admitted, because its block count
 travels with its first beat.
@@ -453,7 +454,7 @@ Registers           Kept                                          CTRL, HIDDEN a
                                                                   values
 Transfers           Both sides return to idle, pair resent        Both sides return to idle, pair resent
 STATUS.applied      0 until the resent pair is taken              0 until the resent pair is taken
-Streams             ``act_ready``, ``coef_ready``,                Run on until the core takes ``enable = 0``
+Streams             ``act_ready``, ``coef_ready``,                Admission stops at the next token boundary
                     ``out_valid`` and ``scale_valid`` are 0
                     until the core takes its first configuration
 APB                 Live, accesses complete normally              ``pready`` is 0

@@ -30,6 +30,8 @@ Scale loop              ``check-scale-loop``        Every bench run of ``design.
 Reset to known outputs  ``check-reset-x``           Top RTL, four-state reset bench             0 samples
 Scan shift              ``check-scan-part``,        Placed partition netlist (8 chains), top    all chains
                         ``check-scan-top``          netlist with the partition's (40 chains)
+Top floorplan           ``check-floorplan-top``     Placed top DEF, partition abstract, layout  0 faults
+                                                    and M6 band settings
 ======================  ==========================  ==========================================  ==========
 
 1.1 SLVT Share

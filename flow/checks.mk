@@ -76,3 +76,15 @@ check-scan check-scan-part check-scan-top: | $(CHECKS_DIR)
 	python3 scripts/scan_shift.py $(addprefix --netlist ,$(SCAN_NETLISTS)) --top $(SCAN_TOP) \
 	  --chains $(SCAN_CHAINS) $(addprefix --clock ,$(SCAN_CLOCKS)) --simulator $(CHECK_SIM) \
 	  --out $(CHECKS_DIR)/$@ $(REPORT)
+
+# ----------------------------------------------------------------------
+# Floorplan of the placed top
+# ----------------------------------------------------------------------
+TOP_LAYOUT     ?= build/rqp_top/place/placed.def
+TOP_PART_LEF   ?= build/rqp_part/views/rqp_part.lef
+
+.PHONY: check-floorplan-top
+
+check-floorplan-top: | $(CHECKS_DIR)
+	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT) --config flow/rqp_top/config.tcl \
+	  --bands flow/common/m6_bands.tcl --lef $(TOP_PART_LEF) $(REPORT)
