@@ -1,0 +1,36 @@
+# ======================================================================
+# part_hooks.tcl : router steps of its own in the partition flow
+# ======================================================================
+# The stage scripts under flow/rqp_part call these procedures. Another
+# router takes a file with the same procedures.
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Without a bound the tree builder spends skew on data paths, which
+# moves the port registers away from the mean arrival.
+proc tree_options {} {
+    return [list -max_skew $::env(CTS_MAX_SKEW)]
+}
+
+# ----------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------
+# Rounds of setup, hold and limit repair after detailed routing, each
+# routed and extracted again, and undone if it loses.
+proc routed_repair {} {
+    set platform $::env(PLATFORM_DIR)
+    set_extraction_rules_file $platform/rcx_patterns.rules
+    repair_routed_timing -rounds 3 \
+        -setup_margin $::env(SETUP_MARGIN) -hold_margin $::env(HOLD_MARGIN) \
+        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+}
+
+# ----------------------------------------------------------------------
+# Wiring
+# ----------------------------------------------------------------------
+# Opens, dead ends and rings by metal alone.
+proc wiring_check {} {
+    set faults [check_wiring]
+    if {$faults} { error "wiring: $faults faults" }
+}
