@@ -48,6 +48,14 @@ model = ["tb/models/fakeram_256x128.sv"]
 macro_mw.fakeram_256x128 = 4.5
 
 # ------------------------------------------------------------------
+# Structure
+# ------------------------------------------------------------------
+[[allow]]
+what   = "constant_output"
+names  = ["max_data[15]"]
+reason = "the local maximum is an absolute value, sent as BF16 with its sign bit 0 (Obernai-RQP Interface, sections 3.4 and 9.1)"
+
+# ------------------------------------------------------------------
 # Logic added after synthesis
 # ------------------------------------------------------------------
 [[inserted]]

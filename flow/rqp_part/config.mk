@@ -11,6 +11,10 @@ export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
 export LIB_CORNER       = SS
 export LIB_VTS          = LVT RVT SLVT
 export SDC_FILE         = constraints/rqp_part.func.sdc
+export FUNC_SDC         = $(SDC_FILE)
+export SHIFT_SDC        = constraints/rqp_part.shift.sdc
+# Corners that the layout is timed and repaired at, from placement on.
+export TIMING_CORNERS   = SS FF
 
 # ----------------------------------------------------------------------
 # Floorplan
@@ -58,3 +62,45 @@ export MAX_ROUTING_LAYER = M6
 export SCAN_CHAINS      = 8
 # First stages of synchronizers, which no chain may end on.
 export SCAN_NOT_LAST    = *u_sync*
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Clock wires are estimated on M5, where the tree's trunks are routed,
+# in place of the platform's average of all layers.
+export CTS_WIRE_LAYER   = M5
+export CTS_ROOT_BUFFER  = BUFx16f_ASAP7_75t_L
+export CTS_BUFFERS      = BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+# Bound on the tree's skew, in ps. Port registers may lie at most 5% of
+# the period (44 ps) from the mean arrival.
+export CTS_MAX_SKEW     = 25
+export CTS_NDR          = root_only
+# Each SRAM's own clock buffer, which drives its 25 fF clock pin.
+export CTS_SRAM_BUFFER  = BUFx8_ASAP7_75t_L
+# Drives the 12 fF of M4 to the spine register within the port budget.
+export PORT_BUFFER      = BUFx4_ASAP7_75t_L
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+# Times in ps. The hold margin leaves room for extraction after routing
+# and for flat timing at the top, where hold inside a block can read a
+# few ps worse than in the block alone.
+export SETUP_MARGIN     = 10
+export HOLD_MARGIN      = 15
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+export ROUTE_ADJUSTMENT = 0.20
+# The reserved bands already take a third of M6 out of its capacity, and
+# the straps another share, so M6 keeps its remaining tracks.
+export ROUTE_ADJUSTMENT_M6 = 0.0
+
+# ----------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------
+export FILL_CELLS       = FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
+                          FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
+# The kit ships no layout of its SRAM, which stays an empty cell.
+export GDS_ALLOW_EMPTY  = fakeram_256x128

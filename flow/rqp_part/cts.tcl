@@ -1,0 +1,158 @@
+# ======================================================================
+# cts.tcl : clock tree, SRAM clocks, repair at every scene
+# ======================================================================
+
+set flow_dir  $::env(FLOW_DIR)
+set stage_dir $::env(STAGE_DIR)
+set name      $::env(DESIGN_NAME)
+source $flow_dir/corners.tcl
+read_db $::env(PLACE_DB)
+source $flow_dir/modes.tcl
+source $flow_dir/reports.tcl
+source $::env(STAGE_HOOKS)
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------
+# Every switching port meets one buffer and no other logic. Constant
+# ports (scan_en) and the clock are left out.
+buffer_ports -buffer_cell $::env(PORT_BUFFER)
+detailed_placement
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+# The tree builder would give the SRAMs a tree of their own and clock
+# them well ahead of the registers around them. Their clock pins are
+# taken off before the tree is built and hung on its leaves after it.
+set rams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
+    set iterm [$inst findITerm clk]
+    lappend rams [list $inst [[$iterm getNet] getName]]
+    $iterm disconnect
+}
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+# The coarse clock gates stand at the roots of their branches and drive
+# the inferred gates, so the builder balances each gated branch through
+# two gate levels against the free-running registers.
+estimate_parasitics -placement
+clock_tree_synthesis \
+    -root_buf $::env(CTS_ROOT_BUFFER) \
+    -buf_list $::env(CTS_BUFFERS) \
+    -apply_ndr $::env(CTS_NDR) \
+    {*}[tree_options]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------
+# Each SRAM gets a buffer of its own beside its clock pin, driven by the
+# parent of the nearest leaf net of the free-running tree, so that it
+# sits at the leaves' depth. Hung on a leaf net itself, the pin's 25 fF
+# slowed the clock edges of the registers on that net past the limit.
+# Clock gates are not passed, because an SRAM must see every edge.
+proc tree_leaf_nets {root_net} {
+    set leaves {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        set to_register 0
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} continue
+            set master [[$iterm getInst] getMaster]
+            if {[regexp {^(BUF|INV|CKINV|HB)} [$master getName]]} {
+                foreach output [[$iterm getInst] getITerms] {
+                    if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend pending [$output getNet] }
+                }
+            } elseif {[string match SDFH* [$master getName]]} {
+                set to_register 1
+            }
+        }
+        if {$to_register} { lappend leaves $net }
+    }
+    return $leaves
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return [$iterm getInst] }
+    }
+    return NULL
+}
+
+foreach entry $rams {
+    lassign $entry inst root_name
+    set pin [$inst findITerm clk]
+    set pin_box [$pin getBBox]
+    set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+    set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+    set best {}
+    set best_distance 1e12
+    foreach net [tree_leaf_nets [$block findNet $root_name]] {
+        set driver [net_driver $net]
+        if {$driver eq "NULL"} continue
+        lassign [$driver getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+
+    set leaf_buffer [net_driver $best]
+    set parent {}
+    foreach iterm [$leaf_buffer getITerms] {
+        if {[$iterm isInputSignal]} { set parent [$iterm getNet] }
+    }
+    $pin connect $parent
+
+    # beside the pin, outside the halo, on the side that faces logic
+    set macro_box [$inst getBBox]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+        set x [expr {$pin_x / double($dbu) - 2.5}]
+    } else {
+        set x [expr {$pin_x / double($dbu) + 2.5}]
+    }
+    set y [expr {$pin_y / double($dbu)}]
+    set buffer_name [string map {. _} [$inst getName]]_clkbuf
+    set buffer [insert_buffer -buffer_cell $::env(CTS_SRAM_BUFFER) \
+        -load_pins [get_pins [$inst getName]/clk] -location [list $x $y] \
+        -buffer_name $buffer_name -net_name ${buffer_name}_net]
+    set_dont_touch $buffer
+    puts [format "cts: %s clock from %s through %s, leaf driver %.1f um away" [$inst getName] \
+        [$parent getName] [get_full_name $buffer] [expr {$best_distance / double($dbu)}]]
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Propagated clocks, repair at every scene
+# ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which the constraints
+# take from the built tree once the flag is set.
+set ::clock_tree_built 1
+source $flow_dir/modes.tcl
+estimate_parasitics -placement
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Reports and results
+# ----------------------------------------------------------------------
+estimate_parasitics -placement
+stage_reports $stage_dir
+
+write_db  $stage_dir/$name.odb
+write_def $stage_dir/$name.def
