@@ -42,6 +42,11 @@ module rqp_tb;
   localparam int SWEEP_STEPS = 72;
   localparam int QUIET_LIMIT = 8000;
 
+  // Takes of the full scale FIFO are swept over this window of cycles after
+  // a token's last input beat, which holds the entry of its scale.
+  localparam int SCALE_SWEEP_FIRST = 260;
+  localparam int SCALE_SWEEP_STEPS = 32;
+
   // A port is judged from this many clk edges after its reset is asserted,
   // which covers the two-stage reset synchronizer and one pipeline stage.
   localparam int RESET_GRACE_CLK  = 6;
@@ -77,7 +82,10 @@ module rqp_tb;
     end
   end
 
+  // The design's own assertions stay off until the first reset has reached
+  // every register, because a netlist run may start from any state.
   initial begin
+    $assertoff;
     rst_n   = 1'b0;
     presetn = 1'b0;
   end
@@ -928,6 +936,7 @@ module rqp_tb;
     rst_n   = 1'b1;
     presetn = 1'b1;
     model_on = 1'b1;
+    $asserton;
     repeat (2) @(posedge pclk);
   endtask
 
@@ -1225,11 +1234,41 @@ module rqp_tb;
   // ----------------------------------------------------------------
   // Special values and the sticky flag
   // ----------------------------------------------------------------
+  task automatic special_tokens(input int slot);
+    int flagged;
+    int count_before;
+
+    flagged      = 0;
+    count_before = tokens_out;
+    for (int token = 0; token < case_tokens[slot]; token++) begin
+      logic expected;
+      expected = case_special[slot][token];
+      act_send(slot, token, 1);
+      wait_drained(3 * case_d[slot] + 4000, $sformatf("%s token %0d", case_name[slot], token));
+      repeat (8) @(posedge pclk);
+      apb_expect(ADDR_ERROR, {31'd0, expected}, 32'h0000_0001, 1'b0,
+                 $sformatf("ERROR.special after %s token %0d", case_name[slot], token));
+      if (expected) begin
+        flagged++;
+        apb_write(ADDR_ERROR, 32'd1, 4'b1110, 1'b0, "ERROR.special write without pstrb[0]");
+        apb_expect(ADDR_ERROR, 32'd1, 32'h0000_0001, 1'b0, "ERROR.special kept without pstrb[0]");
+        apb_write(ADDR_ERROR, 32'd1, 4'b0001, 1'b0, "ERROR.special clear");
+        apb_expect(ADDR_ERROR, 32'd0, 32'h0000_0001, 1'b0,
+                   $sformatf("ERROR.special cleared after %s token %0d", case_name[slot], token));
+      end
+    end
+    check(flagged > 0, $sformatf("bench: case %s flags no Inf or NaN token", case_name[slot]));
+    check(tokens_out - count_before == case_tokens[slot],
+          $sformatf("%0d of %0d tokens left", tokens_out - count_before, case_tokens[slot]));
+  endtask
+
   task automatic test_special();
     int slot;
-    int flagged;
+    int position_slot;
 
     load_case("special", slot);
+    load_case("position", position_slot);
+    case_link[position_slot] = slot;
     power_on();
 
     group_begin("special values");
@@ -1237,25 +1276,21 @@ module rqp_tb;
     coef_send(slot, 0, 1);
     wait_coef_done(4000, "set 0");
     apb_expect(ADDR_ERROR, 32'd0, 32'h0000_0001, 1'b0, "ERROR.special before traffic");
-    flagged = 0;
-    for (int token = 0; token < case_tokens[slot]; token++) begin
-      logic expected;
-      expected = case_special[slot][token];
-      act_send(slot, token, 1);
-      wait_drained(3 * case_d[slot] + 4000, $sformatf("token %0d", token));
-      repeat (8) @(posedge pclk);
-      apb_expect(ADDR_ERROR, {31'd0, expected}, 32'h0000_0001, 1'b0,
-                 $sformatf("ERROR.special after token %0d", token));
-      if (expected) begin
-        flagged++;
-        apb_write(ADDR_ERROR, 32'd1, 4'b1110, 1'b0, "ERROR.special write without pstrb[0]");
-        apb_expect(ADDR_ERROR, 32'd1, 32'h0000_0001, 1'b0, "ERROR.special kept without pstrb[0]");
-        apb_write(ADDR_ERROR, 32'd1, 4'b0001, 1'b0, "ERROR.special clear");
-        apb_expect(ADDR_ERROR, 32'd0, 32'h0000_0001, 1'b0, $sformatf("ERROR.special cleared after token %0d", token));
-      end
-    end
-    check(flagged > 0, "bench: case special flags no Inf or NaN token");
-    check(tokens_out == case_tokens[slot], $sformatf("%0d of %0d tokens left", tokens_out, case_tokens[slot]));
+    special_tokens(slot);
+    group_end();
+
+    // One Inf or NaN a token, in each partition and beat position, with the same set
+    group_begin("special input per position");
+    special_tokens(position_slot);
+    group_end();
+  endtask
+
+  // Every run ends with no Inf or NaN outstanding, because the special run
+  // clears each flag it expects and the other cases hold only finite values.
+  task automatic check_no_special();
+    group_begin("ERROR.special at the end");
+    repeat (8) @(posedge pclk);
+    apb_expect(ADDR_ERROR, 32'd0, 32'h0000_0001, 1'b0, "ERROR.special after the last token");
     group_end();
   endtask
 
@@ -1634,6 +1669,14 @@ module rqp_tb;
   // ----------------------------------------------------------------
   bit sender_done;
 
+  // scale_ready follows scale_stall through a register, so this gives one
+  // cycle of scale_ready, one cycle after the call
+  task automatic scale_take();
+    scale_stall <= 1'b0;
+    @(posedge clk);
+    scale_stall <= 1'b1;
+  endtask
+
   task automatic stall_phase(input bit stall_out, input bit stall_scale, input int length);
     out_stall   <= stall_out;
     scale_stall <= stall_scale;
@@ -1646,6 +1689,7 @@ module rqp_tb;
     int slot;
     int count;
     int full_before;
+    int count_before;
 
     load_case("stall", slot);
     count = case_tokens[slot];
@@ -1694,7 +1738,36 @@ module rqp_tb;
     check(scales_out == 2 * count, $sformatf("%0d of %0d scales taken", scales_out, 2 * count));
     check(open_max <= OPEN_LIMIT, $sformatf("%0d tokens open", open_max));
     group_end();
-    out_gap <= 10'd0;
+    out_gap           <= 10'd0;
+    scale_after_words <= 1'b0;
+
+    // With the FIFO full, each scale taken admits one token, whose scale
+    // then joins three held ones. The next scale is taken at a delay after
+    // that token's last input beat that grows by one cycle a token, so one
+    // take falls in each cycle around the entry of the new scale.
+    group_begin("scale FIFO full, takes swept");
+    count_before = tokens_out;
+    scale_stall <= 1'b1;
+    act_send(slot, 0, OPEN_LIMIT);
+    wait_act_done(4 * case_d[slot] + 4000, "tokens that fill the scale FIFO");
+    wait_cycles(2000);
+    check(open_tokens == OPEN_LIMIT, $sformatf("%0d tokens open with scale_ready low", open_tokens));
+    scale_take();
+    for (int step = 0; step < SCALE_SWEEP_STEPS; step++) begin
+      longint take_cycle;
+      act_send(slot, (OPEN_LIMIT + step) % count, 1);
+      wait_act_done(2 * case_d[slot] + 2000, $sformatf("token of sweep step %0d", step));
+      take_cycle = last_act_cycle + SCALE_SWEEP_FIRST + step;
+      while (cycle < take_cycle)
+        @(posedge clk);
+      scale_take();
+    end
+    scale_stall <= 1'b0;
+    wait_drained(8 * case_d[slot] + 6000, "tokens of the sweep");
+    check(tokens_out - count_before == OPEN_LIMIT + SCALE_SWEEP_STEPS,
+          $sformatf("%0d of %0d tokens left", tokens_out - count_before, OPEN_LIMIT + SCALE_SWEEP_STEPS));
+    check(open_max <= OPEN_LIMIT, $sformatf("%0d tokens open", open_max));
+    group_end();
   endtask
 
   // ----------------------------------------------------------------
@@ -1875,6 +1948,7 @@ module rqp_tb;
       "order":      test_order();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
+    check_no_special();
     finish_bench();
   end
 

@@ -206,6 +206,24 @@ def special_tokens(generator, hidden):
     return tokens
 
 
+# Each partition's flag path sees four channels a beat, so one token per
+# partition and beat position carries a single Inf or NaN among finite
+# values. The case shares the set of the special case.
+POSITION_VALUES = (model.BF16_INF, 0xFF80, 0x7FC0, 0xFF81)
+
+
+def position_tokens(generator, hidden):
+    tokens = []
+    for partition in range(model.PARTITIONS):
+        for position in range(4):
+            token = random_token(generator, hidden, set())
+            blocks = range(partition, hidden // model.BLOCK, model.PARTITIONS)
+            channel = model.BLOCK * generator.choice(blocks) + 4 * generator.randrange(model.BLOCK // 4) + position
+            token[channel] = POSITION_VALUES[(partition + position) % len(POSITION_VALUES)]
+            tokens.append(token)
+    return tokens
+
+
 def count_ties(results):
     # A tie is y/s exactly halfway between two levels below the clamp
     quotient_ties = 0
@@ -228,6 +246,8 @@ def count_ties(results):
 # Case table
 # ------------------------------------------------------------------------------
 
+SPECIAL_SEED = 106
+
 # Name, hidden size, tokens, sets, seed
 CASES = [
     ("wl8192", 8192, 6, 2, 101),
@@ -235,7 +255,8 @@ CASES = [
     ("rnd1024", 1024, 12, 3, 103),
     ("rnd2944", 2944, 4, 2, 104),
     ("rnd8192", 8192, 2, 2, 105),
-    ("special", 1024, 10, 1, 106),
+    ("special", 1024, 10, 1, SPECIAL_SEED),
+    ("position", 1024, 16, 1, 114),
     ("hid4096", 4096, 3, 1, 107),
     ("hid2048", 2048, 3, 1, 108),
     ("single", 1024, 1, 1, 109),
@@ -254,6 +275,10 @@ def case_inputs(name, hidden, token_count, set_count, seed):
     generator = random.Random(seed)
     if name == "special":
         return special_tokens(generator, hidden), [special_set(generator)]
+    if name == "position":
+        special_generator = random.Random(SPECIAL_SEED)
+        special_tokens(special_generator, hidden)
+        return position_tokens(generator, hidden), [special_set(special_generator)]
     tokens = random_tokens(generator, hidden, token_count)
     if name in SHARED_SET_CASES:
         generator = random.Random(SHARED_SET_SEED)
