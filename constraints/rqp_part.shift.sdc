@@ -82,10 +82,6 @@ set_output_delay {*}$outside -min 0   $quantized_out
 set_input_delay  {*}$outside -max 150 [get_ports quant_ready]
 set_input_delay  {*}$outside -min 0   [get_ports quant_ready]
 
-# configuration
-set_input_delay {*}$outside -max 150 [get_ports config_enable]
-set_input_delay {*}$outside -min 0   [get_ports config_enable]
-
 # memory test
 set memory_test_in [get_ports {bist_active bist_ce bist_we bist_addr[*] bist_wdata bist_cmp bist_expect}]
 set_input_delay  {*}$outside -max 150 $memory_test_in

@@ -210,7 +210,7 @@ partition's supply pins.
 
 All signal pins lie on the east edge on M4, at least two tracks apart,
 ordered from north to south by interface: ``in_``, ``coef_``, ``max_``,
-``recip_``, ``quant_``, ``config_`` with ``rst_n``, ``bist_`` and
+``recip_``, ``quant_`` with ``rst_n``, ``bist_`` and
 ``scan_``. ``clk`` is placed at the middle of the sequence. M6 tracks
 outside the bands take pins only where M4 is full.
 

@@ -538,7 +538,9 @@ statement that their order is free, is given below.
 
 The ports of ``rqp_part`` are listed below. Every port is on ``clk``. Every
 input except ``clk`` and the scan ports is registered at the partition
-boundary, and each output comes straight from a flop.
+boundary, and each output comes straight from a flop. The partition has no
+configuration port, because each token's block count travels with its first
+beat and the memory-test port carries the test controls.
 
 =================  =====  ====  ==========================================================
 Port               Width  Dir   Description
@@ -564,7 +566,6 @@ Port               Width  Dir   Description
 ``quant_data``     32     out   Eight INT4 values
 ``quant_valid``    1      out   INT4 word valid
 ``quant_ready``    1      in    INT4 word accepted
-``config_enable``  1      in    Core enable, static while the partition is busy
 ``bist_active``    1      in    Memory test runs, functional state held and sets discarded
 ``bist_ce``        1      in    Test access
 ``bist_we``        1      in    Test write

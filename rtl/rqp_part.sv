@@ -33,9 +33,6 @@ module rqp_part #(
   output logic         quant_valid,
   input  logic         quant_ready,
 
-  /* verilator lint_off UNUSEDSIGNAL */
-  input  logic         config_enable,
-  /* verilator lint_on UNUSEDSIGNAL */
 
   input  logic         bist_active,
   input  logic         bist_ce,

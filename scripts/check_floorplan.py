@@ -186,7 +186,7 @@ def check(layout, settings, sizes, chains, tolerance):
         cell_area += sizes[master][0] * sizes[master][1]
     if unknown:
         faults.append(f"no LEF size for {' '.join(sorted(unknown))}")
-    target = float(settings.get("CORE_UTILIZATION", "52"))
+    target = float(settings.get("PLACED_UTILIZATION", settings.get("CORE_UTILIZATION", "52")))
     utilization = 100.0 * cell_area / free_area if free_area > 0 else 0.0
     notes.append(f"utilization {utilization:.1f}% ({cell_area:.1f} um2 of cells and taps over "
                  f"{free_area:.1f} um2 free of macros and halos), target {target:.0f}%")
@@ -298,7 +298,7 @@ def main():
     parser.add_argument("--def", dest="layout", required=True)
     parser.add_argument("--config", required=True, help="the partition's config.mk")
     parser.add_argument("--chains", type=int, default=8)
-    parser.add_argument("--tolerance", type=float, default=6.0, help="points of utilization")
+    parser.add_argument("--tolerance", type=float, default=1.5, help="points of utilization")
     parser.add_argument("--lef", action="append", default=[], help="LEF files, default the kit's")
     arguments = parser.parse_args()
 

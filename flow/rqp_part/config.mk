@@ -20,7 +20,10 @@ export TIMING_CORNERS   = SS FF
 # Floorplan
 # ----------------------------------------------------------------------
 # Standard cells over the core area free of macros and halos, in percent.
-export CORE_UTILIZATION = 52
+# The core is sized from the synthesized cells alone. Taps and placement
+# repair add about two points, so sizing at 50% places at the 52% target.
+export CORE_UTILIZATION = 50
+export PLACED_UTILIZATION = 52
 export MACRO_HALO       = 1.5
 export MACRO_BAND       = 14
 # Channel widths between the SRAMs, as shares of the free width: the

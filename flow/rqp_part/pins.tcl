@@ -2,9 +2,9 @@
 # pins.tcl : signal pins on the east edge
 # ======================================================================
 # North to south by interface, clk at the middle of the edge. The reset
-# goes with the configuration pins.
+# goes between the INT4 and memory-test pins.
 
-set interfaces {in_ coef_ max_ recip_ quant_ {config_ rst_n} bist_ scan_}
+set interfaces {in_ coef_ max_ recip_ quant_ rst_n bist_ scan_}
 
 # ----------------------------------------------------------------------
 # Order
