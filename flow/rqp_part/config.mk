@@ -91,6 +91,9 @@ export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 # few ps worse than in the block alone.
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15
+# Percent of each slew and capacitance limit kept in hand after timing repair.
+export SLEW_MARGIN      = 15
+export CAP_MARGIN       = 10
 
 # ----------------------------------------------------------------------
 # Routing

@@ -144,6 +144,11 @@ repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
 
+# Buffers from timing repair can leave slews that the extraction at
+# sign-off reads up to a tenth higher, so limits are repaired again with
+# a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -29,6 +29,22 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
 repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+
+# Buffers from timing repair can leave slews that the extraction at
+# sign-off reads up to a tenth higher, so limits are repaired again with
+# a margin.
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+
+# scan_en is constant in both modes, so the repairs above leave its tree
+# alone. It switches between shift and capture, so its limits are
+# repaired here with the case lifted, and the modes are read again.
+foreach mode {func shift} {
+    set_mode $mode
+    unset_case_analysis [get_ports scan_en]
+}
+set_mode func
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+source $flow_dir/modes.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $stage_dir/congestion_repaired.rpt
