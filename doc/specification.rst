@@ -613,3 +613,13 @@ Static IR drop                   1.8% top and 0.6% partition at full   Sign-off 
 ``token_cycles`` is the mean interval in cycles between consecutive
 ``out_last`` beats after the first token, in the back-to-back workload of
 8,192-wide tokens with both output streams always ready.
+
+12. RTL Freeze
+==============
+
+The RTL is frozen at the state in which the partition's unread
+configuration port was removed. From that point the bench reaches 98.8% of
+lines and 98.8% of branches at the partition level and 99.3% of lines and
+99.4% of branches at the top, so coverage joins the checks of
+every landing. A later RTL change needs a reason from a sign-off report, a
+review finding or a failing test, and is recorded with it.

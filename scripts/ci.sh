@@ -31,8 +31,8 @@ step unit-tests     python3 -m pytest -q tests
 step lock           signoff lock
 
 # Function at both levels
-step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_part
-step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,mutants -j 4 --out build/ci/signoff_top
+step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_part
+step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
 
 # Partition through placement, with its floorplan and scan check
 step place-part     make place-part THREADS=8
