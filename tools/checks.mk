@@ -1,5 +1,5 @@
 # ======================================================================
-# checks.mk : simulator used by the project's own checks
+# checks.mk : tools used by the project's own checks
 # ======================================================================
 
 THREADS        ?= 4
@@ -7,3 +7,6 @@ export THREADS
 
 # arguments: FILE_LIST TOP [+PLUSARG ..]
 CHECK_SIM       = tools/simulate.sh
+
+# argument: the flat timing script
+FLAT_TIMING_RUN = laypnr -exit -no_splash -no_init -threads $(THREADS)

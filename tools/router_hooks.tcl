@@ -1,8 +1,8 @@
 # ======================================================================
-# part_hooks.tcl : router steps of its own in the partition flow
+# router_hooks.tcl : router steps of its own in both flows
 # ======================================================================
-# The stage scripts under flow/rqp_part call these procedures. Another
-# router takes a file with the same procedures.
+# The stage scripts under flow/ call these procedures. Another router
+# takes a file with the same procedures.
 
 # ----------------------------------------------------------------------
 # Clock tree
@@ -33,4 +33,20 @@ proc routed_repair {} {
 proc wiring_check {} {
     set faults [check_wiring]
     if {$faults} { error "wiring: $faults faults" }
+}
+
+# ----------------------------------------------------------------------
+# Nets under case analysis
+# ----------------------------------------------------------------------
+# scan_en is constant in both modes, so its port net is repaired for
+# limits only when ports under case analysis are included.
+proc case_port_repair {} {
+    repair_design -case_ports
+}
+
+# ----------------------------------------------------------------------
+# Layout of the own cells
+# ----------------------------------------------------------------------
+proc write_cell_layout {tech cells empty path} {
+    write_gds -tech $tech -cells $cells -allow_empty $empty $path
 }
