@@ -20,8 +20,9 @@ activation pins in the west and the output and scale pins in the east.
 
 Every size below is derived from the partition abstract by
 ``flow/rqp_top/floorplan.tcl``, so the floorplan follows the partition when
-its synthesis changes its width. The figures are those of the partition
-abstract of 126.144 x 103.68 um.
+its synthesis changes its width. The abstract and the timing views of the
+three corners are those of the routed partition. The figures are those of
+its abstract of 129.168 x 103.68 um.
 
 2. Derived Sizes
 ================
@@ -32,19 +33,19 @@ The sizes follow from the partition abstract and the settings in
 =================== ============ ===============================================
 Size                Value (um)   Derivation
 =================== ============ ===============================================
-Partition           126.144 x    Abstract of the placed partition
+Partition           129.168 x    Abstract of the routed partition
                     103.680
 Corridor            10.044       10 um, the SRAMs' x rounded up to a site
 SRAM column         16.720       Width of ``fakeram_256x128``
-Logic column        23.348       Rest of the spine
-Spine               50.112       East row x (partition width plus 50 um,
+Logic column        23.780       Rest of the spine
+Spine               50.544       East row x (partition width plus 50 um,
                                  rounded to the 1.728 um grid of sites and
                                  vertical tracks) less the partition width
 North row y         113.664      Partition height plus 10 um, rounded down to
                                  the 0.192 um grid of rows and M4 and M6 tracks
 South row y         0.024        Raise that puts the mirrored M4 pins on tracks
 Channel             9.960        North row y less the south row's top
-Die                 302.400 x    Two partitions and the spine, by the north
+Die                 308.880 x    Two partitions and the spine, by the north
                     217.344      row y plus one partition
 =================== ============ ===============================================
 
@@ -63,11 +64,11 @@ placed outline in um.
 Instance              Orientation  x          y          Pin edge
 ===================== ============ ========== ========== ================
 ``u_part0``           R0           0.000      113.664    East
-``u_part1``           MY           176.256    113.664    West
+``u_part1``           MY           179.712    113.664    West
 ``u_part2``           MX           0.000      0.024      East
-``u_part3``           R180         176.256    0.024      West
-``u_rob.u_rob0``      MY           136.188    133.344    East
-``u_rob.u_rob1``      MY           136.188    0.000      East
+``u_part3``           R180         179.712    0.024      West
+``u_rob.u_rob0``      MY           139.212    133.344    East
+``u_rob.u_rob1``      MY           139.212    0.000      East
 ===================== ============ ========== ========== ================
 
 ``u_rob0`` is flush with the north edge and ``u_rob1`` with the south edge,
@@ -89,7 +90,11 @@ The top's pins leave through the channel mouths and the spine, because the
 partitions fill the rest of each edge up to M6. Pins on the west and east
 edges use M4 and M6, and pins on the north and south edges use M5 and M7.
 Each pin is 0.4 um long and sits on every second track, at least two tracks
-clear of supply straps and their via pads and 0.3 um clear of a block. The
+clear of supply straps and their via pads and 0.3 um clear of a block. A
+strap that stops within 1 um of a pin's inner end closes its tracks too,
+because M7 straps end at their last M8 crossing, up to 0.45 um short of
+the north edge, and a pin beyond that end would break the end-of-line
+spacing. The
 north and south openings are the corridor and the logic column, since the
 SRAMs reach those edges.
 
@@ -101,8 +106,8 @@ Edge   Ports                                          Pins  Opening Slots Use
 ====== ============================================== ===== ======= ===== =====
 West   ``act_*``                                      66    9.96    164   40%
 East   ``out_*``, ``scale_*``                         149   9.96    164   91%
-North  ``coef_*``, APB, ``clk``, ``rst_n``            222   33.39   572   39%
-South  ``scan_en``, ``scan_in``, ``scan_out``         81    33.39   575   14%
+North  ``coef_*``, APB, ``clk``, ``rst_n``            222   33.82   548   41%
+South  ``scan_en``, ``scan_in``, ``scan_out``         81    33.82   567   14%
 ====== ============================================== ===== ======= ===== =====
 
 The east edge is the tightest. Its slots fall short of the 182 of a bare
@@ -112,7 +117,7 @@ the channel.
 
 Buses are spread evenly over their edge in bit order. ``clk`` and ``rst_n``
 take the two north slots nearest the middle of the spine, which lie at the
-west end of the logic column (x = 153.26 um), since the SRAM column itself
+west end of the logic column (x = 156.24 um), since the SRAM column itself
 has no slot.
 
 5. Reserved M6 Bands
@@ -154,11 +159,11 @@ M5     vertical    0.120  0.072    5.4    Rows of the spine and channel, and
                                           the SRAMs' M4 supply pins
 M6     horizontal  0.288  0.096    8.64   One pair per band period, 1.6 um into
                                           it, clear of the bands of both rows
-M7     vertical    0.544  0.128    10.8   Whole die, onto the partitions' M6
+M7     vertical    0.544  0.128    5.4    Whole die, onto the partitions' M6
                                           supply pins
-M8     horizontal  1.600  1.600    12.5   Mesh over the whole die
-M9     vertical    1.600  1.600    25     Mesh over the whole die, a pair on
-                                          every bump column
+M8     horizontal  2.000  1.125    6.25   Mesh over the whole die
+M9     vertical    2.000  1.125    6.25   Mesh over the whole die, a pair
+                                          astride every bump column
 ====== =========== ====== ======== ====== ======================================
 
 The M5 straps are centred on the die, so that none comes within two pin
@@ -166,72 +171,207 @@ lengths of the west or east edge, where its via pads would close M4 tracks
 in the channel mouths. The V6 and V8 arrays use cut pitches of 0.078 and
 0.114 um, which keep them within their spacing rules.
 
+The M7 straps cross every supply strap of the partitions twice as often
+as the first plan's pitch of 10.8 um, because each partition brings VSS
+out on half as many M6 straps as VDD (12 against 24), and with the wider
+pitch the VSS drop at the middle of the north partitions read 2.25%.
+
+M8 and M9 carry nothing but the mesh, so their straps are as wide as the
+layers allow (2 um) and VDD and VSS alternate every 3.125 um, which
+leaves the end-of-line and wide-metal spacing of 1 um with room. The drop
+from each bump spreads through these two layers before it reaches the
+partitions' pins and the rows. Per net, the mesh has a sheet resistance
+of 1.25 ohm on each layer, against 3.1 ohm on M8 and 6.3 ohm on M9 with
+the straps of the first plan (1.6 um at pitches of 12.5 and 25 um), at
+the 0.4 ohm a square that sign-off takes for both layers.
+
 One bump stands at the centre of every whole 50 um tile of the die, and the
-tiles are centred on it, which gives 6 x 4 bumps from (26.2, 33.672) um.
-VDD and VSS alternate as on a checkerboard. Each bump feeds the centre line
-of its own net's strap in the M9 pair of its column, 1.6 um to either side
-of the bump. The floorplan step writes these feed points as the sources of
-the IR analysis to ``build/rqp_top/floorplan/bumps.toml``.
+tiles are centred on it, which gives 6 x 4 bumps from (29.44, 33.672) um.
+VDD and VSS alternate as on a checkerboard. Each bump lands on its own
+net's strap in the M9 pair of its column, 1.5625 um to either side of the
+bump, over a pad taken as 16 um long. The IR analysis feeds it at nine
+points 2 um apart on the strap's centre line. The floorplan step writes
+these feed points to ``build/rqp_top/floorplan/bumps.toml``, and the
+sign-off configuration repeats them.
 
-7. Measured Results
-===================
+7. Scan
+=======
 
-Four placement runs were made with the abstract and timing view of the
-placed partition (126.144 x 103.68 um) and the top netlist with the
-partitions as black boxes, which was synthesized again from newer RTL
-before run P3. All timing is at SS with ideal clocks and placement
-parasitics, and the partition is timed by its view from the placed
-partition, so the figures are estimates. The SRAM views are typical only.
+The top's own flops are replaced by scan flops after the floorplan, each
+DFFHQNx by the SDFHx of the same drive and threshold under the same name.
+The scan enable of every scan flop and of every clock gate is taken to
+``scan_en``, the gates that synthesis inferred included, so that every
+gated branch passes the clock while shifting. ``scan_en`` then gets a
+buffer tree in the clock-tree stage (235 buffers for 2,691 pins).
 
-The runs are listed below.
+After global placement the flops are stitched by location into eight
+chains from ``scan_in[32]`` to ``scan_in[39]`` and ``scan_out[32]`` to
+``scan_out[39]``, which replace the ties of the RTL. Chains 0 to 31 pass
+through the partitions and are wired by the RTL. The scan ports are timed
+against ``clk`` in both modes, so every chain starts and ends on a ``clk``
+flop. The ``clk`` flops are cut into stripes of equal count from south to
+north, and each chain runs east along the lower half of its stripe and
+back west along the upper half. The 109 ``pclk`` flops sit in the middle
+of the northmost chain between two lockup latches (DLLx1, open while the
+clock of the flop before it is low), so that each domain captures the
+shifted bit whatever the skew between the two trees. The second stage of
+every synchronizer follows its first stage in its chain, so no chain ends
+on a first stage.
 
-===== ============================================== ========= ========== ========
-Run   Change                                         Setup WNS Overflow   Hottest
-===== ============================================== ========= ========== ========
-P1    South row at y = 0                             +51.5 ps  0          115%
-P2    South row raised to put mirrored pins on       +72.0 ps  0          114%
+The chains are listed below. The kit's scan flop has only a QN output, so
+every stage inverts the shifted bit.
+
+======== ======= ======= ============================================
+Chain    Flops   Lockups Clocks
+======== ======= ======= ============================================
+32 to 38 296     0       ``clk``
+39       291     2       ``clk``, then ``pclk``, then ``clk``
+======== ======= ======= ============================================
+
+The shift simulation of the project's own checks passed through all 40
+chains of the final netlist with the partition's routed netlist, 22,135
+scan flops in all.
+
+8. Clock Trees
+==============
+
+``clk`` enters at the middle of the spine on the north edge and ``pclk``
+beside it. The trees are built with a BUFx16f root and BUFx4 to BUFx12
+buffers, a skew limit of 25 ps, a non-default rule on the root nets, and
+clock wires estimated on M5. Each partition's clock pin carries its own
+tree's insertion delay in its timing view (196 to 258 ps at SS and 119 to
+164 ps at FF), so the builder drives the partition pins early and delays
+the top's registers by as much. The two SRAM clock pins are taken off
+before the tree is built, and each then gets a buffer of its own beside
+the nearest leaf buffer of the free-running register tree, driven from
+the same net. The SRAMs then see every edge with the registers' latency,
+and no register leaf carries their load.
+
+The trees are summarized below, at SS on estimated wires.
+
+======== ====== ======== ================== ================ =============
+Clock    Sinks  Buffers  Latency (ps)       Largest slew at  Wire (um)
+                                            a register (ps)
+======== ====== ======== ================== ================ =============
+``clk``  2,259  664      125.9 to 374.2     40.8             4,873
+``pclk`` 110    39       164.4 to 168.7     32.3             347
+======== ====== ======== ================== ================ =============
+
+The ``clk`` range runs from the partition pins, which arrive early by the
+partitions' insertion delay, to the top's registers at about 370 ps.
+
+Both stages of the core reset synchronizer ``u_core_reset`` then take
+their clock from a buffer of their own, driven from the net four levels
+above the leaf of the first stage (286 ps at SS against about 370 ps
+for the other registers). ``rst_n`` has an input delay of 400 ps from
+the mean clock arrival and a maximum delay of one core period that
+ignores clock latency, which leaves its port path about 72 ps at SS. In
+shift mode the same port keeps a hold check against the mean arrival, and
+a first stage clocked with the other registers needed about 100 ps of
+path, so no delay of the path met both checks. The reset is asynchronous
+at the pin, so the earlier edge costs only hold buffers behind the second
+stage.
+
+After the tree the constraints are read again with propagated clocks, so
+that the port budgets count from the mean clock arrival, and setup and
+hold are repaired in both modes at SS and FF with margins of 10 ps and
+15 ps.
+
+9. Routing and GDS
+==================
+
+Signals and clocks are routed on M2 to M7, and M8 and M9 carry only the
+supply mesh. The reserved M6 bands are obstructions in the database, so
+neither the global nor the detailed router enters them. M2 to M5 keep 80%
+of their tracks for global routing, and M6 keeps what the bands and
+straps leave. After global routing the design is repaired on global-route
+parasitics, and after detailed routing on extracted parasitics, in up to
+three rounds of repair and reroute.
+
+The final stage checks antennas, places plain filler cells in every gap
+(the kit's decap cells carry M1 obstructions that could meet routed
+wires), connects every supply pin, checks the routing once more and writes
+the final database, DEF and netlists. The GDS of the top's own cells is
+then merged with the partition's GDS from its final stage. The kit ships
+no layout of ``fakeram_256x128``, which stays an empty cell in the GDS.
+
+10. Measured Results
+====================
+
+Runs P1 to P4 were placement runs with the abstract and timing view of the
+placed partition, before scan. The later runs take the scan swap and
+chains, and from run R1 on the views of the routed partition, whose
+width went from 126.144 to 129.168 um before run R3. Timing is the
+router's own. Placement figures are at SS with ideal clocks and
+placement parasitics, and routed figures are on extracted parasitics,
+the worst of the functional and shift modes. The SRAM views are typical
+only, so every figure is an estimate.
+
+The runs are listed below, with the sign-off figures where a run had
+them.
+
+===== ============================================ ========= ========= ============
+Run   Change                                       Setup WNS Hold WNS  Static drop
+===== ============================================ ========= ========= ============
+P1    South row at y = 0                           +51.5 ps  n/a       n/a
+P2    South row raised to put mirrored pins on     +72.0 ps  n/a       n/a
       tracks
-P3    M9 pairs centred on the bump columns           +30.3 ps  0          112%
-P4    Core one row above the south edge, so that     +58.1 ps  0          114%
+P3    M9 pairs centred on the bump columns         +30.3 ps  n/a       n/a
+P4    Core one row above the south edge, so that   +58.1 ps  n/a       n/a
       the first row's rails stay inside the die
-===== ============================================== ========= ========== ========
+S1    Scan swap and eight chains, the ``pclk``     -3542 ps  -7.0 ps   n/a
+      flops in a chain of their own (clock tree)
+S2    ``pclk`` flops between lockup latches in a   +22.2 ps  -2.9 ps   n/a
+      chain of ``clk`` flops (clock tree)
+R1    Routed partition views, SRAM clocks on a     +23.6 ps  -58.8 ps  n/a
+      register leaf
+R2    A clock buffer of its own for each SRAM      +16.6 ps  -39.6 ps  11.66%
+R3    M8 and M9 at 2 um every 3.125 um, bump pads, +12.1 ps  -40.7 ps  2.25%
+      the wider partition
+R4    M7 straps every 5.4 um                       +11.3 ps  -71.0 ps  n/a
+R5    Early clock of the reset synchronizer        +41.2 ps  +17.5 ps  1.56%
+===== ============================================ ========= ========= ============
 
-The hottest spot is the share of the detailed router's capacity that global
-routing fills in its fullest cell, each time at the pin edge of a
-reorder-buffer SRAM near the middle of the spine. Repeated placement of one
-floorplan and netlist gives the same result, so the spread of WNS between
-the runs comes from the changes listed.
+Every hold miss from R1 to R4 is the one path from ``rst_n`` in shift
+mode (section 8). The drop of R2 and R3 is the worse of VDD and VSS as
+sign-off read it. R4 was checked without the partitions' power, which
+left its drop figure meaningless. R5 passed every check of the timing,
+layout and logic groups of the sign-off command, with each partition
+counted at 40.5 mW, and its merged GDS passed DRC and LVS. The function,
+levels and project groups were not run on it. The run records under
+``runs/`` give the failing paths and the fixes.
 
-The figures of run P4 are given below.
+The figures of run R5 are given below.
 
 =========================================== ==================================
 Figure                                      Value
 =========================================== ==================================
-Top netlist                                 7,624 cells, 2,363 of them flops
-Standard cells after repair                 10,560 cells, 1,440 um2
-Share of the free area taken by cells       13.5%
-Setup WNS, TNS                              +58.1 ps, 0 ps
-Worst path                                  ``u_rob1`` read data to its memory
-                                            test compare, ``test_fail``
+Top netlist                                 7,625 cells, 2,363 of them flops
+Standard cells after placement              13,104 cells, 1,673 um2
+Standard cells after routing                19,241 cells, 2,207 um2, of them
+                                            2,573 hold buffers and 706 clock
+                                            buffers
+SLVT share                                  6.9% of the cells
+Setup WNS, functional, SS and FF            +41.2 ps, +224.2 ps
+Hold WNS, functional, SS and FF             +52.4 ps, +17.5 ps
+Setup WNS, shift, SS and FF                 +253.5 ps, +584.1 ps
+Hold WNS, shift, SS and FF                  +51.3 ps, +17.5 ps
+Setup TNS                                   0 ps
 Global route overflow                       0 on every layer
-Global route usage                          9.2% in all, M6 highest at 20.2%
-Die area above 100% of detailed routing     0.3%
-Check after global placement                Fails, see section 9
+Global route usage                          11.9% in all, M4 highest at 24.8%
+Detailed route violations                   0
+Antenna violations                          0
+Static drop at full load, VDD and VSS       1.13%, 1.56% (sign-off), limit
+                                            1.8%
+Power at full load                          179.4 mW, partitions included
 =========================================== ==================================
 
-Hold was not judged, because the clock tree is not built.
-
-An early sign-off run on the placed DEF of run P4, with the partition's LEF
-and timing views named as a hardened block, passed the tap rule for all
-10,560 cells and the checks of constraints and exceptions in both modes. Its
-SDC check failed on the shift-mode load of the ``out_*`` and ``scale_*``
-ports, 5 fF where the limits ask at least 10 fF.
-
-8. Flow
-=======
+11. Flow
+========
 
 The top's layout runs from its own make targets, each a session of the
-router except synthesis. The targets and their results are listed below.
+router except synthesis and the GDS merge. The targets and their results
+are listed below.
 
 ================= ============================================================
 Target            Result under ``build/rqp_top``
@@ -242,15 +382,25 @@ Target            Result under ``build/rqp_top``
                   session, from its SDC without the driving cells
 ``synth-top``     ``synth/rqp_top.v``, the partitions as black boxes timed by
                   the SS view
-``floorplan-top`` ``floorplan/floorplan.odb``, with the derived sizes, pin use
-                  and bump list beside it
-``place-top``     ``place/placed.odb`` and ``placed.def``, the placed timing,
-                  the global route, and the check after global placement
+``floorplan-top`` ``floorplan/floorplan.odb`` with the scan flops, and the
+                  derived sizes, pin use and bump list beside it
+``place-top``     ``place/placed.odb`` and ``placed.def`` with the chains,
+                  the chain list, the placed timing, the global route, and
+                  the check after global placement
+``cts-top``       ``cts/rqp_top.odb`` and ``rqp_top.def``, the trees, the
+                  SRAM clocks and the repair in both modes at SS and FF
+``route-top``     ``route/rqp_top.odb`` and ``rqp_top.def``, routed and
+                  repaired on extracted parasitics
+``final-top``     ``final/rqp_top.odb``, ``rqp_top.def``, ``rqp_top.v`` and
+                  ``rqp_top.gds``, merged with the partition's GDS
 ``image-top``     ``place/rqp_top.png``
 ================= ============================================================
 
-The placed partition is taken as it stands, so a run of the top never starts
-the partition's placement. ``make place-part`` refreshes it.
+The top takes the partition's views from ``build/rqp_part/views`` and its
+GDS from ``build/rqp_part/final`` as they stand, so a run of the top never
+starts the partition's flow, and ``make views-part`` refreshes them.
+``make place-top PART_VIEWS=build/rqp_top/abstract`` runs the top on the
+abstract of the placed partition instead.
 
 The check after global placement fails on any finding of the timer's
 constraint check (unconstrained endpoints, ports without a delay, unclocked
@@ -258,25 +408,19 @@ registers, loops), on a constraint that matches nothing, on a block that is
 not fixed, lies off the manufacturing grid or outside the die, or overlaps
 another, and on a supply pin or net that is not connected to the grid.
 
-9. Known Limits
-===============
+12. Known Limits
+================
 
-The check after global placement fails on four findings of the top's
-functional SDC. ``rst_n`` and ``presetn`` have no input delay, so their
-bound of one core period times no path, and the first stages of
-``u_core_reset`` and ``u_apb_reset`` are unconstrained endpoints. The
-sign-off's own check accepts these two ports as timed by their maximum delay
-alone, while the timer's constraint check, which the flow uses, counts them.
+The repairs added 2,573 hold buffers, about one for each flop of the top.
+Followed to the pins they serve, 1,009 end at scan inputs, 764 at the data
+inputs of flops and 800 at other pins.
 
 The partition abstract blocks M1 to M6 over the whole partition and 23 nm
 beyond its outline, which reaches 23 nm past the die's north edge over the
 north row.
 
 The grid generator drops the M2 to M5 via stacks of one M5 strap at the
-row ends beside the SRAM column (314 stacks), and those rails take their
-supply from the next strap, 5.4 um away. Global routing fills one cell at
-the pin edge of a reorder-buffer SRAM to 112% to 115% of the detailed
-router's capacity, which only a detailed route can judge.
-
-The top's scan flops are not swapped in and its chains are not stitched
-yet, and no clock tree or detailed routing of the top has been run.
+row ends beside the SRAM column, and those rails take their supply from
+the next strap, 5.4 um away. Global routing fills one cell at the pin
+edge of a reorder-buffer SRAM to 112% of the detailed router's capacity,
+which the detailed route then clears with no violation.

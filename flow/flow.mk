@@ -10,7 +10,7 @@ PART_FLOW     := flow/rqp_part
 include $(PART_FLOW)/config.mk
 
 PART_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rqp_part.json"))["files"]))')
-PART_HOOKS    := tools/part_hooks.tcl
+PART_HOOKS    := tools/router_hooks.tcl
 PART_ENV       = FLOW_DIR=$(PART_FLOW) STAGE_DIR=$(@D) STAGE_HOOKS=$(PART_HOOKS)
 
 .PHONY: synth-part floorplan-part place-part image-part clean-part FORCE

@@ -1,5 +1,5 @@
 # ======================================================================
-# top.mk : top synthesis, partition views and layout to placement
+# top.mk : top synthesis, partition views and layout to GDS
 # ======================================================================
 
 include tools/top.mk
@@ -11,29 +11,40 @@ TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 TOP_SCRIPTS   := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl flow/common/m6_bands.tcl
 TOP_THREADS   ?= 4
 
-# Views of the placed partition that stand for it at the top. The placed
-# partition is named by its full path, which no rule of the partition flow
-# matches, so a top run takes it as it stands and never starts the
-# partition's own placement. make place-part refreshes it.
+# The partition stands at the top as its abstract, timing views and GDS
+# from its routed layout. They are named by their full path, which no
+# rule of the partition flow matches, so a top run takes them as they
+# stand and never starts the partition's own flow. make views-part
+# refreshes them. PART_VIEWS=$(TOP_DIR)/abstract takes the abstract of
+# the placed partition instead, which make abstract-part writes.
+PART_VIEWS    ?= $(abspath build/rqp_part/views)
+PART_LEF      := $(PART_VIEWS)/rqp_part.lef
+PART_LIB_SS   := $(PART_VIEWS)/rqp_part_ss.lib
+PART_LIB_TT   := $(PART_VIEWS)/rqp_part_tt.lib
+PART_LIB_FF   := $(PART_VIEWS)/rqp_part_ff.lib
+PART_GDS      := $(abspath build/rqp_part/final/rqp_part.gds)
+
 PART_PLACED   := $(abspath build/rqp_part/place/rqp_part.odb)
 PART_SDC      := constraints/rqp_part.func.sdc
-PART_LEF      := $(TOP_DIR)/abstract/rqp_part.lef
-PART_LIB_SS   := $(TOP_DIR)/abstract/rqp_part_ss.lib
-PART_LIB_TT   := $(TOP_DIR)/abstract/rqp_part_tt.lib
-PART_LIB_FF   := $(TOP_DIR)/abstract/rqp_part_ff.lib
+PLACED_VIEWS  := $(TOP_DIR)/abstract
 
-TOP_ENV        = RESULTS_DIR=$(@D) PARTITION_LEF=$(PART_LEF) PARTITION_LIB=$(PART_LIB_SS)
+TOP_ENV        = RESULTS_DIR=$(@D) STAGE_HOOKS=tools/router_hooks.tcl PARTITION_LEF=$(PART_LEF) PARTITION_LIB=$(PART_LIB_SS) \
+                 PARTITION_LIB_SS=$(PART_LIB_SS) PARTITION_LIB_FF=$(PART_LIB_FF)
 
 # Every session of the top runs on its own share of the machine.
 $(TOP_DIR)/%: THREADS = $(TOP_THREADS)
 
 .PHONY: synth-top abstract-part floorplan-top place-top image-top clean-top
+.PHONY: cts-top route-top final-top
 
 synth-top:     $(TOP_DIR)/synth/rqp_top.v
-abstract-part: $(PART_LEF) $(PART_LIB_SS) $(PART_LIB_TT) $(PART_LIB_FF)
+abstract-part: $(addprefix $(PLACED_VIEWS)/,rqp_part.lef rqp_part_ss.lib rqp_part_tt.lib rqp_part_ff.lib)
 floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
 place-top:     $(TOP_DIR)/place/check_place.txt
 image-top:     $(TOP_DIR)/place/rqp_top.png
+cts-top:       $(TOP_DIR)/cts/rqp_top.odb
+route-top:     $(TOP_DIR)/route/rqp_top.odb
+final-top:     $(TOP_DIR)/final/rqp_top.gds
 
 # ----------------------------------------------------------------------
 # Synthesis
@@ -49,18 +60,18 @@ $(TOP_DIR)/synth/rqp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(wildcard
 # The timing views are written one corner a session, from the
 # partition's SDC without its driving cells, which would otherwise count
 # into every arc.
-$(TOP_DIR)/abstract/rqp_part.sdc: $(PART_SDC)
+$(PLACED_VIEWS)/rqp_part.sdc: $(PART_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PART_LEF) $(PART_LIB_SS) &: $(PART_PLACED) $(TOP_DIR)/abstract/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
-	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(TOP_DIR)/abstract/rqp_part.sdc \
-	  ABSTRACT_CORNER=SS ABSTRACT_LEF=$(PART_LEF) ABSTRACT_LIB=$(PART_LIB_SS) \
+$(PLACED_VIEWS)/rqp_part.lef $(PLACED_VIEWS)/rqp_part_ss.lib &: $(PART_PLACED) $(PLACED_VIEWS)/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
+	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(PLACED_VIEWS)/rqp_part.sdc \
+	  ABSTRACT_CORNER=SS ABSTRACT_LEF=$(PLACED_VIEWS)/rqp_part.lef ABSTRACT_LIB=$(PLACED_VIEWS)/rqp_part_ss.lib \
 	  $(ROUTER_RUN) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract/abstract_ss.log; \
 	  test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_DIR)/abstract/rqp_part_%.lib: $(PART_PLACED) $(TOP_DIR)/abstract/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
-	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(TOP_DIR)/abstract/rqp_part.sdc \
+$(PLACED_VIEWS)/rqp_part_%.lib: $(PART_PLACED) $(PLACED_VIEWS)/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
+	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(PLACED_VIEWS)/rqp_part.sdc \
 	  ABSTRACT_CORNER=$$(echo $* | tr a-z A-Z) ABSTRACT_LIB=$@ \
 	  $(ROUTER_RUN) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract/abstract_$*.log; \
 	  test $${PIPESTATUS[0]} -eq 0
@@ -69,7 +80,7 @@ $(TOP_DIR)/abstract/rqp_part_%.lib: $(PART_PLACED) $(TOP_DIR)/abstract/rqp_part.
 # Floorplan, SRAMs, reserved tracks, power grid and pins
 # ----------------------------------------------------------------------
 $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/synth/rqp_top.v $(PART_LEF) $(TOP_SCRIPTS) \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl partitions.tcl macros.tcl blockages.tcl pdn.tcl pins.tcl)
+  $(addprefix $(TOP_FLOW)/,floorplan.tcl partitions.tcl macros.tcl blockages.tcl pdn.tcl pins.tcl scan.tcl)
 	@mkdir -p $(@D)
 	$(TOP_ENV) TOP_NETLIST=$< \
 	  $(ROUTER_RUN) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
@@ -77,7 +88,8 @@ $(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/synth/rqp_top.v $(PART_LEF) $(TOP
 # ----------------------------------------------------------------------
 # Placement, global route and the check after global placement
 # ----------------------------------------------------------------------
-$(TOP_DIR)/place/placed.odb: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl
+$(TOP_DIR)/place/placed.odb: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl \
+  $(TOP_FLOW)/scan.tcl
 	@mkdir -p $(@D)
 	$(TOP_ENV) FLOORPLAN_DB=$< \
 	  $(ROUTER_RUN) $(TOP_FLOW)/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
@@ -93,5 +105,37 @@ $(TOP_DIR)/place/rqp_top.png: $(TOP_DIR)/place/placed.odb $(TOP_FLOW)/image.tcl
 	$(TOP_ENV) IMAGE_DEF=$(@D)/placed.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(@D)/image.log
 
+# ----------------------------------------------------------------------
+# Clock trees and repair in every scene
+# ----------------------------------------------------------------------
+TOP_TIMING    := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/scenes.tcl \
+                 constraints/rqp_top.func.sdc constraints/rqp_top.shift.sdc \
+                 $(PART_LIB_SS) $(PART_LIB_FF)
+
+$(TOP_DIR)/cts/rqp_top.odb: $(TOP_DIR)/place/placed.odb $(TOP_TIMING) $(TOP_FLOW)/cts.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) PLACE_DB=$< \
+	  $(ROUTER_RUN) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------
+# Global route, repair, detailed route
+# ----------------------------------------------------------------------
+$(TOP_DIR)/route/rqp_top.odb: $(TOP_DIR)/cts/rqp_top.odb $(TOP_TIMING) $(TOP_FLOW)/route.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) CTS_DB=$< \
+	  $(ROUTER_RUN) $(TOP_FLOW)/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------
+# Antennas, fill, final database, netlist and merged GDS
+# ----------------------------------------------------------------------
+$(TOP_DIR)/final/rqp_top_cells.gds: $(TOP_DIR)/route/rqp_top.odb $(TOP_TIMING) $(TOP_FLOW)/finish.tcl
+	@mkdir -p $(@D)
+	$(TOP_ENV) ROUTE_DB=$< \
+	  $(ROUTER_RUN) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
+
+$(TOP_DIR)/final/rqp_top.gds: $(TOP_DIR)/final/rqp_top_cells.gds $(PART_GDS) $(TOP_FLOW)/merge_gds.py
+	python3 $(TOP_FLOW)/merge_gds.py --top $< --block $(PART_GDS) --cell rqp_top --out $@ \
+	  2>&1 | tee $(@D)/merge.log; test $${PIPESTATUS[0]} -eq 0
+
 clean-top:
-	rm -rf $(TOP_DIR)/synth $(TOP_DIR)/floorplan $(TOP_DIR)/place
+	rm -rf $(addprefix $(TOP_DIR)/,synth floorplan place cts route final)

@@ -40,37 +40,47 @@ lib  = { slow = "build/rqp_part/views/rqp_part_ss.lib", typical = "build/rqp_par
 # ------------------------------------------------------------------
 # Every SRAM counts as accessed in every cycle, at the specification's
 # figure for that case. The grid is fed only at the bumps, 6 x 4 at a
-# 50 um pitch, each on the centre line of its own net's M9 strap (the
+# 50 um pitch. Each bump lands on its own net's M9 strap over a pad of
+# 16 um, fed at points 2 um apart on the strap's centre line (the
 # floorplan step lists them beside its database).
+# The power runs set the workload to each of the bench runs workload,
+# quarter and idle in turn, and count activity between two times that the
+# bench prints. Each partition counts with its own sign-off run's power.
+[vars]
+workload = "workload"
+
 [power]
+workload = "test=$workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 macro_mw.fakeram_256x128 = 4.5
 sources.VDD = [
-    ["M9", 27.800, 33.672],
-    ["M9", 27.800, 133.672],
-    ["M9", 77.800, 83.672],
-    ["M9", 77.800, 183.672],
-    ["M9", 127.800, 33.672],
-    ["M9", 127.800, 133.672],
-    ["M9", 177.800, 83.672],
-    ["M9", 177.800, 183.672],
-    ["M9", 227.800, 33.672],
-    ["M9", 227.800, 133.672],
-    ["M9", 277.800, 83.672],
-    ["M9", 277.800, 183.672],
+    ["M9", 31.002, 25.672], ["M9", 31.002, 27.672], ["M9", 31.002, 29.672], ["M9", 31.002, 31.672], ["M9", 31.002, 33.672], ["M9", 31.002, 35.672], ["M9", 31.002, 37.672], ["M9", 31.002, 39.672], ["M9", 31.002, 41.672],
+    ["M9", 31.002, 125.672], ["M9", 31.002, 127.672], ["M9", 31.002, 129.672], ["M9", 31.002, 131.672], ["M9", 31.002, 133.672], ["M9", 31.002, 135.672], ["M9", 31.002, 137.672], ["M9", 31.002, 139.672], ["M9", 31.002, 141.672],
+    ["M9", 81.002, 75.672], ["M9", 81.002, 77.672], ["M9", 81.002, 79.672], ["M9", 81.002, 81.672], ["M9", 81.002, 83.672], ["M9", 81.002, 85.672], ["M9", 81.002, 87.672], ["M9", 81.002, 89.672], ["M9", 81.002, 91.672],
+    ["M9", 81.002, 175.672], ["M9", 81.002, 177.672], ["M9", 81.002, 179.672], ["M9", 81.002, 181.672], ["M9", 81.002, 183.672], ["M9", 81.002, 185.672], ["M9", 81.002, 187.672], ["M9", 81.002, 189.672], ["M9", 81.002, 191.672],
+    ["M9", 131.002, 25.672], ["M9", 131.002, 27.672], ["M9", 131.002, 29.672], ["M9", 131.002, 31.672], ["M9", 131.002, 33.672], ["M9", 131.002, 35.672], ["M9", 131.002, 37.672], ["M9", 131.002, 39.672], ["M9", 131.002, 41.672],
+    ["M9", 131.002, 125.672], ["M9", 131.002, 127.672], ["M9", 131.002, 129.672], ["M9", 131.002, 131.672], ["M9", 131.002, 133.672], ["M9", 131.002, 135.672], ["M9", 131.002, 137.672], ["M9", 131.002, 139.672], ["M9", 131.002, 141.672],
+    ["M9", 181.002, 75.672], ["M9", 181.002, 77.672], ["M9", 181.002, 79.672], ["M9", 181.002, 81.672], ["M9", 181.002, 83.672], ["M9", 181.002, 85.672], ["M9", 181.002, 87.672], ["M9", 181.002, 89.672], ["M9", 181.002, 91.672],
+    ["M9", 181.002, 175.672], ["M9", 181.002, 177.672], ["M9", 181.002, 179.672], ["M9", 181.002, 181.672], ["M9", 181.002, 183.672], ["M9", 181.002, 185.672], ["M9", 181.002, 187.672], ["M9", 181.002, 189.672], ["M9", 181.002, 191.672],
+    ["M9", 231.002, 25.672], ["M9", 231.002, 27.672], ["M9", 231.002, 29.672], ["M9", 231.002, 31.672], ["M9", 231.002, 33.672], ["M9", 231.002, 35.672], ["M9", 231.002, 37.672], ["M9", 231.002, 39.672], ["M9", 231.002, 41.672],
+    ["M9", 231.002, 125.672], ["M9", 231.002, 127.672], ["M9", 231.002, 129.672], ["M9", 231.002, 131.672], ["M9", 231.002, 133.672], ["M9", 231.002, 135.672], ["M9", 231.002, 137.672], ["M9", 231.002, 139.672], ["M9", 231.002, 141.672],
+    ["M9", 281.002, 75.672], ["M9", 281.002, 77.672], ["M9", 281.002, 79.672], ["M9", 281.002, 81.672], ["M9", 281.002, 83.672], ["M9", 281.002, 85.672], ["M9", 281.002, 87.672], ["M9", 281.002, 89.672], ["M9", 281.002, 91.672],
+    ["M9", 281.002, 175.672], ["M9", 281.002, 177.672], ["M9", 281.002, 179.672], ["M9", 281.002, 181.672], ["M9", 281.002, 183.672], ["M9", 281.002, 185.672], ["M9", 281.002, 187.672], ["M9", 281.002, 189.672], ["M9", 281.002, 191.672],
 ]
 sources.VSS = [
-    ["M9", 24.600, 83.672],
-    ["M9", 24.600, 183.672],
-    ["M9", 74.600, 33.672],
-    ["M9", 74.600, 133.672],
-    ["M9", 124.600, 83.672],
-    ["M9", 124.600, 183.672],
-    ["M9", 174.600, 33.672],
-    ["M9", 174.600, 133.672],
-    ["M9", 224.600, 83.672],
-    ["M9", 224.600, 183.672],
-    ["M9", 274.600, 33.672],
-    ["M9", 274.600, 133.672],
+    ["M9", 27.877, 75.672], ["M9", 27.877, 77.672], ["M9", 27.877, 79.672], ["M9", 27.877, 81.672], ["M9", 27.877, 83.672], ["M9", 27.877, 85.672], ["M9", 27.877, 87.672], ["M9", 27.877, 89.672], ["M9", 27.877, 91.672],
+    ["M9", 27.877, 175.672], ["M9", 27.877, 177.672], ["M9", 27.877, 179.672], ["M9", 27.877, 181.672], ["M9", 27.877, 183.672], ["M9", 27.877, 185.672], ["M9", 27.877, 187.672], ["M9", 27.877, 189.672], ["M9", 27.877, 191.672],
+    ["M9", 77.877, 25.672], ["M9", 77.877, 27.672], ["M9", 77.877, 29.672], ["M9", 77.877, 31.672], ["M9", 77.877, 33.672], ["M9", 77.877, 35.672], ["M9", 77.877, 37.672], ["M9", 77.877, 39.672], ["M9", 77.877, 41.672],
+    ["M9", 77.877, 125.672], ["M9", 77.877, 127.672], ["M9", 77.877, 129.672], ["M9", 77.877, 131.672], ["M9", 77.877, 133.672], ["M9", 77.877, 135.672], ["M9", 77.877, 137.672], ["M9", 77.877, 139.672], ["M9", 77.877, 141.672],
+    ["M9", 127.877, 75.672], ["M9", 127.877, 77.672], ["M9", 127.877, 79.672], ["M9", 127.877, 81.672], ["M9", 127.877, 83.672], ["M9", 127.877, 85.672], ["M9", 127.877, 87.672], ["M9", 127.877, 89.672], ["M9", 127.877, 91.672],
+    ["M9", 127.877, 175.672], ["M9", 127.877, 177.672], ["M9", 127.877, 179.672], ["M9", 127.877, 181.672], ["M9", 127.877, 183.672], ["M9", 127.877, 185.672], ["M9", 127.877, 187.672], ["M9", 127.877, 189.672], ["M9", 127.877, 191.672],
+    ["M9", 177.877, 25.672], ["M9", 177.877, 27.672], ["M9", 177.877, 29.672], ["M9", 177.877, 31.672], ["M9", 177.877, 33.672], ["M9", 177.877, 35.672], ["M9", 177.877, 37.672], ["M9", 177.877, 39.672], ["M9", 177.877, 41.672],
+    ["M9", 177.877, 125.672], ["M9", 177.877, 127.672], ["M9", 177.877, 129.672], ["M9", 177.877, 131.672], ["M9", 177.877, 133.672], ["M9", 177.877, 135.672], ["M9", 177.877, 137.672], ["M9", 177.877, 139.672], ["M9", 177.877, 141.672],
+    ["M9", 227.877, 75.672], ["M9", 227.877, 77.672], ["M9", 227.877, 79.672], ["M9", 227.877, 81.672], ["M9", 227.877, 83.672], ["M9", 227.877, 85.672], ["M9", 227.877, 87.672], ["M9", 227.877, 89.672], ["M9", 227.877, 91.672],
+    ["M9", 227.877, 175.672], ["M9", 227.877, 177.672], ["M9", 227.877, 179.672], ["M9", 227.877, 181.672], ["M9", 227.877, 183.672], ["M9", 227.877, 185.672], ["M9", 227.877, 187.672], ["M9", 227.877, 189.672], ["M9", 227.877, 191.672],
+    ["M9", 277.877, 25.672], ["M9", 277.877, 27.672], ["M9", 277.877, 29.672], ["M9", 277.877, 31.672], ["M9", 277.877, 33.672], ["M9", 277.877, 35.672], ["M9", 277.877, 37.672], ["M9", 277.877, 39.672], ["M9", 277.877, 41.672],
+    ["M9", 277.877, 125.672], ["M9", 277.877, 127.672], ["M9", 277.877, 129.672], ["M9", 277.877, 131.672], ["M9", 277.877, 133.672], ["M9", 277.877, 135.672], ["M9", 277.877, 137.672], ["M9", 277.877, 139.672], ["M9", 277.877, 141.672],
 ]
 
 # ------------------------------------------------------------------
@@ -86,6 +96,15 @@ reason = "the flow swaps the top's flops for scan flops after the floorplan and 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "lockup latches where the pclk flops join a chain of clk flops, so that each domain captures the shifted bit whatever the skew between the two trees"
+
+[[allow]]
+what   = "unread_input"
+names  = ["pprot", "pstrb[2]", "pstrb[3]", "pwdata[14]", "pwdata[15]",
+          "pwdata[16]", "pwdata[17]", "pwdata[18]", "pwdata[19]",
+          "pwdata[20]", "pwdata[21]", "pwdata[22]", "pwdata[23]",
+          "pwdata[24]", "pwdata[25]", "pwdata[26]", "pwdata[27]",
+          "pwdata[28]", "pwdata[29]", "pwdata[30]", "pwdata[31]"]
+reason = "APB inputs that the register map does not read: pprot is ignored, and no register has a field above bit 13, so byte strobes 2 and 3 and write data bits 14 to 31 select nothing"
 
 # ------------------------------------------------------------------
 # Crossings

@@ -59,7 +59,11 @@ array set ::env {
 # Power grid
 # ----------------------------------------------------------------------
 # M6 has one strap pair per band period, in the free tracks of both
-# rows. M9 pairs are placed on the bump columns by pdn.tcl.
+# rows. M8 and M9 straps are as wide as the layers allow (2 um) and
+# alternate between VDD and VSS every 3.125 um, because the drop from
+# each bump spreads through them alone. M9 pairs are placed on the bump
+# columns by pdn.tcl. A bump's landing pad covers BUMP_PAD um of its
+# strap, in um.
 array set ::env {
     PDN_M5_WIDTH        0.12
     PDN_M5_SPACING      0.072
@@ -70,15 +74,17 @@ array set ::env {
     PDN_M6_OFFSET       1.6
     PDN_M7_WIDTH        0.544
     PDN_M7_SPACING      0.128
-    PDN_M7_PITCH        10.8
+    PDN_M7_PITCH        5.4
     PDN_M7_OFFSET       2.0
-    PDN_M8_WIDTH        1.6
-    PDN_M8_SPACING      1.6
-    PDN_M8_PITCH        12.5
-    PDN_M9_WIDTH        1.6
-    PDN_M9_SPACING      1.6
-    PDN_M9_PITCH        25
+    PDN_M8_WIDTH        2.0
+    PDN_M8_SPACING      1.125
+    PDN_M8_PITCH        6.25
+    PDN_M9_WIDTH        2.0
+    PDN_M9_SPACING      1.125
+    PDN_M9_PITCH        6.25
     BUMP_PITCH          50
+    BUMP_PAD            16
+    BUMP_FEED_STEP      2
 }
 
 # ----------------------------------------------------------------------
@@ -88,4 +94,79 @@ array set ::env {
     MIN_ROUTING_LAYER   M2
     MAX_ROUTING_LAYER   M7
     PLACE_DENSITY       0.60
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+# The top's own chains take scan_in and scan_out from SCAN_FIRST_PORT
+# up. The scan ports are timed against the first clock, and the flops
+# of the others join one chain between lockup latches.
+array set ::env {
+    SCAN_CHAINS         8
+    SCAN_FIRST_PORT     32
+    SCAN_CLOCKS         {clk pclk}
+    SCAN_LOCKUP_CELL    DLLx1_ASAP7_75t_R
+}
+# First stages of synchronizers as name, first-stage part and the part
+# that names the second stage in its place.
+set ::env(SCAN_FIRST_STAGES) {
+    *_sync.meta*    .meta   .q
+    *_reset.stage   .stage  .rst_n_out
+}
+
+# ----------------------------------------------------------------------
+# Timing corners and modes, from the clock tree on
+# ----------------------------------------------------------------------
+array set ::env {
+    TIMING_CORNERS      {SS FF}
+    FUNC_SDC            constraints/rqp_top.func.sdc
+    SHIFT_SDC           constraints/rqp_top.shift.sdc
+}
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+# Clock wires are estimated on M5, where the trunks are routed. Port
+# registers may lie at most 30 ps from the mean arrival, in ps. The core
+# reset synchronizer is clocked EARLY_CLOCK_LEVELS above its leaf.
+array set ::env {
+    CTS_WIRE_LAYER      M5
+    CTS_ROOT_BUFFER     BUFx16f_ASAP7_75t_L
+    CTS_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+    CTS_MAX_SKEW        25
+    CTS_NDR             root_only
+    PORT_BUFFER         BUFx4_ASAP7_75t_L
+    EARLY_CLOCK_FLOPS   u_core_reset.*
+    EARLY_CLOCK_LEVELS  4
+}
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+# In ps. The hold margin covers extraction after routing and the flat
+# timing across the partitions, which reads a few ps worse.
+array set ::env {
+    SETUP_MARGIN        10
+    HOLD_MARGIN         15
+}
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+# The reserved M6 bands are obstructions, so M6 keeps what is left.
+array set ::env {
+    ROUTE_ADJUSTMENT    0.20
+    ROUTE_ADJUSTMENT_M6 0.0
+}
+
+# ----------------------------------------------------------------------
+# Fill and GDS
+# ----------------------------------------------------------------------
+# The kit ships no layout of its SRAM, which stays an empty cell, and
+# the partition's layout is merged in from its own GDS.
+array set ::env {
+    FILL_CELLS          {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
+                         FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
+    GDS_EMPTY_CELLS     {fakeram_256x128|rqp_part}
 }

@@ -97,8 +97,11 @@ pdngen
 # ----------------------------------------------------------------------
 # Bump list
 # ----------------------------------------------------------------------
-# Each bump feeds the centre line of the nearest M9 strap of its net,
-# found among the straps that pdngen drew.
+# Each bump lands on the nearest M9 strap of its net, found among the
+# straps that pdngen drew, over the length of its pad. The pad is given
+# as points on the strap's centre line, BUMP_FEED_STEP apart, because the
+# drop analysis feeds a net at points and M9 is thin enough that a
+# single point overstates the drop near every bump.
 proc m9_strap_centres {net_name} {
     global block
     set centres {}
@@ -131,7 +134,11 @@ for {set column 0} {$column < $bump_columns} {incr column} {
         set x [expr {$bump_x0 + $column * $bump_pitch}]
         set y [expr {$bump_y0 + $row * $bump_pitch}]
         set strap_x [microns [nearest [expr {round($x * $dbu)}] [dict get $strap_centres $net]]]
-        dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap_x $y]
+        set half_pad [expr {$::env(BUMP_PAD) / 2.0}]
+        for {set offset -$half_pad} {$offset <= $half_pad + 1e-6} \
+                {set offset [expr {$offset + $::env(BUMP_FEED_STEP)}]} {
+            dict lappend feeds $net [format {["M9", %.3f, %.3f]} $strap_x [expr {$y + $offset}]]
+        }
     }
 }
 

@@ -117,13 +117,17 @@ proc edge_shapes {edge layer_name} {
     return $shapes
 }
 
+# A shape that ends within a micron of a pin's inner end counts too,
+# because a strap can stop short of the edge at its last via, and a
+# pin on its track would then break the end-of-line spacing.
 proc edge_reached {edge x_min y_min x_max y_max} {
-    global die_box pin_length
+    global die_box pin_length dbu
+    set reach [expr {$pin_length + round(1.0 * $dbu)}]
     switch $edge {
-        west  {return [expr {$x_min <= [$die_box xMin] + $pin_length}]}
-        east  {return [expr {$x_max >= [$die_box xMax] - $pin_length}]}
-        south {return [expr {$y_min <= [$die_box yMin] + $pin_length}]}
-        north {return [expr {$y_max >= [$die_box yMax] - $pin_length}]}
+        west  {return [expr {$x_min <= [$die_box xMin] + $reach}]}
+        east  {return [expr {$x_max >= [$die_box xMax] - $reach}]}
+        south {return [expr {$y_min <= [$die_box yMin] + $reach}]}
+        north {return [expr {$y_max >= [$die_box yMax] - $reach}]}
     }
 }
 

@@ -20,6 +20,14 @@ set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 buffer_ports
 global_placement -timing_driven -routability_driven -density $::env(PLACE_DENSITY)
 global_connect
+
+# ----------------------------------------------------------------------
+# Scan chains
+# ----------------------------------------------------------------------
+source $flow_dir/scan.tcl
+scan_stitch_chains $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \
+    $::env(SCAN_FIRST_STAGES) $::env(SCAN_LOCKUP_CELL) $results_dir/scan_chains.txt
+buffer_ports -inputs
 write_db $results_dir/global_place.odb
 
 # ----------------------------------------------------------------------

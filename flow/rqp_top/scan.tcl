@@ -1,0 +1,333 @@
+# ======================================================================
+# scan.tcl : scan flops and own chains of the top
+# ======================================================================
+# The kit's SDFHx has QN only, as the DFFHQNx that it replaces, so the
+# shift path from SI to QN inverts at every stage.
+
+proc scan_port_net {name} {
+    set block [ord::get_db_block]
+    set bterm [$block findBTerm $name]
+    set net [$bterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create $block $name]
+        $bterm connect $net
+    }
+    return $net
+}
+
+proc scan_output_net {inst} {
+    set iterm [$inst findITerm QN]
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+        set net [odb::dbNet_create [ord::get_db_block] [$inst getName]_qn]
+        $iterm connect $net
+    }
+    return $net
+}
+
+# Tie cells, and the buffers behind them, that drive nothing after an
+# edit are removed with their nets.
+proc scan_drop_idle_ties {} {
+    set block [ord::get_db_block]
+    set removed 1
+    while {$removed} {
+        set removed 0
+        foreach inst [$block getInsts] {
+            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+                continue
+            }
+            set outputs {}
+            set idle 1
+            foreach iterm [$inst getITerms] {
+                if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} {
+                    continue
+                }
+                set net [$iterm getNet]
+                if {$net ne "NULL"} {
+                    lappend outputs $iterm
+                    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+                        set idle 0
+                    }
+                }
+            }
+            if {!$idle} {
+                continue
+            }
+            foreach iterm $outputs {
+                set net [$iterm getNet]
+                $iterm disconnect
+                odb::dbNet_destroy $net
+            }
+            odb::dbInst_destroy $inst
+            set removed 1
+        }
+    }
+}
+
+# ----------------------------------------------------------------------
+# Flop swap, after the floorplan
+# ----------------------------------------------------------------------
+# Each DFFHQNx becomes the SDFHx of the same drive and threshold under
+# the same name. SE of every scan flop and clock gate goes to scan_en.
+# The gates that synthesis inferred have SE tied low, and would stop
+# the clock of their flops while shifting.
+proc scan_swap_flops {} {
+    set db     [ord::get_db]
+    set block  [ord::get_db_block]
+    set enable [scan_port_net scan_en]
+
+    set flops 0
+    foreach inst [$block getInsts] {
+        if {![regexp {^DFFHQNx(\d)_ASAP7_75t_(\w+)$} [[$inst getMaster] getName] -> size vt]} {
+            continue
+        }
+        set name [$inst getName]
+        set nets {}
+        foreach pin {D CLK QN} {
+            dict set nets $pin [[$inst findITerm $pin] getNet]
+        }
+        lassign [$inst getLocation] x y
+        set status [$inst getPlacementStatus]
+        odb::dbInst_destroy $inst
+        set scan [odb::dbInst_create $block [$db findMaster SDFHx${size}_ASAP7_75t_$vt] $name]
+        if {$status ne "NONE"} {
+            $scan setLocation $x $y
+            $scan setPlacementStatus $status
+        }
+        dict for {pin net} $nets {
+            if {$net ne "NULL"} {
+                [$scan findITerm $pin] connect $net
+            }
+        }
+        [$scan findITerm SE] connect $enable
+        incr flops
+    }
+
+    set gates 0
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set iterm [$inst findITerm SE]
+        if {[$iterm getNet] eq $enable} {
+            continue
+        }
+        $iterm disconnect
+        $iterm connect $enable
+        incr gates
+    }
+    scan_drop_idle_ties
+    utl::info FLW 40 "$flops flops swapped for scan flops, $gates more clock gates on scan_en."
+}
+
+# ----------------------------------------------------------------------
+# Chain order
+# ----------------------------------------------------------------------
+# A loop through a group of flops runs east along the lower half and
+# back west along the upper half, so that both ends lie at the west.
+proc scan_loop {entries} {
+    set middle [expr {[llength $entries] / 2}]
+    set out  [lsort -integer -increasing -index 1 [lrange $entries 0 [expr {$middle - 1}]]]
+    set back [lsort -integer -decreasing -index 1 [lrange $entries $middle end]]
+    return [lmap entry [concat $out $back] {lindex $entry 0}]
+}
+
+proc scan_entries {flops} {
+    set entries {}
+    foreach inst $flops {
+        lassign [$inst getLocation] x y
+        lappend entries [list $inst $x $y]
+    }
+    return [lsort -integer -index 2 $entries]
+}
+
+# The second stage of a synchronizer follows its first stage in the
+# chain, so no chain ends on a first stage and the first stage feeds
+# only its own second stage while shifting is off.
+proc scan_keep_synchronizers {order first_stage_patterns} {
+    set by_stem {}
+    foreach inst $order {
+        dict set by_stem [lindex [split [$inst getName] \$] 0] $inst
+    }
+    set pairs {}
+    foreach inst $order {
+        set stem [lindex [split [$inst getName] \$] 0]
+        foreach {pattern first second} $first_stage_patterns {
+            if {![string match $pattern $stem]} {
+                continue
+            }
+            set partner_stem [string map [list $first $second] $stem]
+            if {[dict exists $by_stem $partner_stem]} {
+                dict set pairs $inst [dict get $by_stem $partner_stem]
+            }
+        }
+    }
+    set followers [dict values $pairs]
+    set result {}
+    foreach inst $order {
+        if {$inst in $followers} {
+            continue
+        }
+        lappend result $inst
+        if {[dict exists $pairs $inst]} {
+            lappend result [dict get $pairs $inst]
+        }
+    }
+    return $result
+}
+
+proc scan_first_stage {inst first_stage_patterns} {
+    set stem [lindex [split [$inst getName] \$] 0]
+    foreach {pattern first second} $first_stage_patterns {
+        if {[string match $pattern $stem]} {
+            return 1
+        }
+    }
+    return 0
+}
+
+# ----------------------------------------------------------------------
+# Lockup latch
+# ----------------------------------------------------------------------
+# A latch that is open while the clock of the flop before it is low
+# holds the shifted bit for half a period, so the next clock domain
+# captures it whatever the skew between the two trees.
+proc scan_lockup {after name master_name} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $master_name]
+    set latch  [odb::dbInst_create $block $master $name]
+    lassign [$after getLocation] x y
+    $latch setLocation $x $y
+    $latch setPlacementStatus PLACED
+    [$latch findITerm CLK] connect [[$after findITerm CLK] getNet]
+    [$latch findITerm D] connect [scan_output_net $after]
+    set net [odb::dbNet_create $block ${name}_q]
+    [$latch findITerm Q] connect $net
+    return $latch
+}
+
+# ----------------------------------------------------------------------
+# Chain stitching, after global placement
+# ----------------------------------------------------------------------
+# Flops of the first clock are cut into stripes from south to north,
+# one chain each. The flops of every other clock sit in the middle of
+# the northmost chain between lockup latches, so that each scan port
+# meets a flop of the first clock, against which the ports are timed.
+# The chains are of equal length.
+proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_cell report_file} {
+    set block [ord::get_db_block]
+
+    set domains {}
+    set assigned {}
+    foreach clock $clocks {
+        set members {}
+        foreach cell [all_registers -clock $clock -cells] {
+            set inst [$block findInst [get_full_name $cell]]
+            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+                lappend members $inst
+                dict set assigned $inst 1
+            }
+        }
+        dict set domains $clock $members
+    }
+    foreach inst [$block getInsts] {
+        if {[string match SDFH* [[$inst getMaster] getName]] && ![dict exists $assigned $inst]} {
+            utl::error FLW 41 "Scan flop [$inst getName] has no clock of the list $clocks."
+        }
+    }
+
+    set main [scan_entries [dict get $domains [lindex $clocks 0]]]
+    set guests 0
+    foreach clock [lrange $clocks 1 end] {
+        incr guests [llength [dict get $domains $clock]]
+    }
+    set length [expr {([llength $main] + $guests + $chains - 1) / $chains}]
+    if {$length <= $guests} {
+        utl::error FLW 42 "Chains of $length flops leave no room around $guests flops of other clocks."
+    }
+
+    set orders {}
+    for {set chain 0} {$chain < $chains - 1} {incr chain} {
+        set stripe [lrange $main [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        lappend orders [scan_keep_synchronizers [scan_loop $stripe] $first_stage_patterns]
+    }
+
+    # The last chain leaves its first clock for each other clock and
+    # returns, with a lockup latch at every change.
+    set order [scan_keep_synchronizers \
+        [scan_loop [lrange $main [expr {($chains - 1) * $length}] end]] $first_stage_patterns]
+    set middle [expr {[llength $order] / 2}]
+    if {[scan_first_stage [lindex $order [expr {$middle - 1}]] $first_stage_patterns]} {
+        incr middle
+    }
+    set last [lrange $order 0 [expr {$middle - 1}]]
+    set lockups 0
+    foreach clock [lrange $clocks 1 end] {
+        set flops [scan_keep_synchronizers [scan_loop [scan_entries [dict get $domains $clock]]] \
+                       $first_stage_patterns]
+        lappend last [scan_lockup [lindex $last end] scan_lockup_$lockups $lockup_cell]
+        incr lockups
+        lappend last {*}$flops
+        lappend last [scan_lockup [lindex $flops end] scan_lockup_$lockups $lockup_cell]
+        incr lockups
+    }
+    lappend last {*}[lrange $order $middle end]
+    lappend orders $last
+
+    set report [open $report_file w]
+    puts $report [format "%-6s %6s %8s  %s" port flops lockups last]
+    set port_index $first_port
+    foreach order $orders {
+        set source [scan_port_net "scan_in\[$port_index\]"]
+        set flops 0
+        set latches 0
+        foreach inst $order {
+            if {[$inst getMaster] eq [[ord::get_db] findMaster $lockup_cell]} {
+                # The latch already takes the flop before it.
+                set source [[$inst findITerm Q] getNet]
+                incr latches
+                continue
+            }
+            set si [$inst findITerm SI]
+            if {[$si getNet] ne "NULL"} {
+                $si disconnect
+            }
+            $si connect $source
+            set source [scan_output_net $inst]
+            incr flops
+        }
+
+        # The tie from synthesis is cut off and removed. A port buffer
+        # in front of the port stays and takes the chain's end.
+        set port [$block findBTerm "scan_out\[$port_index\]"]
+        set port_net [$port getNet]
+        set port_buffer NULL
+        if {$port_net ne "NULL"} {
+            foreach iterm [$port_net getITerms] {
+                if {[$iterm isOutputSignal] &&
+                    [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+                    set port_buffer [$iterm getInst]
+                }
+            }
+        }
+        if {$port_buffer ne "NULL"} {
+            set input [$port_buffer findITerm A]
+            $input disconnect
+            $input connect $source
+        } else {
+            if {$port_net ne "NULL"} {
+                foreach iterm [$port_net getITerms] {
+                    $iterm disconnect
+                }
+                $port disconnect
+                odb::dbNet_destroy $port_net
+            }
+            $port connect $source
+        }
+
+        puts $report [format "%-6d %6d %8d  %s" $port_index $flops $latches [[lindex $order end] getName]]
+        incr port_index
+    }
+    close $report
+    scan_drop_idle_ties
+}
