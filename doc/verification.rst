@@ -32,6 +32,12 @@ Scan shift              ``check-scan-part``,        Placed partition netlist (8 
                         ``check-scan-top``          netlist with the partition's (40 chains)
 Top floorplan           ``check-floorplan-top``     Placed top DEF, partition abstract, layout  0 faults
                                                     and M6 band settings
+Power ratios            ``power-part``,             Sign-off power reports of the full-load,    15%, 40%
+                        ``power-top``               quarter-rate and idle runs
+Memory test on          ``check-mbist-part``,       Final partition netlist in the top RTL,     both runs
+netlists                ``check-mbist-top``         final top netlist with the partition's
+Flat timing             ``check-flat-timing``       Final top and partition netlists, SS and    0 ps slack
+                                                    FF SPEF of each level, both modes' SDC
 ======================  ==========================  ==========================================  ==========
 
 1.1 SLVT Share
@@ -96,3 +102,49 @@ The kit provides behavioural cell models for RVT only. The scripts write
 copies of them under the LVT and SLVT names into the build folder, because
 the three libraries differ only in timing. Timing checks are off, and the
 SRAM macro is the project's model ``tb/models/fakeram_256x128.sv``.
+
+1.5 Power Ratios
+----------------
+
+The power figures come from the sign-off command's own power check, run
+once for each workload on the final netlist with the testbench's activity.
+``signoff/rqp_part.toml`` takes the bench run ``test=$workload``, and
+``make power-part`` sets the variable ``workload`` to ``workload``,
+``quarter`` and ``idle`` in turn, each run with its own output folder
+``build/power/part_WORKLOAD``. The activity is counted only over the steady part of
+each run, between the times in ns that the run must print as
+``FIGURE power_from_ns`` and ``FIGURE power_to_ns``. The windows are listed
+below.
+
+=================  ==========================================  ========================================
+Run                Window opens                                Window closes
+=================  ==========================================  ========================================
+``test=workload``  First activation beat of token 0 accepted   Last activation beat of token 5 accepted
+``test=quarter``   First activation beat of token 0 accepted   Last activation beat of token 7 accepted
+``test=idle``      Start of the idle stream, after two tokens  End of the idle stream
+=================  ==========================================  ========================================
+
+``scripts/power_ratios.py`` reads the three ``report.json`` files. The
+standard-cell power of a run is its ``power_mw`` less its
+``macro_power_mw``, which holds the SRAM macros' Liberty power and the
+4.5 mW that the configuration adds to each macro in every workload. The
+script prints the three figures and the ratios of idle and quarter rate to
+full load, and fails above 15% or 40%, on a missing figure, or on a report
+whose power check did not pass. ``tests/test_power_ratios.py`` shows it
+failing on the small reports ``tests/cases/power_*.json``.
+
+1.6 Memory Test on Netlists
+---------------------------
+
+``scripts/mbist_netlist.py`` runs the testbench's ``+test=bist`` and
+``+test=bist_fault`` with the given final netlists in place of the RTL of
+the modules that they define, with the kit's cell models and the SRAM model
+of the testbench. The ``bist_fault`` run takes the copy with bit 37 stuck at
+1, and both runs must end with ``BENCH PASS``. ``check-mbist-part`` places
+the partition's netlist in all four partitions of the top RTL, and
+``check-mbist-top`` adds the top's netlist. The option ``--stuck-model``
+gives the ``bist`` run the stuck copy as well, and that run must then fail.
+On the final partition netlist it did, with 194 of its 521 checks failed,
+2 of them in the test started while idle.
+No pytest test covers the script, because a run needs final netlists, which
+are not kept in the repository.

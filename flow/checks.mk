@@ -88,3 +88,56 @@ TOP_PART_LEF   ?= build/rqp_part/views/rqp_part.lef
 check-floorplan-top: | $(CHECKS_DIR)
 	python3 scripts/check_top_floorplan.py --def $(TOP_LAYOUT) --config flow/rqp_top/config.tcl \
 	  --bands flow/common/m6_bands.tcl --lef $(TOP_PART_LEF) $(REPORT)
+
+# ----------------------------------------------------------------------
+# Power of the three workloads
+# ----------------------------------------------------------------------
+POWER_DIR      ?= build/power
+POWER_RUNS      = workload quarter idle
+
+.PHONY: power-part power-top
+
+# The runs go one after another, because each simulates the bench on the
+# whole final netlist. Their exit status is not taken here: the ratio check
+# reads each report and fails on a run whose power check did not pass.
+power-part power-top: power-%: | $(CHECKS_DIR)
+	for run in $(POWER_RUNS); do \
+	  rm -rf $(POWER_DIR)/$*_$$run; \
+	  signoff run signoff/rqp_$*.toml --only power -D workload=$$run -j $(THREADS) \
+	    --out $(POWER_DIR)/$*_$$run || true; \
+	done
+	python3 scripts/power_ratios.py --full $(POWER_DIR)/$*_workload/report.json \
+	  --quarter $(POWER_DIR)/$*_quarter/report.json --idle $(POWER_DIR)/$*_idle/report.json $(REPORT)
+
+# ----------------------------------------------------------------------
+# Memory test on the final netlists
+# ----------------------------------------------------------------------
+FINAL_PART_NETLIST ?= build/rqp_part/final/rqp_part.v
+FINAL_TOP_NETLIST  ?= build/rqp_top/final/rqp_top.v
+
+.PHONY: check-mbist-part check-mbist-top
+
+check-mbist-part: MBIST_NETLISTS = $(FINAL_PART_NETLIST)
+check-mbist-top:  MBIST_NETLISTS = $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
+
+check-mbist-part check-mbist-top: | $(CHECKS_DIR)
+	python3 scripts/mbist_netlist.py $(MBIST_NETLISTS) --simulator $(CHECK_SIM) \
+	  --out $(CHECKS_DIR)/$@ $(REPORT)
+
+# ----------------------------------------------------------------------
+# Flat timing across the hierarchy
+# ----------------------------------------------------------------------
+# Each parasitics folder holds SS.spef and FF.spef, as the sign-off
+# command extracts them for its own timing.
+FLAT_DIR       ?= build/flat
+FLAT_TOP_SPEF  ?= build/signoff/rqp_top/parasitics
+FLAT_PART_SPEF ?= build/signoff/rqp_part/parasitics
+
+.PHONY: check-flat-timing
+
+check-flat-timing: | $(CHECKS_DIR)
+	python3 scripts/flat_timing.py --router "$(FLAT_TIMING_RUN)" --out $(FLAT_DIR) \
+	  --platform $(FLOW_HOME)/platforms/asap7 \
+	  --top-netlist $(FINAL_TOP_NETLIST) --part-netlist $(FINAL_PART_NETLIST) \
+	  --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
+	  --sdc func=constraints/rqp_top.func.sdc --sdc shift=constraints/rqp_top.shift.sdc $(REPORT)

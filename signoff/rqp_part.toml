@@ -42,9 +42,19 @@ model = ["tb/models/fakeram_256x128.sv"]
 # ------------------------------------------------------------------
 # Power and drop
 # ------------------------------------------------------------------
-# The drop limit is judged with every SRAM accessed in every cycle, at
-# the figure that the specification gives for that case.
+# The power runs set the workload to each of the bench runs workload,
+# quarter and idle in turn.
+[vars]
+workload = "workload"
+
+# Activity is counted over the steady part of the run only, between two
+# times that the bench prints. The drop limit is judged with every SRAM
+# accessed in every cycle, at the figure that the specification gives
+# for that case.
 [power]
+workload = "test=$workload"
+from_ns  = "power_from_ns"
+to_ns    = "power_to_ns"
 macro_mw.fakeram_256x128 = 4.5
 
 # ------------------------------------------------------------------

@@ -1066,7 +1066,10 @@ module rqp_tb;
     wait_coef_done(4000, "set 0");
     act_send(slot, 0, count);
     wait_admitted(1, 2000, "token 0");
+    $display("FIGURE power_from_ns %.1f", $realtime);
     coef_send(slot, 1, 1);
+    wait_act_done(count * case_d[slot] + 4000, "workload input");
+    $display("FIGURE power_to_ns %.1f", $realtime);
     wait_drained(count * case_d[slot] + 8000, "workload");
     wait_coef_done(100, "set 1");
     check(tokens_out == count, $sformatf("%0d of %0d tokens left", tokens_out, count));
@@ -1111,6 +1114,10 @@ module rqp_tb;
     wait_coef_done(4000, "set 0");
     act_pace <= 8'd8;
     act_send(slot, 0, count);
+    wait_admitted(1, 2000, "token 0");
+    $display("FIGURE power_from_ns %.1f", $realtime);
+    wait_act_done(count * 2 * case_d[slot] + 4000, "quarter-rate input");
+    $display("FIGURE power_to_ns %.1f", $realtime);
     wait_drained(count * 2 * case_d[slot] + 6000, "quarter rate");
     check(tokens_out == count, $sformatf("%0d of %0d tokens left", tokens_out, count));
     if (count > 1)
@@ -1154,6 +1161,8 @@ module rqp_tb;
     check(tokens_out == 2 && out_queue.size() == 0, "no output during idle");
     $display("  idle window %.1f ns to %.1f ns, %0d cycles, %0d register rounds",
              start_ns, $realtime, cycle - start, rounds);
+    $display("FIGURE power_from_ns %.1f", start_ns);
+    $display("FIGURE power_to_ns %.1f", $realtime);
     group_end();
 
     group_begin("token after idle");
