@@ -40,6 +40,10 @@ step equiv-part     make equiv-part
 step early-part     make early-part
 step early-top      make early-top
 
+# Top placed on the routed partition, with its floorplan check
+step place-top      make views-part place-top THREADS=8
+step floorplan-top  make check-floorplan-top
+
 # Own checks on the RTL and the placed partition
 step own-checks     make check-slvt-part check-scan-part check-sram-enable check-scale-loop check-reset-x
 
