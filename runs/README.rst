@@ -9,11 +9,31 @@ Runs
 
 Every layout run that decided something is listed below, with its record
 where one exists. Timing is at SS (setup) and FF or SS as stated (hold), in
-ps; placed figures use ideal clocks and estimated wires.
+ps; placed figures use ideal clocks and estimated wires. Routed figures
+are on extracted wires (part-route-1 on global routes), and where a
+sign-off run judged the layout they are its own, over both modes and all
+corners. Cell area counts standard cells and taps, without the SRAMs.
+The record of part-cts-2 is part of part-signoff-1.
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 part-place-1    rqp_part   detailed place    +29.6     0        n/a        n/a       n/a    3,651
 top-place-1     rqp_top    detailed place    +48.7     0        -21.9      0         n/a    n/a
+part-route-1    rqp_part   detailed route    +22.3     0        +15.0      53        0      4,198
+part-route-2    rqp_part   detailed route    +23.0     0        +16.5      5         0      4,214
+part-route-3    rqp_part   detailed route    +20.2     0        +15.0      1         0      not kept
+part-signoff-1  rqp_part   GDS, sign-off     +28.9     0        +14.2      0         0      4,210
+part-cts-2      rqp_part   GDS, timing only  +36.6     0        +14.0      0         0      4,168
+part-signoff-2  rqp_part   GDS, sign-off     +36.6     0        +14.0      0         0      4,168
+part-signoff-3  rqp_part   GDS, sign-off     +24.5     0        +14.1      0         0      4,164
+top-scan-1      rqp_top    clock tree        -3542.4   -6904.6  -7.0       n/a       n/a    n/a
+top-cts-1       rqp_top    GDS               +23.6     0        -58.8      0         0      n/a
+top-route-1     rqp_top    GDS               +16.6     0        -39.6      0         0      2,125
+top-signoff-1   rqp_top    GDS, sign-off     +6.2      0        -42.5      0         0      2,033
+top-signoff-2   rqp_top    GDS, sign-off     +1.9      0        -39.4      0         0      2,075
+top-signoff-3   rqp_top    GDS, sign-off     +7.3      0        -43.8      0         0      2,108
+top-signoff-4   rqp_top    GDS, sign-off     +33.9     0        +16.9      0         0      2,116
+top-signoff-5   rqp_top    GDS, DRC, LVS     +33.9     0        +16.9      0         0      2,116
+part-signoff-4  rqp_part   GDS, sign-off     +26.6     0        +16.0      0         0      4,167
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -1,15 +1,17 @@
 name,figure,value
 rqp_part,bench_lanes,16
+rqp_part,bench_power_from_ns,1331.6
+rqp_part,bench_power_to_ns,22981.9
 rqp_part,bench_token_cycles,4096
-rqp_part,cell_area_um2,4099.52
-rqp_part,core_area_um2,13078.6
-rqp_part,die_area_um2,13078.6
+rqp_part,cell_area_um2,4166.56
+rqp_part,core_area_um2,13392.1
+rqp_part,die_area_um2,13392.1
 rqp_part,excepted_endpoints,0
 rqp_part,exceptions,2
-rqp_part,hold_slack_ns,0.014123
+rqp_part,hold_slack_ns,0.016019
 rqp_part,period_ns,0.8888
-rqp_part,power_mw,40.1464
-rqp_part,setup_slack_ns,0.024477
-rqp_part,synth_cells,19080
+rqp_part,power_mw,41.2379
+rqp_part,setup_slack_ns,0.026631
+rqp_part,synth_cells,19133
 rqp_part,timed_endpoints,22466
-rqp_part,wire_length_um,156387
+rqp_part,wire_length_um,154214
