@@ -4,9 +4,9 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all ci test vectors bench signoff signoff-part signoff-top early-part early-top
+.PHONY: all ci test vectors bench signoff signoff-part signoff-top signoff-checks early-part early-top
 
-all: place-part place-top
+all: final-part views-part final-top
 
 # ------------------------------------------------------------------
 # Partition flow, top flow, tools
@@ -31,13 +31,24 @@ test:
 bench:
 	signoff run signoff/rqp_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
-signoff-part:
+# Both levels from a clean checkout to GDS, each level's whole sign-off
+# run, then the project's own checks on the final layouts.
+FINAL_CHECK_VARS = PART_NETLIST=$(BUILD)/rqp_part/final/rqp_part.v PART_LAYOUT=$(BUILD)/rqp_part/final/rqp_part.def \
+                   TOP_NETLIST=$(BUILD)/rqp_top/final/rqp_top.v TOP_LAYOUT=$(BUILD)/rqp_top/final/rqp_top.def
+
+signoff-part: final-part views-part
 	signoff run signoff/rqp_part.toml
 
-signoff-top: signoff-part
+signoff-top: signoff-part final-top
 	signoff run signoff/rqp_top.toml
 
-signoff: signoff-top
+signoff-checks: signoff-top
+	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
+	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/final/rqp_top.v
+	$(MAKE) checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
+	  power-part power-top $(FINAL_CHECK_VARS)
+
+signoff: signoff-checks
 
 early-part: place-part
 	signoff run signoff/rqp_part.toml --early $(BUILD)/rqp_part/place/rqp_part.def --out $(BUILD)/signoff/early_part
