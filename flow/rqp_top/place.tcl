@@ -28,6 +28,7 @@ source $flow_dir/scan.tcl
 scan_stitch_chains $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \
     $::env(SCAN_FIRST_STAGES) $::env(SCAN_LOCKUP_CELL) $results_dir/scan_chains.txt
 buffer_ports -inputs
+global_connect
 write_db $results_dir/global_place.odb
 
 # ----------------------------------------------------------------------
