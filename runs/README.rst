@@ -36,4 +36,5 @@ top-signoff-3   rqp_top    GDS, sign-off     +7.3      0        -43.8      0    
 top-signoff-4   rqp_top    GDS, sign-off     +33.9     0        +16.9      0         0      2,116
 top-signoff-5   rqp_top    GDS, DRC, LVS     +33.9     0        +16.9      0         0      2,116
 part-signoff-4  rqp_part   GDS, sign-off     +26.6     0        +16.0      0         0      4,167
+top-signoff-6   rqp_top    GDS, sign-off     +33.9     0        +16.9      0         0      2,116
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
