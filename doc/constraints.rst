@@ -129,19 +129,20 @@ The height is the smallest multiple of the 8.64 um band period (section
 6.3) that holds an SRAM, its halo and a band of at least 14 um of rows.
 That is 12 periods, or 103.68 um, leaving a band of 18.18 um.
 
-The width follows from the synthesized cell area at 52% utilization of
+The width follows from the synthesized cell area at 50% utilization of
 the core free of macros and halos. Each flop is counted at the area of
-the scan flop that replaces it. For the current netlist the figures are
-these.
+the scan flop that replaces it. Taps and placement repair add about two
+points, so the placed partition lands at the 52% target (51.9% in run
+part-signoff-4). For the current netlist the figures are these.
 
 =================================================== ==============
 Quantity                                            Value
 =================================================== ==============
-Cell area, scan flops counted                       3,490.7 um2
-Free core area at 52%                               6,712.9 um2
+Cell area, scan flops counted                       3,502.4 um2
+Free core area at 50%                               7,004.8 um2
 SRAM footprint with halos (74.38 x 85.5 um)         6,359.5 um2
-Width, (6,712.9 + 6,359.5) / 103.68                 126.08 um
-Width on a 0.432 um grid (8 sites, 9 M5 tracks)     126.144 um
+Width, (7,004.8 + 6,359.5) / 103.68                 128.90 um
+Width on a 0.432 um grid (8 sites, 9 M5 tracks)     129.168 um
 =================================================== ==============
 
 6.2 Macros and Channels

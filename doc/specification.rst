@@ -164,7 +164,7 @@ synthesized to 24,343 cells at 16 lanes and 20,938 at 8, so fewer lanes only
 move the count further from the plan. No logic is added to reach the
 estimate. The whole block holds about 88,000 placed cells (four partitions of
 20,141 and the top's own) against the 113,000 of the requirements, and the
-partition outline is set from this count (126.1 x 103.7 um).
+partition outline is set from this count (129.2 x 103.7 um).
 
 4. Partition
 ============
