@@ -46,7 +46,7 @@ signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/final/rqp_top.v
 	$(MAKE) checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
-	  power-part power-top $(FINAL_CHECK_VARS)
+	  power-part power-top power-block $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks
 

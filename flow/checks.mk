@@ -141,3 +141,17 @@ check-flat-timing: | $(CHECKS_DIR)
 	  --top-netlist $(FINAL_TOP_NETLIST) --part-netlist $(FINAL_PART_NETLIST) \
 	  --top-spef $(FLAT_TOP_SPEF) --part-spef $(FLAT_PART_SPEF) \
 	  --sdc func=constraints/rqp_top.func.sdc --sdc shift=constraints/rqp_top.shift.sdc $(REPORT)
+
+# ----------------------------------------------------------------------
+# Power ratios of the whole block
+# ----------------------------------------------------------------------
+# The top's own cells and four copies of the partition's, each from its own
+# level's run of the same workload.
+.PHONY: power-block
+
+power-block: | $(CHECKS_DIR)
+	python3 scripts/power_ratios.py --full $(POWER_DIR)/top_workload/report.json \
+	  --quarter $(POWER_DIR)/top_quarter/report.json --idle $(POWER_DIR)/top_idle/report.json \
+	  --blocks 4 --block-full $(POWER_DIR)/part_workload/report.json \
+	  --block-quarter $(POWER_DIR)/part_quarter/report.json \
+	  --block-idle $(POWER_DIR)/part_idle/report.json $(REPORT)

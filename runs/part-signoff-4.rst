@@ -2,9 +2,9 @@
 .. part-signoff-4.rst : slew on the scan enable tree, first pass
 .. ======================================================================
 
-===================================================
+====================================================
 Partition run part-signoff-4: scan enable slew, PASS
-===================================================
+====================================================
 
 1. Result
 =========

@@ -41,6 +41,10 @@ def main():
     parser.add_argument("--full", required=True, help="report.json of the full-load run")
     parser.add_argument("--quarter", required=True, help="report.json of the quarter-rate run")
     parser.add_argument("--idle", required=True, help="report.json of the idle run")
+    parser.add_argument("--blocks", type=int, default=0, help="copies of a hardened block to add to each run")
+    parser.add_argument("--block-full", help="report.json of the block's full-load run")
+    parser.add_argument("--block-quarter", help="report.json of the block's quarter-rate run")
+    parser.add_argument("--block-idle", help="report.json of the block's idle run")
     parser.add_argument("--idle-limit", type=float, default=15.0, help="idle over full load, percent")
     parser.add_argument("--quarter-limit", type=float, default=40.0, help="quarter rate over full load, percent")
     arguments = parser.parse_args()
@@ -56,6 +60,19 @@ def main():
         cells[name], total, macros, run = found
         print(f"power ratios: {name:8s} {cells[name]:8.3f} mW standard cells ({total:.3f} mW total, "
               f"{macros:.3f} mW macros), run {run}, {path}")
+        if arguments.blocks:
+            # A hardened block counts among the macros of its level, so its
+            # own standard cells are added from its own run of the workload.
+            block_path = getattr(arguments, f"block_{name}")
+            block = standard_cell_power(block_path) if block_path else f"no block report for {name}"
+            if isinstance(block, str):
+                print(f"power ratios: {name:8s} {block} FAIL")
+                faults += 1
+                del cells[name]
+                continue
+            cells[name] += arguments.blocks * block[0]
+            print(f"power ratios: {name:8s} {cells[name]:8.3f} mW standard cells with {arguments.blocks} blocks "
+                  f"of {block[0]:.3f} mW, {block_path}")
 
     if cells.get("full", 0) <= 0:
         print("power ratios: no standard-cell power at full load FAIL")

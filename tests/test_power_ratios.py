@@ -30,3 +30,26 @@ def test_missing_macro_figure_fails():
     assert result.returncode == 1
     assert "no figure macro_power_mw FAIL" in result.stdout
     assert result.stdout.rstrip().endswith("FAIL")
+
+
+def block_ratios(block_idle):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "power_ratios.py"),
+                           "--full", CASES / "power_full.json", "--quarter", CASES / "power_quarter.json",
+                           "--idle", CASES / "power_idle_high.json", "--blocks", "4",
+                           "--block-full", CASES / "power_full.json",
+                           "--block-quarter", CASES / "power_quarter.json",
+                           "--block-idle", CASES / block_idle],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def test_blocks_add_to_each_workload():
+    result = block_ratios("power_idle_high.json")
+    assert result.returncode == 1
+    assert "idle / full 20.0% (limit 15%) FAIL" in result.stdout
+    assert "with 4 blocks" in result.stdout
+
+
+def test_missing_block_report_fails():
+    result = block_ratios("power_idle_missing.json")
+    assert result.returncode == 1
+    assert "no figure macro_power_mw FAIL" in result.stdout
