@@ -4,7 +4,7 @@
 SHELL := /bin/bash
 BUILD := build
 
-.PHONY: all ci test vectors bench signoff signoff-part signoff-top signoff-checks early-part early-top
+.PHONY: all ci test vectors bench signoff signoff-part signoff-top signoff-checks early-part early-top handoff
 
 all: final-part views-part final-top
 
@@ -55,6 +55,22 @@ early-part: place-part
 
 early-top: synth-top
 	signoff run signoff/rqp_top.toml --early $(BUILD)/rqp_top/synth/rqp_top.v --out $(BUILD)/signoff/early_top
+
+# ------------------------------------------------------------------
+# Hand-off views
+# ------------------------------------------------------------------
+HANDOFF := $(BUILD)/handoff
+
+handoff: final-part views-part final-top
+	mkdir -p $(HANDOFF)/rqp_part $(HANDOFF)/rqp_top
+	cp $(BUILD)/rqp_part/final/rqp_part.gds $(BUILD)/rqp_part/final/rqp_part.v \
+	  $(BUILD)/rqp_part/final/rqp_part.spef $(BUILD)/rqp_part/views/rqp_part.lef \
+	  $(BUILD)/rqp_part/views/rqp_part_ss.lib $(BUILD)/rqp_part/views/rqp_part_tt.lib \
+	  $(BUILD)/rqp_part/views/rqp_part_ff.lib constraints/rqp_part.func.sdc \
+	  constraints/rqp_part.shift.sdc $(HANDOFF)/rqp_part/
+	cp $(BUILD)/rqp_top/final/rqp_top.gds $(BUILD)/rqp_top/final/rqp_top.v \
+	  $(BUILD)/rqp_top/final/rqp_top.def constraints/rqp_top.func.sdc \
+	  constraints/rqp_top.shift.sdc $(HANDOFF)/rqp_top/
 
 # ------------------------------------------------------------------
 # Continuous integration
