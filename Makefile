@@ -61,7 +61,7 @@ early-top: synth-top
 # ------------------------------------------------------------------
 HANDOFF := $(BUILD)/handoff
 
-handoff: final-part views-part final-top
+handoff: final-part views-part final-top abstract-top
 	mkdir -p $(HANDOFF)/rqp_part $(HANDOFF)/rqp_top
 	cp $(BUILD)/rqp_part/final/rqp_part.gds $(BUILD)/rqp_part/final/rqp_part.v \
 	  $(BUILD)/rqp_part/final/rqp_part.spef $(BUILD)/rqp_part/views/rqp_part.lef \
@@ -69,7 +69,7 @@ handoff: final-part views-part final-top
 	  $(BUILD)/rqp_part/views/rqp_part_ff.lib constraints/rqp_part.func.sdc \
 	  constraints/rqp_part.shift.sdc $(HANDOFF)/rqp_part/
 	cp $(BUILD)/rqp_top/final/rqp_top.gds $(BUILD)/rqp_top/final/rqp_top.v \
-	  $(BUILD)/rqp_top/final/rqp_top.def constraints/rqp_top.func.sdc \
+	  $(BUILD)/rqp_top/final/rqp_top.def $(BUILD)/rqp_top/views/rqp_top.lef constraints/rqp_top.func.sdc \
 	  constraints/rqp_top.shift.sdc $(HANDOFF)/rqp_top/
 
 # ------------------------------------------------------------------

@@ -139,3 +139,16 @@ $(TOP_DIR)/final/rqp_top.gds: $(TOP_DIR)/final/rqp_top_cells.gds $(PART_GDS) $(T
 
 clean-top:
 	rm -rf $(addprefix $(TOP_DIR)/,synth floorplan place cts route final)
+
+# ----------------------------------------------------------------------
+# Abstract of the top
+# ----------------------------------------------------------------------
+.PHONY: abstract-top
+abstract-top: $(TOP_DIR)/views/rqp_top.lef
+
+$(TOP_DIR)/views/rqp_top.lef: $(TOP_DIR)/final/rqp_top.gds $(TOP_FLOW)/abstract_top.tcl $(TOP_FLOW)/abstract_bands.py
+	@mkdir -p $(@D)
+	FINAL_DB=$(TOP_DIR)/final/rqp_top.odb VIEW_LEF=$(@D)/rqp_top_closed.lef \
+	  $(ROUTER_RUN) $(TOP_FLOW)/abstract_top.tcl 2>&1 | tee $(@D)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_DIR)/final/rqp_top.def \
+	  --lef $(@D)/rqp_top_closed.lef --out $@ | tee $(@D)/bands.rpt; test $${PIPESTATUS[0]} -eq 0
