@@ -97,8 +97,8 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | registers again.                               |          | before.                                      |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | S5   | The M6 tracks reserved over the partitions for | Medium   | The same bands are blocked across the spine  | ``scripts/check_top_floorplan.py``  |
-|      | the array's operand buses stopped at the       |          | at matching heights for the top's signals    |                                     |
-|      | spine, so the buses had no continuous path     |          | and straps, and left open in the top's       |                                     |
+|      | the array's operand buses stopped at the       |          | at matching heights for the top's signals    | and the top abstract's bands,       |
+|      | spine, so the buses had no continuous path     |          | and straps, and left open in the top's       | ``abstract_bands.py``               |
 |      | across the block.                              |          | abstract.                                    |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
