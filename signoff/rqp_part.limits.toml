@@ -31,3 +31,9 @@ name           = "*"
 modes          = ["shift"]
 period_ns      = 10.0
 uncertainty_ns = [0.010, 0.027]
+
+# outline at 52% utilization of the frozen RTL: 129.168 x 103.68 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+min    = 13260.0
+max    = 13530.0

@@ -107,3 +107,8 @@ load_ff   = 10
 figure = "token_cycles_ratio"
 value  = "bench_token_cycles * bench_lanes / 65536.0"
 max    = 1.0
+
+# outline of the four partitions 2 x 2 around the spine: 308.88 x 217.344 um, within 1%
+[[goal]]
+figure = "die_area_um2"
+max    = 67800.0
