@@ -44,14 +44,34 @@ Quarter / full load    31.0% (13.69 mW)   47.1%               40%
 =====================  =================  ==================  =====
 
 The whole block meets both limits. The top's own cells alone do not. Of
-their 0.516 mW in idle, 0.355 mW is in clock cells and 0.284 mW is leakage,
-which is the same in every workload (the power reports split the total by
-cell class and by kind, so the two overlap). The leakage comes from 16,119
-placed cells, of which 2,573 are hold buffers, and the clock power from the
-tree that feeds the spine logic and the partitions' clock pins, which runs
-in idle too. Root clock gates for the partitions and a threshold swap of
-cells with slack would move these figures, and neither is built. The miss
-of the top's own cells is listed in ``signoff/pending``.
+their 0.516 mW in idle, 0.355 mW is in clock cells, which run in idle too:
+the tree that feeds the free-running spine flops, the clock pins of the
+branch gates, the two SRAMs and the partitions' clock pins.
+
+An earlier version of this record gave 0.284 mW of the idle figure as the
+leakage of the top's own cells. That figure is the run's
+``leakage_power_mw``, which also counts the leakage in the views of the
+partitions and SRAMs. The run's per-instance table
+(``power/instances.tsv``) gives 0.026 mW of leakage for the top's own
+cells, of which 0.020 mW is in 1,113 SLVT cells, and 0.003 mW in total for
+the 2,779 hold buffers in idle. The miss is therefore clock power in branches
+without work, not leakage. The table splits the top's own cells as follows
+(mW).
+
+=======================  ======  ========  ==========
+Class                    Idle    Quarter   Full load
+=======================  ======  ========  ==========
+Clock-tree leaf buffers  0.172   0.305     0.505
+Clock-tree trunk         0.145   0.163     0.197
+SRAM clock buffers       0.032   0.032     0.032
+Flops                    0.134   0.208     0.455
+Clock gates              0.005   0.049     0.102
+Hold buffers             0.003   0.032     0.144
+Other buffers, logic     0.025   0.158     0.576
+Total                    0.516   0.948     2.012
+=======================  ======  ========  ==========
+
+The miss of the top's own cells is listed in ``signoff/pending``.
 
 The partitions' power is that of ``u_part0`` taken four times, and the
 SRAMs count at 4.5 mW each in every workload for the drop analysis, so the
