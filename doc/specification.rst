@@ -443,6 +443,81 @@ state and counter flops, about 70 a partition, stay on the free-running
 branch. Of about 3,900 flops that leaves 98% gated, an estimate against the
 target of at least 92% at each level.
 
+The top's clock is gated in two levels. A root gate at the start of each
+branch stops the whole branch, its valid, ready, state and counter flops
+included, and the gates below it stop the data registers as before. In idle
+every branch below a root gate is silent. The root gates and what stands
+behind each are listed below.
+
+================  ==============  ================================================================
+Root gate         Branch clock    Behind the gate
+================  ==============  ================================================================
+``u_root_act``    ``clk_act``     ``u_act_in`` (port register, west skid buffers, admission count,
+                                  distributor), ``tokens_in_flight``, ``part_enable`` and the
+                                  gate ``u_gate_act``
+``u_root_coef``   ``clk_coef``    ``u_coef_in`` (port register, set state, loader) and the gate
+                                  ``u_gate_coef``
+``u_root_scale``  ``clk_scale``   ``u_scale`` (capture, four-way maximum, tables, broadcast, scale
+                                  FIFO), ``scale_accept`` and the gate ``u_gate_scale``
+``u_root_rob``    ``clk_rob``     ``u_rob`` (gather, arbiter, read side, output skid buffer),
+                                  ``out_token_done``, the clock pins of ``u_rob0`` and ``u_rob1``,
+                                  their memory-test compare gates, and the gates
+                                  ``u_gate_rob_write`` and ``u_gate_rob_read``
+================  ==============  ================================================================
+
+Each root gate is enabled in exactly the cycles in which one of the
+conditions below holds. Every root gate is also enabled while the core reset
+is asserted and in the first cycle after it ends (``~rst_core_n |
+~rst_core_late_n``), because the ready flops take their first value then,
+and ``scan_en`` opens every gate through the wrapper.
+
+================  ==========================================================================
+Root gate         Enabled while
+================  ==========================================================================
+``u_root_act``    a beat is accepted at the activation port (``act_valid`` with the ready
+                  copy high), the port register or a west skid buffer holds a beat, a
+                  partition's input valid is up (``part_valid``), ``token_seen``,
+                  ``scale_accept`` or ``out_token_done`` is set, the ready copy differs from
+                  the ready that admission gives an empty port (``enable_after_idle``), or
+                  the block is drained and ``part_enable`` differs from ``enable``
+``u_root_coef``   a beat is accepted at the coefficient port, the port register or its skid
+                  buffer holds a beat, a partition's coefficient valid is up, a token takes
+                  the pending set (``set_taken``), a memory test starts (``discard``), or the
+                  ready copy differs from ``load_allowed & ~set_pending``
+``u_root_scale``  a partition's ``max_valid`` is up, the four-way maximum fires
+                  (``capture_fire``), any loop stage holds a valid (``pair_valid``,
+                  ``absmax_valid``, ``scale_q_valid``, ``result_valid``, ``recip_valid``),
+                  ``scale_valid`` is up, or ``scale_accept`` is set
+``u_root_rob``    a quantized word is accepted from a partition, a gather register is full,
+                  a write is in its SRAM cycle (``write_valid``), the buffer at the read
+                  pointer is written by all four partitions, read data is in flight
+                  (``data_valid``), ``out_valid`` is up, the memory test is active or
+                  clearing (``test_active``, ``test_clear``), or ``out_token_done`` is set
+================  ==========================================================================
+
+Each root enable contains the enables of the gates below it. In a cycle in
+which a root enable is low, the next state of every flop behind the gate
+equals its present state and no SRAM behind ``u_root_rob`` is enabled. The
+ready copy can differ from its next value in an empty port only when
+admission, a set or the reset changes, so that term opens the branch for
+configuration and memory-test updates from the registers. The scale FIFO
+holds entries only behind a full output register, so ``scale_valid`` covers
+its count. The root enables take ``scale_valid`` and ``out_valid`` rather than
+the pops, to keep the late ``scale_ready`` and ``out_ready`` off the root
+gates, whose clock pins see the clock earlier than the leaf flops do.
+
+The reset synchronizer and pipeline (``rst_core_n``, ``rst_core_late_n``,
+``rst_part_n``), the core side of ``u_regs`` with its synchronizers, and the
+clock pins of the root gates, ``u_gate_mbist`` and the four partitions stay
+on the free-running clock. The partitions' clock pins are not gated. In idle
+they take about 46 uW of the top's clock power, and their coarse gates
+already stop the partition datapaths. A top gate in front of a partition
+would need an enable that covers the partition's own state, such as a token
+in its token store waiting for its reciprocal, which the top does not see
+without new partition ports. It would also add a gate's delay to the
+insertion delay across the partition boundary, against which the scale loop
+and the partition's port budgets are timed.
+
 9.2 Power Targets
 -----------------
 
@@ -457,8 +532,9 @@ Partial load   Tokens at a quarter of full rate                      At most 40%
 Idle           A stalled stream with APB live                        At most 15% of full load
 =============  ====================================================  ======================
 
-In idle all datapath gates are off and no SRAM is enabled, so only the clock
-tree up to the gates, the free-running flops and the APB domain remain. At a
+In idle all datapath gates and the top's root gates are off and no SRAM is
+enabled, so only the clock tree up to the root gates, the reset and
+synchronizer flops, the partitions' clock pins and the APB domain remain. At a
 quarter rate the datapath works about a quarter of the time, which leaves the
 gap to 40% for the fixed part. The figures come from routed netlists driven
 by the testbench's activity and compare standard-cell power alone. Any power
@@ -623,3 +699,19 @@ lines and 98.8% of branches at the partition level and 99.3% of lines and
 99.4% of branches at the top, so coverage joins the checks of
 every landing. A later RTL change needs a reason from a sign-off report, a
 review finding or a failing test, and is recorded with it.
+
+The changes after the freeze are listed below.
+
+======================  ======================================================  ===========================
+Change                  Reason                                                  Expected effect
+======================  ======================================================  ===========================
+Root clock gates for    Run power-top: the top's own cells take 25.7% of full   Idle about 0.35 mW (17%)
+the distributor,        load in idle (0.516 mW) and 47.1% at quarter rate       and quarter rate about
+loader, scale path      (0.948 mW). Per instance, 62 of 706 clock buffers       0.80 mW (40%), estimates
+and reorder buffer      toggle in idle, feeding about 130 free-running flops,   from the per-instance
+(section 9.1)           the branch gates' clock pins, the two reorder-buffer    table and the clock edges
+                        SRAM clock buffers (0.032 mW) and the partitions' pins  counted in RTL simulation
+                        (0.046 mW). Leakage of the top's cells is 0.026 mW in
+                        total, so the idle power is clock power.
+======================  ======================================================  ===========================
+

@@ -23,6 +23,7 @@ module rqp_act_in (
   output logic            port_quiet,
   output logic            open_empty,
   output logic            gate_enable,
+  output logic            branch_enable,
 
   output logic [63:0]     part_data,
   output logic [3:0]      part_valid,
@@ -169,6 +170,14 @@ module rqp_act_in (
     end
   end
 
-  assign gate_enable = ~rst_n | port_accept | port_busy | west_busy | (|part_valid);
+  // ---- Clock gate enables --------------------------------------------------
+
+  // With both stages empty the port's count is zero, so its ready next takes
+  // enable_after_idle, and the branch clock runs only when that differs.
+  logic ready_change;
+
+  assign ready_change  = ~port_quiet ^ enable_after_idle;
+  assign gate_enable   = ~rst_n | port_accept | port_busy | west_busy | (|part_valid);
+  assign branch_enable = gate_enable | token_seen | scale_accept | ready_change;
 
 endmodule

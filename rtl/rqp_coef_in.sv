@@ -20,6 +20,7 @@ module rqp_coef_in (
   output logic         loader_empty,
   output logic         port_quiet,
   output logic         gate_enable,
+  output logic         branch_enable,
 
   output logic [127:0] part_coef_data,
   output logic [7:0]   part_coef_addr,
@@ -115,6 +116,14 @@ module rqp_coef_in (
   end
 
   assign loader_empty = ~port_busy & ~(|part_coef_valid);
-  assign gate_enable  = ~rst_n | discard | port_accept | port_busy | (|part_coef_valid);
+
+  // ---- Clock gate enables --------------------------------------------------
+
+  // An empty port has a count of zero, so its ready next is the idle term.
+  logic ready_change;
+
+  assign ready_change  = ~port_quiet ^ (load_allowed & ~set_pending);
+  assign gate_enable   = ~rst_n | discard | port_accept | port_busy | (|part_coef_valid);
+  assign branch_enable = gate_enable | set_taken | ready_change;
 
 endmodule

@@ -33,7 +33,8 @@ module rqp_rob (
 
   output logic             empty,
   output logic             write_enable,
-  output logic             read_enable
+  output logic             read_enable,
+  output logic             branch_enable
 );
 
   logic [6:0] blocks;
@@ -344,8 +345,15 @@ module rqp_rob (
 
   assign empty        = (written == '0) & ~(|gather_full) & ~(|write_valid) & (word_index == '0)
                       & (credits == 2'd0);
-  assign write_enable = ~rst_n | (|quant_accept) | (|gather_full) | (|write_valid);
-  assign read_enable  = ~rst_n | read_issue | data_valid | out_pop;
+  // ---- Clock gate enables --------------------------------------------------
+
+  // A read can issue only from a buffer that all four partitions have
+  // written, and the root takes out_valid instead of out_pop to keep the
+  // late out_ready off its enable. The memory test needs the SRAM clock.
+  assign write_enable  = ~rst_n | (|quant_accept) | (|gather_full) | (|write_valid);
+  assign read_enable   = ~rst_n | read_issue | data_valid | out_pop;
+  assign branch_enable = write_enable | read_ready_buffer | data_valid | out_valid
+                       | test_active | test_clear;
 
   always_ff @(posedge clk) begin
     if (rst_n && data_valid) begin

@@ -21,7 +21,8 @@ module rqp_scale (
   input  logic            scale_ready,
 
   output logic            special_event,
-  output logic            gate_enable
+  output logic            gate_enable,
+  output logic            branch_enable
 );
 
   // ---- Tables --------------------------------------------------------------
@@ -212,8 +213,14 @@ module rqp_scale (
     end
   end
 
-  assign gate_enable = ~rst_n | (|max_valid) | capture_fire | pair_valid | absmax_valid
-                     | scale_q_valid | result_valid | recip_valid | scale_pop;
+  // ---- Clock gate enables --------------------------------------------------
+
+  // The FIFO holds entries only behind a full output register, so
+  // scale_valid covers store_count. The registered valid stands in for
+  // scale_pop to keep the late scale_ready off the root gate.
+  assign gate_enable   = ~rst_n | (|max_valid) | capture_fire | pair_valid | absmax_valid
+                       | scale_q_valid | result_valid | recip_valid | scale_pop;
+  assign branch_enable = gate_enable | scale_valid;
 
   // ---- Assertions ----------------------------------------------------------
 

@@ -46,8 +46,10 @@ module rqp_top (
 
   logic       rst_sync_n;
   logic       rst_core_n;
+  logic       rst_core_late_n;
   logic       rst_apb_n;
   logic [3:0] rst_part_n;
+  logic       branch_reset;
 
   rqp_reset_sync u_core_reset (
     .clk       (clk),
@@ -64,11 +66,59 @@ module rqp_top (
   // The ready flops at the ports see the synchronizer output, one edge ahead
   // of the logic reset, so no beat is accepted in a reset cycle.
   always_ff @(posedge clk) begin
-    rst_core_n <= rst_sync_n;
-    rst_part_n <= {4{rst_core_n}};
+    rst_core_n      <= rst_sync_n;
+    rst_core_late_n <= rst_core_n;
+    rst_part_n      <= {4{rst_core_n}};
   end
 
-  // ---- Clock gates ---------------------------------------------------------
+  // Ready flops take their first value in the cycle after the reset ends,
+  // so the branch clocks run through the reset and one cycle beyond it.
+  assign branch_reset = ~rst_core_n | ~rst_core_late_n;
+
+  // ---- Branch root gates ---------------------------------------------------
+
+  logic clk_act;
+  logic clk_coef;
+  logic clk_scale;
+  logic clk_rob;
+  logic act_branch_enable;
+  logic coef_branch_enable;
+  logic scale_branch_enable;
+  logic rob_branch_enable;
+  logic act_root_enable;
+  logic coef_root_enable;
+  logic scale_root_enable;
+  logic rob_root_enable;
+
+  rqp_clock_gate u_root_act (
+    .clk     (clk),
+    .enable  (act_root_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_act)
+  );
+
+  rqp_clock_gate u_root_coef (
+    .clk     (clk),
+    .enable  (coef_root_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_coef)
+  );
+
+  rqp_clock_gate u_root_scale (
+    .clk     (clk),
+    .enable  (scale_root_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_scale)
+  );
+
+  rqp_clock_gate u_root_rob (
+    .clk     (clk),
+    .enable  (rob_root_enable),
+    .scan_en (scan_en),
+    .gclk    (clk_rob)
+  );
+
+  // ---- Branch gates --------------------------------------------------------
 
   logic gclk_act;
   logic gclk_coef;
@@ -86,35 +136,35 @@ module rqp_top (
   logic regs_gate_enable;
 
   rqp_clock_gate u_gate_act (
-    .clk     (clk),
+    .clk     (clk_act),
     .enable  (act_gate_enable),
     .scan_en (scan_en),
     .gclk    (gclk_act)
   );
 
   rqp_clock_gate u_gate_coef (
-    .clk     (clk),
+    .clk     (clk_coef),
     .enable  (coef_gate_enable),
     .scan_en (scan_en),
     .gclk    (gclk_coef)
   );
 
   rqp_clock_gate u_gate_scale (
-    .clk     (clk),
+    .clk     (clk_scale),
     .enable  (scale_gate_enable),
     .scan_en (scan_en),
     .gclk    (gclk_scale)
   );
 
   rqp_clock_gate u_gate_rob_write (
-    .clk     (clk),
+    .clk     (clk_rob),
     .enable  (rob_write_enable),
     .scan_en (scan_en),
     .gclk    (gclk_rob_write)
   );
 
   rqp_clock_gate u_gate_rob_read (
-    .clk     (clk),
+    .clk     (clk_rob),
     .enable  (rob_read_enable),
     .scan_en (scan_en),
     .gclk    (gclk_rob_read)
@@ -178,18 +228,24 @@ module rqp_top (
 
   // Handshakes at the east ports are registered before they reach the
   // counters, because out_ready and scale_ready arrive late in the cycle.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_scale) begin
     if (!rst_core_n) begin
-      scale_accept   <= 1'b0;
+      scale_accept <= 1'b0;
+    end else begin
+      scale_accept <= scale_valid & scale_ready;
+    end
+  end
+
+  always_ff @(posedge clk_rob) begin
+    if (!rst_core_n) begin
       out_token_done <= 1'b0;
     end else begin
-      scale_accept   <= scale_valid & scale_ready;
       out_token_done <= out_valid & out_ready & out_last;
     end
   end
 
   // Tokens in flight
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_act) begin
     if (!rst_core_n) begin
       tokens_in_flight <= '0;
     end else begin
@@ -207,7 +263,7 @@ module rqp_top (
   assign drained = open_empty & (tokens_in_flight == 4'd0) & ~token_started & beat_idle;
 
   // The partitions see a new enable only once nothing is in flight.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge clk_act) begin
     if (!rst_core_n) begin
       part_enable <= 1'b0;
     end else if (drained) begin
@@ -222,6 +278,17 @@ module rqp_top (
   assign load_allowed  = rst_sync_n & config_seen & ~test_active & ~bist_request;
   assign ports_quiet   = act_quiet & coef_quiet;
 
+  // ---- Root gate enables ---------------------------------------------------
+
+  // The admission count and part_enable run on the distributor's clock,
+  // scale_accept on the scale path's and out_token_done on the reorder
+  // buffer's, so each root also opens for the flops that it adds here.
+  assign act_root_enable   = branch_reset | act_branch_enable | out_token_done
+                           | (drained & (part_enable != enable));
+  assign coef_root_enable  = branch_reset | coef_branch_enable;
+  assign scale_root_enable = branch_reset | scale_branch_enable | scale_accept;
+  assign rob_root_enable   = branch_reset | rob_branch_enable | out_token_done;
+
   // ---- Activation input and distributor ------------------------------------
 
   logic [63:0] part_in_data;
@@ -232,7 +299,7 @@ module rqp_top (
   logic [6:0]  part_in_blocks;
 
   rqp_act_in u_act_in (
-    .clk           (clk),
+    .clk           (clk_act),
     .gclk          (gclk_act),
     .rst_n         (rst_core_n),
     .act_data      (act_data),
@@ -249,6 +316,7 @@ module rqp_top (
     .port_quiet    (act_quiet),
     .open_empty    (open_empty),
     .gate_enable   (act_gate_enable),
+    .branch_enable (act_branch_enable),
     .part_data     (part_in_data),
     .part_valid    (part_in_valid),
     .part_ready    (part_in_ready),
@@ -265,7 +333,7 @@ module rqp_top (
   logic [3:0]   part_coef_ready;
 
   rqp_coef_in u_coef_in (
-    .clk             (clk),
+    .clk             (clk_coef),
     .gclk            (gclk_coef),
     .rst_n           (rst_core_n),
     .coef_data       (coef_data),
@@ -279,6 +347,7 @@ module rqp_top (
     .loader_empty    (loader_empty),
     .port_quiet      (coef_quiet),
     .gate_enable     (coef_gate_enable),
+    .branch_enable   (coef_branch_enable),
     .part_coef_data  (part_coef_data),
     .part_coef_addr  (part_coef_addr),
     .part_coef_valid (part_coef_valid),
@@ -295,7 +364,7 @@ module rqp_top (
   logic             recip_valid;
 
   rqp_scale u_scale (
-    .clk           (clk),
+    .clk           (clk_scale),
     .gclk          (gclk_scale),
     .rst_n         (rst_core_n),
     .max_data      (max_data),
@@ -308,7 +377,8 @@ module rqp_top (
     .scale_valid   (scale_valid),
     .scale_ready   (scale_ready),
     .special_event (special_event),
-    .gate_enable   (scale_gate_enable)
+    .gate_enable   (scale_gate_enable),
+    .branch_enable (scale_branch_enable)
   );
 
   // ---- Reorder buffer ------------------------------------------------------
@@ -319,31 +389,32 @@ module rqp_top (
   logic [1:0]       rob_fail;
 
   rqp_rob u_rob (
-    .clk          (clk),
-    .gclk_write   (gclk_rob_write),
-    .gclk_read    (gclk_rob_read),
-    .rst_n        (rst_core_n),
-    .scan_en      (scan_en),
-    .hidden       (hidden[13:5]),
-    .quant_data   (quant_data),
-    .quant_valid  (quant_valid),
-    .quant_ready  (quant_ready),
-    .out_data     (out_data),
-    .out_valid    (out_valid),
-    .out_ready    (out_ready),
-    .out_last     (out_last),
-    .test_active  (test_active),
-    .test_ce      (test_ce),
-    .test_we      (test_we),
-    .test_addr    (test_addr),
-    .test_wdata   (test_wdata),
-    .test_cmp     (test_cmp),
-    .test_expect  (test_expect),
-    .test_clear   (test_clear),
-    .test_fail    (rob_fail),
-    .empty        (rob_empty),
-    .write_enable (rob_write_enable),
-    .read_enable  (rob_read_enable)
+    .clk           (clk_rob),
+    .gclk_write    (gclk_rob_write),
+    .gclk_read     (gclk_rob_read),
+    .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
+    .hidden        (hidden[13:5]),
+    .quant_data    (quant_data),
+    .quant_valid   (quant_valid),
+    .quant_ready   (quant_ready),
+    .out_data      (out_data),
+    .out_valid     (out_valid),
+    .out_ready     (out_ready),
+    .out_last      (out_last),
+    .test_active   (test_active),
+    .test_ce       (test_ce),
+    .test_we       (test_we),
+    .test_addr     (test_addr),
+    .test_wdata    (test_wdata),
+    .test_cmp      (test_cmp),
+    .test_expect   (test_expect),
+    .test_clear    (test_clear),
+    .test_fail     (rob_fail),
+    .empty         (rob_empty),
+    .write_enable  (rob_write_enable),
+    .read_enable   (rob_read_enable),
+    .branch_enable (rob_branch_enable)
   );
 
   // ---- Memory test ---------------------------------------------------------
