@@ -15,6 +15,7 @@ include flow/flow.mk
 include flow/top.mk
 include tools/tools.mk
 include flow/checks.mk
+include flow/handoff.mk
 
 # ------------------------------------------------------------------
 # Model, vectors and own tests
@@ -55,22 +56,6 @@ early-part: place-part
 
 early-top: synth-top
 	signoff run signoff/rqp_top.toml --early $(BUILD)/rqp_top/synth/rqp_top.v --out $(BUILD)/signoff/early_top
-
-# ------------------------------------------------------------------
-# Hand-off views
-# ------------------------------------------------------------------
-HANDOFF := $(BUILD)/handoff
-
-handoff: final-part views-part final-top abstract-top
-	mkdir -p $(HANDOFF)/rqp_part $(HANDOFF)/rqp_top
-	cp $(BUILD)/rqp_part/final/rqp_part.gds $(BUILD)/rqp_part/final/rqp_part.v \
-	  $(BUILD)/rqp_part/final/rqp_part.spef $(BUILD)/rqp_part/views/rqp_part.lef \
-	  $(BUILD)/rqp_part/views/rqp_part_ss.lib $(BUILD)/rqp_part/views/rqp_part_tt.lib \
-	  $(BUILD)/rqp_part/views/rqp_part_ff.lib constraints/rqp_part.func.sdc \
-	  constraints/rqp_part.shift.sdc $(HANDOFF)/rqp_part/
-	cp $(BUILD)/rqp_top/final/rqp_top.gds $(BUILD)/rqp_top/final/rqp_top.v \
-	  $(BUILD)/rqp_top/final/rqp_top.def $(BUILD)/rqp_top/views/rqp_top.lef constraints/rqp_top.func.sdc \
-	  constraints/rqp_top.shift.sdc $(HANDOFF)/rqp_top/
 
 # ------------------------------------------------------------------
 # Continuous integration

@@ -1,0 +1,368 @@
+.. ============================================================================
+.. handoff.rst
+.. Hand-off views of both levels and how they were made
+.. ============================================================================
+
+========================
+Obernai-RQP Hand-off Set
+========================
+
+1. Design
+=========
+
+Obernai-RQP is handed to engine integration as two hardened levels. The top
+``rqp_top`` is the block that the engine places, with the four partitions
+``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
+partition is delivered as well, so that its layout and timing can be read
+inside the top. Both levels are signed off, the partition in run
+part-signoff-4 and the top in run top-signoff-6. ``make handoff`` gathers the
+set into ``build/handoff`` from the signed-off layouts, and the rules and
+every input path stand in ``flow/handoff.mk``.
+
+Ports, formats and registers are specified in Obernai-RQP Interface, and the
+engine-side rules in Obernai-RQP Integration Notes. This document describes
+the delivered files and the figures that an integrator needs beside them.
+
+2. Views
+========
+
+2.1 Files
+---------
+
+Each level has a folder of its own with the files below. A file of the
+partition carries the prefix ``rqp_part`` in place of ``rqp_top``.
+
+===============================  ============================================================
+File                             Content and origin
+===============================  ============================================================
+``rqp_top.gds``                  Layout from the final stage. The top's GDS has the partition's
+                                 GDS merged in. The SRAM stays an empty cell.
+``rqp_top.v``                    Scan-inserted netlist from the final stage, the partitions as
+                                 instances of ``rqp_part``
+``rqp_top.spef``                 Parasitics extracted from the final layout
+``rqp_top.lef``                  Abstract with every layer closed over the block except the
+                                 reserved M6 bands (section 3.2)
+``rqp_top_ss.lib`` ``_tt``       Timing model of one corner each (section 4)
+``_ff``
+``rqp_top.func.sdc``             Constraints of mode ``func``
+``rqp_top.shift.sdc``            Constraints of mode ``shift``
+``rqp_top_scan.txt``             Chains with their ports, lengths, clocks and lockup latches
+``rqp_top_scan_order.txt``       Flop order of every chain, scan-in first
+``memory_test.rst``              Memory-test registers and procedure (section 7)
+``timing_model_check.rpt``       Model against the flat timing of the routed design
+``power/``                       Sign-off report, drop reports and power reports (section 6)
+===============================  ============================================================
+
+``MANIFEST.txt`` lists the SHA-256 and size of every file, the run that
+made it and the commit of the checkout. ``handoff.rst`` is this document.
+
+2.2 How the Set Is Made
+-----------------------
+
+``make handoff`` builds no layout. It takes each file as it stands and fails
+when one is missing. The sign-off and power reports list the SHA-256 of
+every input they judged, and the target fails when any of those files
+differs now, whether a layout, a view or a source file. The GDS, abstracts
+and timing views that reach the hand-off are therefore the ones that the
+sign-off runs judged. The netlist and SPEF are written by the same final
+stage as the judged DEF. The target runs ``check-timing-model`` and traces
+the scan chains first, and a failure of either stops it. A set that fails
+is not written.
+
+The timing models are written by the router from the routed top, one
+corner a session, with the partition's own timing model of that corner in
+each partition instance. The constraints are those of ``func`` without the
+driving cells, which would otherwise count into every arc. The partition's
+models are made in the same way from its own layout.
+
+3. Physical Interface
+=====================
+
+3.1 Pins
+--------
+
+The top's signal pins leave through the channel mouths and the spine. Each
+pin is 0.4 um long on every second track. The pins of each edge and their
+layers, as counted in the abstract, are listed below.
+
+======  ===========================================  ========  ========
+Edge    Ports                                        Layers    Pins
+======  ===========================================  ========  ========
+West    ``act_data``, ``act_valid``, ``act_ready``   M4, M6    42, 24
+East    ``out_*``, ``scale_*``                       M4, M6    89, 60
+North   ``clk``, ``rst_n``, APB4, ``coef_*``         M5, M7    134, 88
+South   ``scan_en``, ``scan_in``, ``scan_out``       M5, M7    25, 56
+======  ===========================================  ========  ========
+
+The supply pins VDD and VSS are shapes on M1, M2, M6 and M8 in the abstract.
+The partition has its 335 signal pins on its east edge on M4, in its own
+orientation, and its supply pins on M6 straps outside the bands.
+
+3.2 Reserved M6 Bands
+---------------------
+
+A band of 2.88 um (45 tracks) is reserved in every 8.64 um period for the
+array's operand buses to the neighbouring engine. The top blocks the bands
+across its whole width and leaves them open in its abstract, which holds
+no obstruction in them. The 24 bands of the top lie at the heights below,
+with k from 0 to 11, in um from the top's south edge.
+
+====== ========================== ==========================
+Row    From                       To
+====== ========================== ==========================
+South  2.904 + 8.64 k             5.784 + 8.64 k
+North  116.544 + 8.64 k           119.424 + 8.64 k
+====== ========================== ==========================
+
+The partition's abstract leaves its 12 bands open, from 2.88 + 8.64 k to
+5.76 + 8.64 k um in its own coordinates. The band period is kept in
+``flow/common/m6_bands.tcl`` for both levels.
+
+3.3 Bumps
+---------
+
+M8 and M9 carry the supply mesh over the whole block. One bump stands at
+the centre of every whole 50 um tile of the die, which gives 6 x 4 bumps
+from (29.44, 33.672) um at a 50 um pitch, with VDD and VSS alternating as on
+a checkerboard. Each bump lands on its own net's M9 strap beside the bump
+column, 1.5625 um to either side of it, under a pad taken as 16 um long.
+The drop figures of section 6 rest on this pattern.
+
+4. Timing
+=========
+
+4.1 Clock Latency
+-----------------
+
+The port budgets are taken from the mean clock arrival at the port
+registers, so an integrator must drive ``clk`` early by that latency. The
+mean arrivals that the sign-off runs measured are listed below, in ps.
+
+===========  ==========  =====  =====  =====  ==============
+Level        Clock       SS     TT     FF     Run
+===========  ==========  =====  =====  =====  ==============
+``rqp_top``  ``clk``     353    263    212    top-signoff-6
+``rqp_top``  ``pclk``    159    114    89     top-signoff-6
+``rqp_part`` ``clk``     236    171    136    part-signoff-4
+===========  ==========  =====  =====  =====  ==============
+
+The port registers of ``clk`` at the top spread by at most 39.4 ps at SS
+around their mean, against a limit of 44.4 ps (run top-signoff-6). The
+latency from the top's ``clk`` pin to its registers runs from 254 ps to
+428 ps at SS in the timing model written from the layout of that run, which
+the model carries as its clock tree path.
+
+4.2 Port Budgets
+----------------
+
+The external delays of the top's ports are given below for ``func``. In
+``shift`` every port has 4,000 ps each way. The minimum delays are 0 ps.
+
+=========================== ======= ======== ========= =========
+Ports                       Clock   In (ps)  Out (ps)  Load (fF)
+=========================== ======= ======== ========= =========
+Activations (``act_*``)     clk     400      400       10
+Coefficients (``coef_*``)   clk     480      480       10
+INT4 output (``out_*``)     clk     360      360       5
+Scales (``scale_*``)        clk     360      360       5
+APB4 (``p*``)               pclk    4,000    4,000     10
+Scan (``scan_*``)           clk     400      400       10
+=========================== ======= ======== ========= =========
+
+``rst_n`` and ``presetn`` are asynchronous at the pins, and the model has no
+hold arc for ``rst_n``.
+
+4.3 Timing Models
+-----------------
+
+The models cover the corners below, each in mode ``func``.
+
+======  ==============================  ======================
+Corner  Library                         File
+======  ==============================  ======================
+SS      0.63 V, 100 C                   ``rqp_top_ss.lib``
+TT      typical                         ``rqp_top_tt.lib``
+FF      fast                            ``rqp_top_ff.lib``
+======  ==============================  ======================
+
+Each port arc is indexed by the slew at the clock pin and at the data pin,
+and each output arc by its load. The models hold no clock uncertainty. Their
+setup and hold checks include the design's 5% on-chip variation, and their
+delay arcs do not, because the engine's own derate applies to them. Arcs of
+the shift mode are not modelled, so scan timing must be checked with the
+netlist and SPEF.
+
+``make check-timing-model`` compares each model with the flat timing of the
+routed top, its four partitions' netlists and SPEF, at every port. At an
+input it compares the setup and hold requirement against the clock edge at
+``clk`` or ``pclk``, and at an output the latest and earliest arrival, both
+at zero slew and a load of 10 fF, for rising and falling data. The flat side
+runs in OpenSTA without clock uncertainty, and times the outputs without
+the derate. Any arc more than 10 ps off, any arc without a flat path and
+any timed port without an arc fail the check. ``rst_n`` is left out,
+because its bound is a maximum delay that ignores clock latency, which the
+model gives as a plain setup arc.
+
+A model written at SS from the layout of run top-signoff-6 agreed within 8.7
+ps at every output. It missed the tolerance at 10 inputs, where it was more
+pessimistic than the flat timing: by 11.6 ps on the setup of ``coef_valid``
+and by 12.5 ps to 15.4 ps on the hold of ``paddr[3]`` to ``paddr[11]``. At
+TT only five hold arcs of ``paddr`` missed, by up to 11.1 ps, and at FF
+every arc agreed within 8.6 ps. A copy with the rising delay of
+``out_valid`` raised by 25 ps failed at that arc by 24.8 ps.
+
+5. Scan
+=======
+
+The block has full scan in 40 chains. Chains 0 to 31 run through the
+partitions (``u_partp`` holds chains ``8p`` to ``8p + 7``), and chains 32 to
+39 through the top's own flops. Chain 39 carries the 109 ``pclk`` flops
+between two lockup latches. The chains traced through the final netlists
+are listed below.
+
+=========  ======  ========  ======================================  ========
+Chains     Flops   Lockups   Clocks in shift order                   Inverted
+=========  ======  ========  ======================================  ========
+8p         617     0         ``clk``                                 yes
+8p+1..7    618     0         ``clk``                                 no
+32 to 38   296     0         ``clk``                                 no
+39         291     2         ``clk`` 91, ``pclk`` 109, ``clk`` 91    yes
+=========  ======  ========  ======================================  ========
+
+The kit's scan flop has only an inverting output, so a chain inverts the
+shifted bit once per flop, and the column gives the polarity at
+``scan_out``. The chains hold 22,135 scan flops, and no flop is without
+scan.
+
+Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
+in phase. Both resets are held inactive. ``scan_en`` also opens every clock
+gate and holds every SRAM enable low. The longest chain needs 618 shift
+cycles to load. The shift simulation of the project's own checks passed
+through all 40 chains of the final netlists. The partition alone has chains
+0 to 7 of the first row, with its ports ``scan_in[7:0]`` and
+``scan_out[7:0]``.
+
+6. Power
+========
+
+6.1 Workloads
+-------------
+
+The power of the three workloads comes from the sign-off command's power
+check on the final netlists, driven by the testbench's activity at TT in
+mode ``func``. The standard-cell figures are listed below, in mW, the
+whole block being the top's own cells and four partitions.
+
+============  =========  ===========  ===========  ==================
+Workload      Partition  Top's own    Whole block  Runs
+============  =========  ===========  ===========  ==================
+Full load     10.537     2.012        44.160       power-part,
+                                                   power-top
+Quarter rate  3.186      0.948        13.693       power-part,
+                                                   power-top
+Idle          0.477      0.516        2.423        power-part,
+                                                   power-top
+============  =========  ===========  ===========  ==================
+
+The whole block's idle and quarter-rate power are 5.5% and 31.0% of full
+load. The totals with the macros are 41.24 mW for the partition and
+182.29 mW for the top at full load, and rest on the SRAM's Liberty and the
+4.5 mW counted for each SRAM in every workload.
+
+6.2 Static Drop
+---------------
+
+The drop is analysed in each level's sign-off run at full load, with every
+SRAM at 4.5 mW. The figures are listed below.
+
+===========  =========  =========  ======  ==============
+Level        VDD        VSS        Limit   Run
+===========  =========  =========  ======  ==============
+``rqp_top``  1.15%      1.58%      1.8%    top-signoff-6
+``rqp_part`` under      0.589%     0.6%    part-signoff-4
+             0.589%
+===========  =========  =========  ======  ==============
+
+The drops of the two levels add, so the whole block's worst drop at full
+load is at most 2.17% of the 2.4% that the specification allows.
+
+7. Memory Test
+==============
+
+The memory test runs March C- on all 18 SRAMs in parallel through APB. Its
+registers are listed below.
+
+======  =========  =====  =======  ======  ===============================================
+Offset  Register   Bits   Field    Access  Use in the test
+======  =========  =====  =======  ======  ===============================================
+0x008   CTRL       0      enable   RW      0 before a test
+0x010   STATUS     1      idle     RO      The core is disabled and drained
+0x010   STATUS     3      busy     RO      A test runs
+0x010   STATUS     4      done     RO      A test has completed since the core reset
+0x010   STATUS     5      pass     RO      All 18 fail bits are 0, valid with ``done``
+0x014   ERROR      1      refused  RW1C    A start was refused
+0x018   BIST_CTRL  0      start    WO      Writing 1 requests a test
+0x01C   BIST_FAIL  15:0   part     RO      Partition ``p``, SRAM ``m`` at bit ``4p + m``
+0x01C   BIST_FAIL  16     rob0     RO      ``u_rob0`` failed
+0x01C   BIST_FAIL  17     rob1     RO      ``u_rob1`` failed
+======  =========  =====  =======  ======  ===============================================
+
+In BIST_FAIL, ``m`` is 0 for ``u_coef0``, 1 for ``u_coef1``, 2 for ``u_tok0``
+and 3 for ``u_tok1``. The test is run as follows.
+
+#. Write 0 to CTRL.enable, stop the coefficient stream, and let the array
+   take all beats and scales.
+#. Poll STATUS until ``idle`` is 1.
+#. Clear ERROR.refused and write 1 to BIST_CTRL.start.
+#. Poll STATUS and ERROR until STATUS.busy or ERROR.refused is 1. A refused
+   start means that the block was not empty, and the sequence starts again
+   from step 2.
+#. Poll STATUS until ``done`` is 1, then read ``pass`` and BIST_FAIL. The
+   test takes about 2,600 core cycles.
+#. Send a whole coefficient set, then write 1 to CTRL.enable.
+
+The test discards every coefficient set, and ``act_ready`` and
+``coef_ready`` are 0 while it runs. Inside the partition the test reaches
+the four SRAMs through the ports ``bist_active``, ``bist_ce``, ``bist_we``,
+``bist_addr``, ``bist_wdata``, ``bist_cmp`` and ``bist_expect``, and
+``bist_fail[3:0]`` returns one sticky bit for each SRAM. The test passed on
+the final netlists of both levels, and a model with bit 37 stuck at 1 made
+it flag all 18 SRAMs.
+
+8. Estimates and Limitations
+============================
+
+The items below limit what the set shows. Each names the run that
+measured it.
+
+* The SRAM ``fakeram_256x128`` has a typical timing view only, derated by
+  10% at every corner, so every path through an SRAM and every power
+  figure with the SRAMs is an estimate (part-signoff-4, top-signoff-6).
+* The kit has no layout of the SRAM. It is an empty cell in the GDS, and
+  DRC and LVS take it as a black box with its LEF pins (both runs).
+* DRC ran on 137 of the top's 682 windows and 36 of the partition's 143
+  (top-signoff-6, part-signoff-4).
+* The kit has no LVS deck. The metal and vias of the GDS were traced to the
+  cells' pins, no device was extracted, and the top traced the partitions
+  to their pins without looking inside (top-signoff-6).
+* The shift mode of the top was not searched for crossings, and seven
+  compare points of the top's RTL check rest on random cycles rather than
+  a proof (top-signoff-6).
+* The top's own standard cells miss both power ratios, at 25.7% idle and
+  47.1% quarter rate, while the whole block meets them. The miss stands in
+  ``signoff/pending`` (power-top).
+* The drop is analysed at full load only. The power runs of the quarter-rate
+  and idle workloads measure power without a drop analysis (power-part,
+  power-top).
+* Glitch power is not counted, because the activity comes from a
+  simulation without cell delays (power-part, power-top).
+* The top's abstract has its supply pins on M1, M2, M6 and M8, and closes M9
+  as an obstruction, although the bumps land on the M9 straps.
+* The top's timing models are not yet written by its flow. The models
+  checked above were written from the layout of run top-signoff-6 outside
+  the flow, and they miss the 10 ps tolerance at 10 inputs on the
+  pessimistic side, so ``make handoff`` fails on them as they stand.
+* The RTL of the top changed after runs top-signoff-6 and power-top (root
+  clock gates of the top's branches), so the reports no longer match the
+  checkout, and ``make handoff`` refuses the set until both levels are
+  signed off again.

@@ -1,0 +1,165 @@
+# ======================================================================
+# handoff.mk : hand-off set of both levels and the timing model check
+# ======================================================================
+
+# ----------------------------------------------------------------------
+# Inputs
+# ----------------------------------------------------------------------
+SHELL                 := /bin/bash
+
+# Layouts, netlists and parasitics of the final stage
+HANDOFF_PART_RESULTS  ?= build/rqp_part/results/asap7/rqp_part/base
+HANDOFF_TOP_RESULTS   ?= build/rqp_top/results/asap7/rqp_top/base
+HANDOFF_PART_GDS      ?= $(HANDOFF_PART_RESULTS)/6_final.gds
+HANDOFF_PART_NETLIST  ?= $(HANDOFF_PART_RESULTS)/6_final.v
+HANDOFF_PART_SPEF     ?= $(HANDOFF_PART_RESULTS)/6_final.spef
+HANDOFF_TOP_GDS       ?= $(HANDOFF_TOP_RESULTS)/6_final.gds
+HANDOFF_TOP_NETLIST   ?= $(HANDOFF_TOP_RESULTS)/6_final.v
+HANDOFF_TOP_SPEF      ?= $(HANDOFF_TOP_RESULTS)/6_final.spef
+
+# Abstracts with the M6 bands open, and timing models by corner
+HANDOFF_PART_LEF      ?= build/rqp_part/views/rqp_part.lef
+HANDOFF_TOP_LEF       ?= build/rqp_top/views/rqp_top.lef
+HANDOFF_PART_LIB_SS   ?= build/rqp_part/views/rqp_part_ss.lib
+HANDOFF_PART_LIB_TT   ?= build/rqp_part/views/rqp_part_tt.lib
+HANDOFF_PART_LIB_FF   ?= build/rqp_part/views/rqp_part_ff.lib
+HANDOFF_TOP_LIB_SS    ?= build/rqp_top/views/rqp_top_ss.lib
+HANDOFF_TOP_LIB_TT    ?= build/rqp_top/views/rqp_top_tt.lib
+HANDOFF_TOP_LIB_FF    ?= build/rqp_top/views/rqp_top_ff.lib
+
+# Constraints by mode
+HANDOFF_PART_SDC      ?= constraints/rqp_part.func.sdc constraints/rqp_part.shift.sdc
+HANDOFF_TOP_SDC       ?= constraints/rqp_top.func.sdc constraints/rqp_top.shift.sdc
+
+# Chain reports of the scan stitch
+HANDOFF_PART_STITCH   ?= build/rqp_part/logs/asap7/rqp_part/base/3_3_place_gp.log
+HANDOFF_TOP_STITCH    ?= $(HANDOFF_TOP_RESULTS)/scan_chains.txt
+
+# Whole sign-off runs, with their drop analysis at full load
+HANDOFF_PART_SIGNOFF  ?= build/signoff/rqp_part
+HANDOFF_TOP_SIGNOFF   ?= build/signoff/rqp_top
+
+# Power runs of the three workloads, and the ratio reports
+HANDOFF_POWER_DIR     ?= build/power
+HANDOFF_CHECKS_DIR    ?= build/checks
+HANDOFF_WORKLOADS     ?= workload quarter idle
+
+# Document with the memory test and the scan procedure
+HANDOFF_DOC           ?= doc/handoff.rst
+
+# Run names for the manifest
+HANDOFF_RUN_PART      ?= part-signoff-4
+HANDOFF_RUN_TOP       ?= top-signoff-6
+HANDOFF_RUN_POWER     ?= power-part
+HANDOFF_RUN_POWER_TOP ?= power-top
+
+# ----------------------------------------------------------------------
+# Outputs and tools
+# ----------------------------------------------------------------------
+HANDOFF               ?= build/handoff
+HANDOFF_WORK          ?= build/handoff_work
+HANDOFF_THREADS       ?= 2
+MODEL_CHECK_TIMER     ?= sta -no_splash -exit -threads $(HANDOFF_THREADS)
+MODEL_CHECK_TOLERANCE ?= 10
+MODEL_CHECK_LOAD      ?= 10
+
+# rst_n is asynchronous at the pin and bounded by a maximum delay that
+# ignores clock latency. The model gives it a plain setup arc instead, so
+# it is left out of the comparison.
+MODEL_CHECK_EXCEPT    ?= rst_n
+
+HANDOFF_REPORT         = | tee $(HANDOFF_WORK)/$@.rpt; test $${PIPESTATUS[0]} -eq 0
+
+.PHONY: handoff check-timing-model handoff-scan handoff-memory-test
+
+$(HANDOFF_WORK):
+	mkdir -p $@
+
+# ----------------------------------------------------------------------
+# Top timing model against flat timing
+# ----------------------------------------------------------------------
+check-timing-model: | $(HANDOFF_WORK)
+	python3 scripts/check_timing_model.py \
+	  --model SS=$(HANDOFF_TOP_LIB_SS) --model TT=$(HANDOFF_TOP_LIB_TT) --model FF=$(HANDOFF_TOP_LIB_FF) \
+	  --timer "$(MODEL_CHECK_TIMER)" --out $(HANDOFF_WORK)/model_check --platform $(FLOW_HOME)/platforms/asap7 \
+	  --top-netlist $(HANDOFF_TOP_NETLIST) --part-netlist $(HANDOFF_PART_NETLIST) \
+	  --top-spef $(HANDOFF_TOP_SPEF) --part-spef $(HANDOFF_PART_SPEF) \
+	  --sdc constraints/rqp_top.func.sdc --tolerance $(MODEL_CHECK_TOLERANCE) --load $(MODEL_CHECK_LOAD) \
+	  $(addprefix --except ,$(MODEL_CHECK_EXCEPT)) \
+	  $(HANDOFF_REPORT)
+
+# ----------------------------------------------------------------------
+# Scan chains traced through the final netlists
+# ----------------------------------------------------------------------
+handoff-scan: | $(HANDOFF_WORK)
+	python3 scripts/scan_description.py --netlist $(HANDOFF_PART_NETLIST) --top rqp_part \
+	  --stitch $(HANDOFF_PART_STITCH) --out $(HANDOFF_WORK)/rqp_part_scan.txt \
+	  --order $(HANDOFF_WORK)/rqp_part_scan_order.txt $(HANDOFF_REPORT)
+	python3 scripts/scan_description.py --netlist $(HANDOFF_TOP_NETLIST) --netlist $(HANDOFF_PART_NETLIST) \
+	  --top rqp_top --stitch $(HANDOFF_TOP_STITCH) --out $(HANDOFF_WORK)/rqp_top_scan.txt \
+	  --order $(HANDOFF_WORK)/rqp_top_scan_order.txt | tee -a $(HANDOFF_WORK)/$@.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------
+# Memory test, cut from the hand-off document
+# ----------------------------------------------------------------------
+handoff-memory-test: | $(HANDOFF_WORK)
+	awk '/^[0-9]+\. Memory Test$$/ { keep = 1 } keep && /^[0-9]+\. / && !/Memory Test/ { exit } keep' \
+	  $(HANDOFF_DOC) > $(HANDOFF_WORK)/memory_test.rst
+	test -s $(HANDOFF_WORK)/memory_test.rst
+
+# ----------------------------------------------------------------------
+# Hand-off set and manifest
+# ----------------------------------------------------------------------
+# Nothing here builds a layout: every input is taken as it stands, and
+# one that is missing or differs from what its sign-off run judged fails
+# the target.
+HANDOFF_LEVEL_FILES = \
+  --file rqp_part/rqp_part.gds=$(HANDOFF_PART_GDS)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part.v=$(HANDOFF_PART_NETLIST)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part.spef=$(HANDOFF_PART_SPEF)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part.lef=$(HANDOFF_PART_LEF)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part_ss.lib=$(HANDOFF_PART_LIB_SS)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part_tt.lib=$(HANDOFF_PART_LIB_TT)@$(HANDOFF_RUN_PART) \
+  --file rqp_part/rqp_part_ff.lib=$(HANDOFF_PART_LIB_FF)@$(HANDOFF_RUN_PART) \
+  $(foreach sdc,$(HANDOFF_PART_SDC),--file rqp_part/$(notdir $(sdc))=$(sdc)@commit) \
+  --file rqp_top/rqp_top.gds=$(HANDOFF_TOP_GDS)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top.v=$(HANDOFF_TOP_NETLIST)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top.spef=$(HANDOFF_TOP_SPEF)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top.lef=$(HANDOFF_TOP_LEF)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top_ss.lib=$(HANDOFF_TOP_LIB_SS)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top_tt.lib=$(HANDOFF_TOP_LIB_TT)@$(HANDOFF_RUN_TOP) \
+  --file rqp_top/rqp_top_ff.lib=$(HANDOFF_TOP_LIB_FF)@$(HANDOFF_RUN_TOP) \
+  $(foreach sdc,$(HANDOFF_TOP_SDC),--file rqp_top/$(notdir $(sdc))=$(sdc)@commit)
+
+HANDOFF_GENERATED = \
+  --file rqp_part/rqp_part_scan.txt=$(HANDOFF_WORK)/rqp_part_scan.txt@handoff \
+  --file rqp_part/rqp_part_scan_order.txt=$(HANDOFF_WORK)/rqp_part_scan_order.txt@handoff \
+  --file rqp_top/rqp_top_scan.txt=$(HANDOFF_WORK)/rqp_top_scan.txt@handoff \
+  --file rqp_top/rqp_top_scan_order.txt=$(HANDOFF_WORK)/rqp_top_scan_order.txt@handoff \
+  --file rqp_top/memory_test.rst=$(HANDOFF_WORK)/memory_test.rst@commit \
+  --file rqp_top/timing_model_check.rpt=$(HANDOFF_WORK)/check-timing-model.rpt@handoff \
+  --file handoff.rst=$(HANDOFF_DOC)@commit
+
+# Drop at full load from each level's sign-off run, power of each
+# workload from its own run, and the ratios of both levels and the block.
+HANDOFF_POWER = \
+  --signoff rqp_part/power/signoff_report.json=$(HANDOFF_PART_SIGNOFF)/report.json@$(HANDOFF_RUN_PART) \
+  --signoff rqp_top/power/signoff_report.json=$(HANDOFF_TOP_SIGNOFF)/report.json@$(HANDOFF_RUN_TOP) \
+  $(foreach net,VDD VSS, \
+    --file rqp_part/power/ir_$(net).log=$(HANDOFF_PART_SIGNOFF)/ir/$(net).log@$(HANDOFF_RUN_PART) \
+    --file rqp_part/power/ir_$(net).voltage.csv=$(HANDOFF_PART_SIGNOFF)/ir/$(net).voltage.csv@$(HANDOFF_RUN_PART) \
+    --file rqp_top/power/ir_$(net).log=$(HANDOFF_TOP_SIGNOFF)/ir/$(net).log@$(HANDOFF_RUN_TOP) \
+    --file rqp_top/power/ir_$(net).voltage.csv=$(HANDOFF_TOP_SIGNOFF)/ir/$(net).voltage.csv@$(HANDOFF_RUN_TOP)) \
+  $(foreach run,$(HANDOFF_WORKLOADS), \
+    --power rqp_part/power/$(run).json=$(HANDOFF_POWER_DIR)/part_$(run)/report.json@$(HANDOFF_RUN_POWER) \
+    --file rqp_part/power/$(run)_instances.tsv=$(HANDOFF_POWER_DIR)/part_$(run)/power/instances.tsv@$(HANDOFF_RUN_POWER) \
+    --power rqp_top/power/$(run).json=$(HANDOFF_POWER_DIR)/top_$(run)/report.json@$(HANDOFF_RUN_POWER_TOP) \
+    --file rqp_top/power/$(run)_instances.tsv=$(HANDOFF_POWER_DIR)/top_$(run)/power/instances.tsv@$(HANDOFF_RUN_POWER_TOP)) \
+  --file rqp_part/power/ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-part.rpt@$(HANDOFF_RUN_POWER) \
+  --file rqp_top/power/ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-top.rpt@$(HANDOFF_RUN_POWER_TOP) \
+  --file rqp_top/power/block_ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-block.rpt@$(HANDOFF_RUN_POWER_TOP)
+
+handoff: check-timing-model handoff-scan handoff-memory-test
+	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(HANDOFF_LEVEL_FILES) $(HANDOFF_GENERATED) \
+	  $(HANDOFF_POWER) $(HANDOFF_REPORT)
