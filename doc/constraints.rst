@@ -106,6 +106,13 @@ Clock arrival spread between the two registers      30
 Sum                                                 140
 =================================================== ===========
 
+Three partition outputs also reach logic of the top without a register.
+``coef_ready`` enters the loader's handshake, and ``max_valid`` and
+``quant_valid`` enter the enables of the root clock gates (specification,
+section 9.1), whose clock pins see the clock earlier than the spine
+registers. These paths are timed at the top against the partition's timing
+views, in both modes and at both corners, and not by the budget below.
+
 Input and output delays of 150 ps are set on every partition port in
 both modes, which leaves the top 150 ps of each 888.8 ps period for its
 side of the path and the partition 738.8 ps less its setup time. The

@@ -12,9 +12,10 @@ Obernai-RQP Design Review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R10 come
-from that review, and rows S1 to S5 from a second review of the plan. Each row
-gives the failing case, its severity, the fix that the plan and the interface
-now carry, and the testbench run, script or layout step that covers it. No
+from that review, rows S1 to S5 from a second review of the plan, and rows
+T1 to T7 from a review of the top's root clock gates. Each row gives the
+failing case, its severity, the fix that the plan and the interface now
+carry, and the testbench run, script or layout step that covers it. No
 requirement was eased by any fix. The findings are listed in the table below.
 
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
@@ -100,6 +101,49 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | the array's operand buses stopped at the       |          | at matching heights for the top's signals    | and the top abstract's bands,       |
 |      | spine, so the buses had no continuous path     |          | and straps, and left open in the top's       | ``abstract_bands.py``               |
 |      | across the block.                              |          | abstract.                                    |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T1   | A partition's ``coef_ready`` that rises while  | High     | No fault in the design: each partition's     | ``+test=resets``, ``+test=random``, |
+|      | the loader branch is stopped would leave a     |          | ``coef_ready`` enters the loader's handshake | root-gate assertions of the bench   |
+|      | sampled copy stale, so the port would never    |          | without a register, and the loader holds its |                                     |
+|      | become ready again after a reset or a set      |          | valid, which opens ``u_root_coef``, until    |                                     |
+|      | hand-over.                                     |          | the beat is taken. The constraints document  |                                     |
+|      |                                                |          | now lists the partition outputs that reach   |                                     |
+|      |                                                |          | the top without a register.                  |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T2   | With the figures of run power-top the estimate | High     | Open until measured on the routed top. The   | ``power_ratios_top`` in             |
+|      | of 0.35 mW in idle is 17% of full load, and    |          | balancing delay of the top's registers is to | ``signoff/pending`` until the power |
+|      | quarter rate sits at 40%, so both ratios of    |          | be built below the root gates, so that in    | runs of the routed top meet both    |
+|      | the top's own cells still miss.                |          | idle only the root, the partitions' pins and | ratios                              |
+|      |                                                |          | the free-running flops are clocked.          |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T3   | Partition outputs (``max_valid``,              | Medium   | The paths are timed at the top against the   | Top sign-off setup and flat timing  |
+|      | ``quant_valid``) reach the root enables        |          | partition's timing views, in both modes and  |                                     |
+|      | without a register, and a root gate sees the   |          | at both corners, and must meet without a     |                                     |
+|      | clock earlier than the leaf flops, so the 150  |          | change of the port budgets.                  |                                     |
+|      | ps budget at the top side of a partition       |          |                                              |                                     |
+|      | output may not hold.                           |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T4   | Port inputs (``act_valid``, ``coef_valid``)    | Medium   | The root enables take the registered         | Top sign-off setup                  |
+|      | reach the root enables, whose early clock      |          | ``out_valid`` and ``scale_valid``, which     |                                     |
+|      | shortens their budget. The plan gave the late  |          | keeps the east readies off the root gates.   |                                     |
+|      | east readies as the reason to keep pops off    |          | The port paths into the root enables are     |                                     |
+|      | the enables, although those inputs arrive      |          | timed at the top in both modes and at both   |                                     |
+|      | earlier.                                       |          | corners.                                     |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T5   | The plan's idle stimulus was not defined. With | Medium   | Idle is defined as the sources stopped with  | ``+test=idle``, power runs          |
+|      | the sinks stalled, data stays offered and      |          | both sinks ready and APB live, as the        |                                     |
+|      | three root gates stay open in every cycle.     |          | bench's idle run drives it (specification,   |                                     |
+|      |                                                |          | section 9.2).                                |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T6   | The clock-tree step takes the SRAM clock pins  | Medium   | The SRAM clock pins are hung back on the net | Equivalence of the routed top,      |
+|      | off the tree and hangs them on the             |          | that fed them, which is now the reorder      | memory-test run on the final        |
+|      | free-running register tree, which would undo   |          | buffer's gated branch.                       | netlist                             |
+|      | the gating of the reorder-buffer SRAMs.        |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| T7   | The reorder buffer's fail bits may be cleared  | Medium   | No fault in the design: the clear is         | ``+test=bist``, memory-test fault   |
+|      | in the cycle a test starts, before             |          | registered from the start and happens in the | bench                               |
+|      | ``test_active`` rises, with the branch         |          | ``test_clear`` cycle, which is among the     |                                     |
+|      | stopped.                                       |          | root enable's terms.                         |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
 Testbench runs are named by their plusarg (``+test=NAME``). The memory-test

@@ -532,6 +532,11 @@ Partial load   Tokens at a quarter of full rate                      At most 40%
 Idle           A stalled stream with APB live                        At most 15% of full load
 =============  ====================================================  ======================
 
+The idle stimulus stops the activation and coefficient sources once the
+block has drained, keeps both output streams ready and reads and writes the
+registers over APB. A stream held by its sink is not idle, since its data
+stays offered and the branches that hold it stay clocked.
+
 In idle all datapath gates and the top's root gates are off and no SRAM is
 enabled, so only the clock tree up to the root gates, the reset and
 synchronizer flops, the partitions' clock pins and the APB domain remain. At a
