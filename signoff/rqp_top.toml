@@ -5,9 +5,9 @@ include = "signoff/rqp_top.limits.toml"
 design  = "design.json"
 
 [files]
-synth = "build/rqp_top/synth/rqp_top.v"
-def   = "build/rqp_top/final/rqp_top.def"
-gds   = "build/rqp_top/final/rqp_top.gds"
+synth = "build/rqp_top/results/asap7/rqp_top/base/1_2_yosys.v"
+def   = "build/rqp_top/results/asap7/rqp_top/base/6_final.def"
+gds   = "build/rqp_top/results/asap7/rqp_top/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Modes
@@ -28,12 +28,13 @@ name  = "fakeram_256x128"
 model = ["tb/models/fakeram_256x128.sv"]
 
 # The partition is hardened. Its abstract and timing views come from
-# its routed layout, one corner a session.
+# its routed layout, one corner a session; part_views and part_gds can
+# name another copy of them.
 [[macro]]
 name = "rqp_part"
-lef  = "build/rqp_part/views/rqp_part.lef"
-gds  = "build/rqp_part/final/rqp_part.gds"
-lib  = { slow = "build/rqp_part/views/rqp_part_ss.lib", typical = "build/rqp_part/views/rqp_part_tt.lib", fast = "build/rqp_part/views/rqp_part_ff.lib" }
+lef  = "$part_views/rqp_part.lef"
+gds  = "$part_gds"
+lib  = { slow = "$part_views/rqp_part_ss.lib", typical = "$part_views/rqp_part_tt.lib", fast = "$part_views/rqp_part_ff.lib" }
 
 # ------------------------------------------------------------------
 # Power and drop
@@ -47,7 +48,9 @@ lib  = { slow = "build/rqp_part/views/rqp_part_ss.lib", typical = "build/rqp_par
 # quarter and idle in turn, and count activity between two times that the
 # bench prints. Each partition counts with its own sign-off run's power.
 [vars]
-workload = "workload"
+workload   = "workload"
+part_views = "build/rqp_part/views"
+part_gds   = "build/rqp_part/final/rqp_part.gds"
 
 [power]
 workload = "test=$workload"
@@ -164,3 +167,4 @@ reason = "memory-test fail bits, static while the test is done, sampled in pclk 
 top      = "rqp_tb"
 files    = ["tb/rqp_apb_master.sv", "tb/rqp_array_model.sv", "tb/rqp_stream_source.sv", "tb/rqp_tb.sv", "tb/models/fakeram_256x128_stuck.sv"]
 plusargs = ["+test=bist_fault"]
+
