@@ -35,7 +35,8 @@ bench:
 # Both levels from a clean checkout to GDS, each level's whole sign-off
 # run, then the project's own checks on the final layouts.
 FINAL_CHECK_VARS = PART_NETLIST=$(BUILD)/rqp_part/final/rqp_part.v PART_LAYOUT=$(BUILD)/rqp_part/final/rqp_part.def \
-                   TOP_NETLIST=$(BUILD)/rqp_top/final/rqp_top.v TOP_LAYOUT=$(BUILD)/rqp_top/final/rqp_top.def
+                   TOP_NETLIST=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v \
+                   TOP_LAYOUT=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final_bands.def
 
 signoff-part: final-part views-part
 	signoff run signoff/rqp_part.toml
@@ -45,7 +46,7 @@ signoff-top: signoff-part final-top
 
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
-	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/final/rqp_top.v
+	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v
 	$(MAKE) checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 

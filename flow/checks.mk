@@ -11,7 +11,8 @@ CHECK_PATCH    ?=
 CHECK_RUNS     ?=
 PART_LAYOUT    ?= build/rqp_part/place/rqp_part.def
 PART_NETLIST   ?= build/rqp_part/place/rqp_part.v
-TOP_NETLIST    ?= build/rqp_top/place/rqp_top.v
+TOP_RESULTS    ?= build/rqp_top/results/asap7/rqp_top/base
+TOP_NETLIST    ?= $(TOP_RESULTS)/3_place.v
 
 PATCH_ARGS      = $(addprefix --patch ,$(CHECK_PATCH))
 REPORT          = | tee $(CHECKS_DIR)/$@.rpt; test $${PIPESTATUS[0]} -eq 0
@@ -80,7 +81,7 @@ check-scan check-scan-part check-scan-top: | $(CHECKS_DIR)
 # ----------------------------------------------------------------------
 # Floorplan of the placed top
 # ----------------------------------------------------------------------
-TOP_LAYOUT     ?= build/rqp_top/place/placed.def
+TOP_LAYOUT     ?= $(TOP_RESULTS)/3_place.def
 TOP_PART_LEF   ?= build/rqp_part/views/rqp_part.lef
 
 .PHONY: check-floorplan-top
@@ -113,7 +114,7 @@ power-part power-top: power-%: | $(CHECKS_DIR)
 # Memory test on the final netlists
 # ----------------------------------------------------------------------
 FINAL_PART_NETLIST ?= build/rqp_part/final/rqp_part.v
-FINAL_TOP_NETLIST  ?= build/rqp_top/final/rqp_top.v
+FINAL_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
 .PHONY: check-mbist-part check-mbist-top
 

@@ -1,5 +1,5 @@
 # ======================================================================
-# top.mk : top synthesis, partition views and layout to GDS
+# top.mk : top synthesis, the make flow to GDS, views and pictures
 # ======================================================================
 
 include tools/top.mk
@@ -8,147 +8,150 @@ TOP_DIR       := build/rqp_top
 TOP_FLOW      := flow/rqp_top
 TOP_SDC       := constraints/rqp_top.func.sdc
 TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
-TOP_SCRIPTS   := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/load.tcl flow/common/m6_bands.tcl
 TOP_THREADS   ?= 4
+
+TOP_RESULTS   := $(TOP_DIR)/results/asap7/rqp_top/base
+TOP_LOGS      := $(TOP_DIR)/logs/asap7/rqp_top/base
+TOP_REPORTS   := $(TOP_DIR)/reports/asap7/rqp_top/base
+TOP_VIEWS     := $(TOP_DIR)/views
 
 # The partition stands at the top as its abstract, timing views and GDS
 # from its routed layout. They are named by their full path, which no
 # rule of the partition flow matches, so a top run takes them as they
-# stand and never starts the partition's own flow. make views-part
-# refreshes them. PART_VIEWS=$(TOP_DIR)/abstract takes the abstract of
-# the placed partition instead, which make abstract-part writes.
+# stand and never starts the partition's own flow.
 PART_VIEWS    ?= $(abspath build/rqp_part/views)
+PART_GDS      ?= $(abspath build/rqp_part/final/rqp_part.gds)
 PART_LEF      := $(PART_VIEWS)/rqp_part.lef
 PART_LIB_SS   := $(PART_VIEWS)/rqp_part_ss.lib
-PART_LIB_TT   := $(PART_VIEWS)/rqp_part_tt.lib
-PART_LIB_FF   := $(PART_VIEWS)/rqp_part_ff.lib
-PART_GDS      := $(abspath build/rqp_part/final/rqp_part.gds)
 
-PART_PLACED   := $(abspath build/rqp_part/place/rqp_part.odb)
-PART_SDC      := constraints/rqp_part.func.sdc
-PLACED_VIEWS  := $(TOP_DIR)/abstract
+# ----------------------------------------------------------------------
+# Make flow
+# ----------------------------------------------------------------------
+# Each call starts from a clean environment, because the partition's
+# settings reach every recipe through make's own. The synthesis result
+# is made here, so the flow is told never to remake it.
+TOP_SYNTH_V   := $(abspath $(TOP_RESULTS)/1_2_yosys.v)
+TOP_SYNTH_SDC := $(abspath $(TOP_RESULTS)/1_2_yosys.sdc)
+TOP_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF* ICG*
 
-TOP_ENV        = RESULTS_DIR=$(@D) STAGE_HOOKS=tools/router_hooks.tcl PARTITION_LEF=$(PART_LEF) PARTITION_LIB=$(PART_LIB_SS) \
-                 PARTITION_LIB_SS=$(PART_LIB_SS) PARTITION_LIB_FF=$(PART_LIB_FF)
+TOP_MAKE       = env -i HOME="$(HOME)" PATH="$(PATH)" TMPDIR=/tmp FLOW_HOME="$(FLOW_HOME)" \
+                 $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+                 DESIGN_CONFIG=$(abspath $(TOP_FLOW)/config.mk) WORK_HOME=$(abspath $(TOP_DIR)) \
+                 NUM_CORES=$(TOP_THREADS) PART_VIEWS=$(PART_VIEWS) PART_GDS=$(PART_GDS) \
+                 DONT_USE_CELLS='$(TOP_DONT_USE)' $(TOP_ROUTER_VARS) \
+                 -o $(TOP_SYNTH_V) -o $(TOP_SYNTH_SDC)
 
-# Every session of the top runs on its own share of the machine.
-$(TOP_DIR)/%: THREADS = $(TOP_THREADS)
+.PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top clean-top clean-top-layout
+.PHONY: abstract-top views-top image-top latency-top hold-buffers-top
 
-.PHONY: synth-top abstract-part floorplan-top place-top image-top clean-top
-.PHONY: cts-top route-top final-top
+synth-top:     $(TOP_RESULTS)/1_2_yosys.v
 
-synth-top:     $(TOP_DIR)/synth/rqp_top.v
-abstract-part: $(addprefix $(PLACED_VIEWS)/,rqp_part.lef rqp_part_ss.lib rqp_part_tt.lib rqp_part_ff.lib)
-floorplan-top: $(TOP_DIR)/floorplan/floorplan.odb
-place-top:     $(TOP_DIR)/place/check_place.txt
-image-top:     $(TOP_DIR)/place/rqp_top.png
-cts-top:       $(TOP_DIR)/cts/rqp_top.odb
-route-top:     $(TOP_DIR)/route/rqp_top.odb
-final-top:     $(TOP_DIR)/final/rqp_top.gds
+floorplan-top place-top cts-top grt-top route-top final-top: $(TOP_RESULTS)/1_2_yosys.v
+
+floorplan-top:
+	$(TOP_MAKE) floorplan
+
+place-top:
+	$(TOP_MAKE) place
+
+cts-top:
+	$(TOP_MAKE) cts
+
+grt-top:
+	$(TOP_MAKE) grt
+
+route-top:
+	$(TOP_MAKE) route
+
+final-top:
+	$(TOP_MAKE) finish gds
+
+clean-top:
+	rm -rf $(addprefix $(TOP_DIR)/,synth results logs reports objects views)
+
+# The flow follows its inputs, not its settings: after a change of the
+# settings or hooks, the layout stages start again from the netlist.
+clean-top-layout:
+	find $(TOP_RESULTS) -maxdepth 1 -type f ! -name '1_2_yosys.*' -delete
 
 # ----------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------
-$(TOP_DIR)/synth/rqp_top.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(wildcard $(PART_LIB_SS))
-	@mkdir -p $(@D)
-	$(SYNTH_TOP_RUN) $(TOP_SDC) $(@D) $(TOP_THREADS) '$(wildcard $(PART_LIB_SS))' $(TOP_RTL) 2>&1 \
-	  | tee $(@D)/synth.log; test $${PIPESTATUS[0]} -eq 0
+# The flow's synthesis result is the project's own synthesis. The
+# layout stages after it are made again, since the flow does not look
+# at a result that it was told never to remake.
+$(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(wildcard $(PART_LIB_SS))
+	@mkdir -p $(TOP_DIR)/synth $(@D) $(TOP_LOGS)
+	$(SYNTH_TOP_RUN) $(TOP_SDC) $(TOP_DIR)/synth $(TOP_THREADS) '$(wildcard $(PART_LIB_SS))' $(TOP_RTL) 2>&1 \
+	  | tee $(TOP_LOGS)/1_2_yosys.log; test $${PIPESTATUS[0]} -eq 0
+	rm -f $(@D)/1_synth.*
+	cp $(TOP_DIR)/synth/rqp_top.v $@
+	cp $(TOP_SDC) $(@D)/1_2_yosys.sdc
 
 # ----------------------------------------------------------------------
-# Partition views
+# Abstract and timing views of the routed top
 # ----------------------------------------------------------------------
-# The timing views are written one corner a session, from the
-# partition's SDC without its driving cells, which would otherwise count
-# into every arc.
-$(PLACED_VIEWS)/rqp_part.sdc: $(PART_SDC)
+# The abstract closes every layer that the top uses, and the reserved
+# M6 bands are opened again from the routed DEF that keeps them.
+abstract-top: $(TOP_VIEWS)/rqp_top.lef
+
+$(TOP_VIEWS)/rqp_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/abstract_top.tcl $(TOP_FLOW)/abstract_bands.py
+	@mkdir -p $(@D)
+	FINAL_DB=$< VIEW_LEF=$(@D)/rqp_top_closed.lef \
+	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/abstract_top.tcl 2>&1 | tee $(@D)/abstract.log; test $${PIPESTATUS[0]} -eq 0
+	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_RESULTS)/6_final_bands.def \
+	  --lef $(@D)/rqp_top_closed.lef --out $@ | tee $(@D)/bands.rpt; test $${PIPESTATUS[0]} -eq 0
+
+# Timing views, one corner a session, from the constraints without the
+# driving cells, which would otherwise count into every arc. The SPEF
+# of the routed top stands beside them.
+views-top: $(TOP_VIEWS)/rqp_top.lef $(foreach corner,ss tt ff,$(TOP_VIEWS)/rqp_top_$(corner).lib) \
+           $(TOP_VIEWS)/rqp_top.spef
+
+$(TOP_VIEWS)/rqp_top.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PLACED_VIEWS)/rqp_part.lef $(PLACED_VIEWS)/rqp_part_ss.lib &: $(PART_PLACED) $(PLACED_VIEWS)/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
-	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(PLACED_VIEWS)/rqp_part.sdc \
-	  ABSTRACT_CORNER=SS ABSTRACT_LEF=$(PLACED_VIEWS)/rqp_part.lef ABSTRACT_LIB=$(PLACED_VIEWS)/rqp_part_ss.lib \
-	  $(ROUTER_RUN) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract/abstract_ss.log; \
-	  test $${PIPESTATUS[0]} -eq 0
+$(TOP_VIEWS)/rqp_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/rqp_top.sdc $(TOP_FLOW)/views.tcl
+	VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEWS)/rqp_top.sdc \
+	  VIEW_LIB=$@ PART_VIEWS=$(PART_VIEWS) \
+	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lib_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(PLACED_VIEWS)/rqp_part_%.lib: $(PART_PLACED) $(PLACED_VIEWS)/rqp_part.sdc $(TOP_FLOW)/abstract.tcl $(TOP_SCRIPTS)
-	ABSTRACT_DB=$(PART_PLACED) ABSTRACT_SDC=$(PLACED_VIEWS)/rqp_part.sdc \
-	  ABSTRACT_CORNER=$$(echo $* | tr a-z A-Z) ABSTRACT_LIB=$@ \
-	  $(ROUTER_RUN) $(TOP_FLOW)/abstract.tcl 2>&1 | tee $(TOP_DIR)/abstract/abstract_$*.log; \
-	  test $${PIPESTATUS[0]} -eq 0
-
-# ----------------------------------------------------------------------
-# Floorplan, SRAMs, reserved tracks, power grid and pins
-# ----------------------------------------------------------------------
-$(TOP_DIR)/floorplan/floorplan.odb: $(TOP_DIR)/synth/rqp_top.v $(PART_LEF) $(TOP_SCRIPTS) \
-  $(addprefix $(TOP_FLOW)/,floorplan.tcl partitions.tcl macros.tcl blockages.tcl pdn.tcl pins.tcl scan.tcl)
+$(TOP_VIEWS)/rqp_top.spef: $(TOP_RESULTS)/6_final.spef
 	@mkdir -p $(@D)
-	$(TOP_ENV) TOP_NETLIST=$< \
-	  $(ROUTER_RUN) $(TOP_FLOW)/floorplan.tcl 2>&1 | tee $(@D)/floorplan.log; test $${PIPESTATUS[0]} -eq 0
+	cp $< $@
 
 # ----------------------------------------------------------------------
-# Placement, global route and the check after global placement
+# Pictures
 # ----------------------------------------------------------------------
-$(TOP_DIR)/place/placed.odb: $(TOP_DIR)/floorplan/floorplan.odb $(TOP_SDC) $(TOP_SCRIPTS) $(TOP_FLOW)/place.tcl \
-  $(TOP_FLOW)/scan.tcl
-	@mkdir -p $(@D)
-	$(TOP_ENV) FLOORPLAN_DB=$< \
-	  $(ROUTER_RUN) $(TOP_FLOW)/place.tcl 2>&1 | tee $(@D)/place.log; test $${PIPESTATUS[0]} -eq 0
+# The routed top with cells and wires, and the congestion of its global
+# route, drawn by the open tool from DEF.
+image-top: runs/rqp_top.png runs/rqp_top_congestion.png
 
-$(TOP_DIR)/place/check_place.txt: $(TOP_DIR)/place/placed.odb $(TOP_FLOW)/check.tcl
-	$(TOP_ENV) \
-	  $(ROUTER_RUN) $(TOP_FLOW)/check.tcl 2>&1 | tee $(@D)/check.log; test $${PIPESTATUS[0]} -eq 0
+runs/rqp_top.png: $(TOP_RESULTS)/6_final.def $(TOP_FLOW)/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_KIND=layout PART_LEF=$(PART_LEF) \
+	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
 
-# ----------------------------------------------------------------------
-# Picture
-# ----------------------------------------------------------------------
-$(TOP_DIR)/place/rqp_top.png: $(TOP_DIR)/place/placed.odb $(TOP_FLOW)/image.tcl
-	$(TOP_ENV) IMAGE_DEF=$(@D)/placed.def IMAGE_PNG=$@ IMAGE_WIDTH=600 \
-	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(@D)/image.log
+runs/rqp_top_congestion.png: $(TOP_RESULTS)/5_1_grt.def $(TOP_FLOW)/image.tcl
+	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=560 IMAGE_KIND=congestion PART_LEF=$(PART_LEF) \
+	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image_congestion.log; test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
-# Clock trees and repair in every scene
+# Clock latency and hold buffers of the routed top
 # ----------------------------------------------------------------------
-TOP_TIMING    := $(TOP_FLOW)/config.tcl $(TOP_FLOW)/scenes.tcl \
-                 constraints/rqp_top.func.sdc constraints/rqp_top.shift.sdc \
-                 $(PART_LIB_SS) $(PART_LIB_FF)
+# LATENCY_DB and LATENCY_SPEF may name another routed layout, such as
+# an earlier one, to compare with.
+LATENCY_DB    ?= $(TOP_RESULTS)/6_final.odb
+LATENCY_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+LATENCY_OUT   ?= $(TOP_REPORTS)/latency.rpt
 
-$(TOP_DIR)/cts/rqp_top.odb: $(TOP_DIR)/place/placed.odb $(TOP_TIMING) $(TOP_FLOW)/cts.tcl
-	@mkdir -p $(@D)
-	$(TOP_ENV) PLACE_DB=$< \
-	  $(ROUTER_RUN) $(TOP_FLOW)/cts.tcl 2>&1 | tee $(@D)/cts.log; test $${PIPESTATUS[0]} -eq 0
+latency-top:
+	LATENCY_DB=$(LATENCY_DB) LATENCY_SPEF=$(LATENCY_SPEF) PART_VIEWS=$(PART_VIEWS) FUNC_SDC=$(TOP_SDC) \
+	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/latency.tcl 2>&1 | tee $(LATENCY_OUT).log; test $${PIPESTATUS[0]} -eq 0
+	python3 $(TOP_FLOW)/latency.py $(LATENCY_OUT).log | tee $(LATENCY_OUT); test $${PIPESTATUS[0]} -eq 0
 
-# ----------------------------------------------------------------------
-# Global route, repair, detailed route
-# ----------------------------------------------------------------------
-$(TOP_DIR)/route/rqp_top.odb: $(TOP_DIR)/cts/rqp_top.odb $(TOP_TIMING) $(TOP_FLOW)/route.tcl
-	@mkdir -p $(@D)
-	$(TOP_ENV) CTS_DB=$< \
-	  $(ROUTER_RUN) $(TOP_FLOW)/route.tcl 2>&1 | tee $(@D)/route.log; test $${PIPESTATUS[0]} -eq 0
+HOLD_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
-# ----------------------------------------------------------------------
-# Antennas, fill, final database, netlist and merged GDS
-# ----------------------------------------------------------------------
-$(TOP_DIR)/final/rqp_top_cells.gds: $(TOP_DIR)/route/rqp_top.odb $(TOP_TIMING) $(TOP_FLOW)/finish.tcl
-	@mkdir -p $(@D)
-	$(TOP_ENV) ROUTE_DB=$< \
-	  $(ROUTER_RUN) $(TOP_FLOW)/finish.tcl 2>&1 | tee $(@D)/finish.log; test $${PIPESTATUS[0]} -eq 0
-
-$(TOP_DIR)/final/rqp_top.gds: $(TOP_DIR)/final/rqp_top_cells.gds $(PART_GDS) $(TOP_FLOW)/merge_gds.py
-	python3 $(TOP_FLOW)/merge_gds.py --top $< --block $(PART_GDS) --cell rqp_top --out $@ \
-	  2>&1 | tee $(@D)/merge.log; test $${PIPESTATUS[0]} -eq 0
-
-clean-top:
-	rm -rf $(addprefix $(TOP_DIR)/,synth floorplan place cts route final)
-
-# ----------------------------------------------------------------------
-# Abstract of the top
-# ----------------------------------------------------------------------
-.PHONY: abstract-top
-abstract-top: $(TOP_DIR)/views/rqp_top.lef
-
-$(TOP_DIR)/views/rqp_top.lef: $(TOP_DIR)/final/rqp_top.gds $(TOP_FLOW)/abstract_top.tcl $(TOP_FLOW)/abstract_bands.py
-	@mkdir -p $(@D)
-	FINAL_DB=$(TOP_DIR)/final/rqp_top.odb VIEW_LEF=$(@D)/rqp_top_closed.lef \
-	  $(ROUTER_RUN) $(TOP_FLOW)/abstract_top.tcl 2>&1 | tee $(@D)/abstract.log; test $${PIPESTATUS[0]} -eq 0
-	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_DIR)/final/rqp_top.def \
-	  --lef $(@D)/rqp_top_closed.lef --out $@ | tee $(@D)/bands.rpt; test $${PIPESTATUS[0]} -eq 0
+hold-buffers-top:
+	python3 $(TOP_FLOW)/hold_buffers.py $(HOLD_NETLIST) --lef $(PART_LEF) \
+	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)

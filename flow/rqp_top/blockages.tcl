@@ -2,6 +2,11 @@
 # blockages.tcl : M6 bands reserved for the array's operand buses
 # ======================================================================
 
+# Hooks are sourced inside a procedure of the flow, so this file runs
+# itself again at global level.
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
 source [file join $flow_dir .. common m6_bands.tcl]
 
 set m6_layer [[ord::get_db_tech] findLayer M6]

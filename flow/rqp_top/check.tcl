@@ -2,21 +2,14 @@
 # check.tcl : checks of the top after global placement
 # ======================================================================
 
-set flow_dir    [file dirname [file normalize [info script]]]
-source $flow_dir/config.tcl
-set results_dir $::env(RESULTS_DIR)
-
-read_db $results_dir/global_place.odb
-source $flow_dir/load.tcl
-
-set block [ord::get_db_block]
-set dbu   [[ord::get_db_tech] getDbUnitsPerMicron]
+# Sourced by scan_stitch.tcl in the global placement session, which has
+# the layout and its constraints loaded.
 
 # ----------------------------------------------------------------------
 # Constraints that match nothing
 # ----------------------------------------------------------------------
 utl::teeStringBegin
-read_sdc $::env(SDC_FILE)
+read_sdc $::env(FUNC_SDC)
 set sdc_log [utl::teeStringEnd]
 set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing)} $sdc_log]
 
@@ -102,7 +95,7 @@ foreach net_name {VDD VSS} {
 # ----------------------------------------------------------------------
 # Verdict
 # ----------------------------------------------------------------------
-set report [open $results_dir/check_place.txt w]
+set report [open $reports_dir/check_place.txt w]
 set failed 0
 foreach {name count} [list \
         unconstrained_timing    $unconstrained \
@@ -119,5 +112,5 @@ foreach {name count} [list \
 }
 close $report
 if {$failed} {
-    exit 1
+    utl::error FLW 8 "The check after global placement failed, see $reports_dir/check_place.txt."
 }

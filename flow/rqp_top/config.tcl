@@ -1,46 +1,36 @@
 # ======================================================================
-# config.tcl : rqp_top layout settings by stage
+# config.tcl : rqp_top settings of the flow's hook scripts
 # ======================================================================
 
-# The partition's settings share many of these names and reach every
-# session through make's environment, so each stage of the top sources
-# this file first and sets every value that it reads.
-array set ::env [list \
-    DESIGN_NAME         rqp_top \
-    PLATFORM_DIR        $::env(FLOW_HOME)/platforms/asap7 \
-]
-
-# ----------------------------------------------------------------------
-# Libraries and constraints
-# ----------------------------------------------------------------------
-array set ::env {
-    LIB_CORNER          SS
-    LIB_VTS             {LVT RVT SLVT}
-    SDC_FILE            constraints/rqp_top.func.sdc
-}
-# The same bars as in synthesis, so that every flop keeps a scan twin.
-set ::env(DONT_USE_CELLS) {
-    *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* DFFASRHQN* DHLx* DLLx* SDF*
-}
+# The make flow's own settings stand in config.mk. These are read by
+# the hooks, and the routing layers are repeated from config.mk for the
+# floorplan check.
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
 # Spine between the west and east partitions, the corridor of rows
 # between the west partitions' pin edges and the reorder-buffer SRAMs,
-# and the channel between the north and south rows.
-# Partition origins snap to grids common to the rows and the M4 and M6
-# tracks in y, and to the sites and the M3, M5 and M7 tracks in x.
+# and the channel between the north and south rows. The die is derived
+# from them by outline.py. Partition origins snap to grids common to
+# the rows and the M4 and M6 tracks in y, and to the sites and the M3,
+# M5 and M7 tracks in x.
 array set ::env {
-    PLACE_SITE          asap7sc7p5t
     SPINE_WIDTH         50
     CORRIDOR_WIDTH      10
     CHANNEL_HEIGHT      10
     PARTITION_GRID_X    1.728
     PARTITION_GRID_Y    0.192
     MACRO_HALO          1.0
-    TAP_CELL_NAME       TAPCELL_ASAP7_75t_L
     TAP_DISTANCE        25
+}
+
+# ----------------------------------------------------------------------
+# Routing layers
+# ----------------------------------------------------------------------
+array set ::env {
+    MIN_ROUTING_LAYER   M2
+    MAX_ROUTING_LAYER   M7
 }
 
 # ----------------------------------------------------------------------
@@ -63,7 +53,7 @@ array set ::env {
 # alternate between VDD and VSS every 3.125 um, because the drop from
 # each bump spreads through them alone. M9 pairs are placed on the bump
 # columns by pdn.tcl. A bump's landing pad covers BUMP_PAD um of its
-# strap, in um.
+# strap.
 array set ::env {
     PDN_M5_WIDTH        0.12
     PDN_M5_SPACING      0.072
@@ -88,15 +78,6 @@ array set ::env {
 }
 
 # ----------------------------------------------------------------------
-# Placement and global routing
-# ----------------------------------------------------------------------
-array set ::env {
-    MIN_ROUTING_LAYER   M2
-    MAX_ROUTING_LAYER   M7
-    PLACE_DENSITY       0.60
-}
-
-# ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 # The top's own chains take scan_in and scan_out from SCAN_FIRST_PORT
@@ -116,57 +97,33 @@ set ::env(SCAN_FIRST_STAGES) {
 }
 
 # ----------------------------------------------------------------------
-# Timing corners and modes, from the clock tree on
-# ----------------------------------------------------------------------
-array set ::env {
-    TIMING_CORNERS      {SS FF}
-    FUNC_SDC            constraints/rqp_top.func.sdc
-    SHIFT_SDC           constraints/rqp_top.shift.sdc
-}
-
-# ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-# Clock wires are estimated on M5, where the trunks are routed. Port
-# registers may lie at most 30 ps from the mean arrival, in ps. The core
-# reset synchronizer is clocked EARLY_CLOCK_LEVELS above its leaf.
+# The core reset synchronizer is clocked EARLY_CLOCK_LEVELS above its
+# leaf, and each SRAM SRAM_CLOCK_LEVELS above the leaf nearest its pin.
 array set ::env {
-    CTS_WIRE_LAYER      M5
-    CTS_ROOT_BUFFER     BUFx16f_ASAP7_75t_L
-    CTS_BUFFERS         {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-    CTS_MAX_SKEW        25
-    CTS_NDR             root_only
     PORT_BUFFER         BUFx4_ASAP7_75t_L
     EARLY_CLOCK_FLOPS   u_core_reset.*
     EARLY_CLOCK_LEVELS  4
+    SRAM_CLOCK_LEVELS   4
+    GATE_CELL           ICGx4_ASAP7_75t_SL
 }
 
 # ----------------------------------------------------------------------
-# Timing repair
+# Flat timing
 # ----------------------------------------------------------------------
-# In ps. The hold margin covers extraction after routing and the flat
-# timing across the partitions, which reads a few ps worse.
+# The functional budget of the scan outputs, in ps, and the margin that
+# the flow adds to it where a partition drives them.
 array set ::env {
-    SETUP_MARGIN        10
-    HOLD_MARGIN         15
+    SCAN_OUTPUT_BUDGET  400
+    FLAT_OUTPUT_MARGIN  50
 }
 
 # ----------------------------------------------------------------------
-# Routing
+# Threshold recovery
 # ----------------------------------------------------------------------
-# The reserved M6 bands are obstructions, so M6 keeps what is left.
+# Cells with more setup slack than this, in ps, are tried in RVT after
+# global routing, and keep it where the setup margin stays.
 array set ::env {
-    ROUTE_ADJUSTMENT    0.20
-    ROUTE_ADJUSTMENT_M6 0.0
-}
-
-# ----------------------------------------------------------------------
-# Fill and GDS
-# ----------------------------------------------------------------------
-# The kit ships no layout of its SRAM, which stays an empty cell, and
-# the partition's layout is merged in from its own GDS.
-array set ::env {
-    FILL_CELLS          {FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL
-                         FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL}
-    GDS_EMPTY_CELLS     {fakeram_256x128|rqp_part}
+    VT_RECOVERY_SLACK   30
 }

@@ -2,6 +2,12 @@
 # macros.tcl : reorder-buffer SRAMs in the spine
 # ======================================================================
 
+# Hooks are sourced inside a procedure of the flow, so this file runs
+# itself again at global level.
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
+
 # Both SRAMs stand in the spine after the corridor of rows along the
 # west partitions' pin edges, mirrored so that their pins face east to
 # the top logic. u_rob0 is flush with the north edge and u_rob1 with the

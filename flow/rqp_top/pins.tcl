@@ -240,7 +240,7 @@ proc group_ports {patterns} {
     return $ports
 }
 
-set pin_report [open $results_dir/pins.txt w]
+set pin_report [open $reports_dir/pins.txt w]
 puts $pin_report [format "%-6s %6s %6s %7s" edge pins slots usage]
 
 foreach {edge patterns} $pin_groups {
@@ -300,4 +300,12 @@ foreach bterm [$block getBTerms] {
 }
 if {[llength $unplaced] > 0} {
     utl::error FLW 32 "Ports without a place: [lrange $unplaced 0 9]"
+}
+
+# The flow places pins again after global placement, and leaves only
+# fixed ones where they stand.
+foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+        $bpin setPlacementStatus FIRM
+    }
 }

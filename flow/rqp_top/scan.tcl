@@ -207,16 +207,11 @@ proc scan_lockup {after name master_name} {
 }
 
 # ----------------------------------------------------------------------
-# Chain stitching, after global placement
+# Chain plans
 # ----------------------------------------------------------------------
-# Flops of the first clock are cut into stripes from south to north,
-# one chain each. The flops of every other clock sit in the middle of
-# the northmost chain between lockup latches, so that each scan port
-# meets a flop of the first clock, against which the ports are timed.
-# The chains are of equal length.
-proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_cell report_file} {
+# The scan flops of each clock of the list, which must cover them all.
+proc scan_domains {clocks} {
     set block [ord::get_db_block]
-
     set domains {}
     set assigned {}
     foreach clock $clocks {
@@ -235,11 +230,18 @@ proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_ce
             utl::error FLW 41 "Scan flop [$inst getName] has no clock of the list $clocks."
         }
     }
+    return $domains
+}
 
-    set main [scan_entries [dict get $domains [lindex $clocks 0]]]
+# Chains of equal length cut from the ordered flops of the first clock.
+# The flops of every other clock, each in its own order, sit in the
+# middle of the last chain between lockup latches, so that each scan
+# port meets a flop of the first clock, against which the ports are
+# timed. Each cut piece goes through the command prefix arrange.
+proc scan_plan {main guests_by_clock chains first_stage_patterns arrange} {
     set guests 0
-    foreach clock [lrange $clocks 1 end] {
-        incr guests [llength [dict get $domains $clock]]
+    dict for {clock flops} $guests_by_clock {
+        incr guests [llength $flops]
     }
     set length [expr {([llength $main] + $guests + $chains - 1) / $chains}]
     if {$length <= $guests} {
@@ -248,43 +250,73 @@ proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_ce
 
     set orders {}
     for {set chain 0} {$chain < $chains - 1} {incr chain} {
-        set stripe [lrange $main [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        lappend orders [scan_keep_synchronizers [scan_loop $stripe] $first_stage_patterns]
+        set piece [lrange $main [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
+        lappend orders [scan_keep_synchronizers [{*}$arrange $piece] $first_stage_patterns]
     }
 
     # The last chain leaves its first clock for each other clock and
     # returns, with a lockup latch at every change.
     set order [scan_keep_synchronizers \
-        [scan_loop [lrange $main [expr {($chains - 1) * $length}] end]] $first_stage_patterns]
+        [{*}$arrange [lrange $main [expr {($chains - 1) * $length}] end]] $first_stage_patterns]
     set middle [expr {[llength $order] / 2}]
     if {[scan_first_stage [lindex $order [expr {$middle - 1}]] $first_stage_patterns]} {
         incr middle
     }
     set last [lrange $order 0 [expr {$middle - 1}]]
-    set lockups 0
-    foreach clock [lrange $clocks 1 end] {
-        set flops [scan_keep_synchronizers [scan_loop [scan_entries [dict get $domains $clock]]] \
-                       $first_stage_patterns]
-        lappend last [scan_lockup [lindex $last end] scan_lockup_$lockups $lockup_cell]
-        incr lockups
-        lappend last {*}$flops
-        lappend last [scan_lockup [lindex $flops end] scan_lockup_$lockups $lockup_cell]
-        incr lockups
+    dict for {clock flops} $guests_by_clock {
+        lappend last lockup {*}[scan_keep_synchronizers $flops $first_stage_patterns] lockup
     }
     lappend last {*}[lrange $order $middle end]
     lappend orders $last
+    return $orders
+}
+
+# ----------------------------------------------------------------------
+# Chain wiring
+# ----------------------------------------------------------------------
+# The net that feeds a chain: the scan_in port, or the buffer behind it.
+proc scan_chain_source {port_name} {
+    set net [scan_port_net $port_name]
+    set loads [$net getITerms]
+    if {[llength $loads] == 1} {
+        set inst [[lindex $loads 0] getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            return [[$inst findITerm Y] getNet]
+        }
+    }
+    return $net
+}
+
+# Each order becomes the chain from scan_in to scan_out of its port,
+# with a lockup latch made in place of every word lockup. Latches of an
+# earlier wiring are removed first.
+proc scan_wire_chains {orders first_port lockup_cell report_file} {
+    set block  [ord::get_db_block]
+    set master [[ord::get_db] findMaster $lockup_cell]
+    foreach inst [$block getInsts] {
+        if {[string match scan_lockup_* [$inst getName]]} {
+            set q [[$inst findITerm Q] getNet]
+            odb::dbInst_destroy $inst
+            if {$q ne "NULL"} {
+                odb::dbNet_destroy $q
+            }
+        }
+    }
 
     set report [open $report_file w]
     puts $report [format "%-6s %6s %8s  %s" port flops lockups last]
     set port_index $first_port
+    set lockups 0
     foreach order $orders {
-        set source [scan_port_net "scan_in\[$port_index\]"]
+        set source [scan_chain_source "scan_in\[$port_index\]"]
         set flops 0
         set latches 0
+        set previous NULL
         foreach inst $order {
-            if {[$inst getMaster] eq [[ord::get_db] findMaster $lockup_cell]} {
-                # The latch already takes the flop before it.
-                set source [[$inst findITerm Q] getNet]
+            if {$inst eq "lockup"} {
+                set latch [scan_lockup $previous scan_lockup_$lockups $lockup_cell]
+                set source [[$latch findITerm Q] getNet]
+                incr lockups
                 incr latches
                 continue
             }
@@ -294,6 +326,7 @@ proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_ce
             }
             $si connect $source
             set source [scan_output_net $inst]
+            set previous $inst
             incr flops
         }
 
@@ -325,9 +358,101 @@ proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_ce
             $port connect $source
         }
 
-        puts $report [format "%-6d %6d %8d  %s" $port_index $flops $latches [[lindex $order end] getName]]
+        puts $report [format "%-6d %6d %8d  %s" $port_index $flops $latches [$previous getName]]
         incr port_index
     }
     close $report
     scan_drop_idle_ties
+}
+
+# ----------------------------------------------------------------------
+# Chain stitching by location, after global placement
+# ----------------------------------------------------------------------
+# Flops of the first clock are cut into stripes from south to north,
+# one chain each, and each stripe runs as a loop.
+proc scan_stitch_chains {first_port chains clocks first_stage_patterns lockup_cell report_file} {
+    set domains [scan_domains $clocks]
+    set main [scan_entries [dict get $domains [lindex $clocks 0]]]
+    set guests {}
+    foreach clock [lrange $clocks 1 end] {
+        dict set guests $clock [scan_loop [scan_entries [dict get $domains $clock]]]
+    }
+    set orders [scan_plan $main $guests $chains $first_stage_patterns scan_loop]
+    scan_wire_chains $orders $first_port $lockup_cell $report_file
+}
+
+# ----------------------------------------------------------------------
+# Chain order by the clock tree, after the tree is built
+# ----------------------------------------------------------------------
+# Flops follow one another as the tree reaches them, depth first, so
+# that neighbours in a chain share their clock path as far down as the
+# tree allows. Their skew is then that of one leaf or of siblings, well
+# under the clock to output time of the flop, and the shift paths need
+# no hold buffers. Children are taken from west to east and from south
+# to north by turns of depth.
+proc scan_clock_path {inst} {
+    set path {}
+    set net [[$inst findITerm CLK] getNet]
+    while {$net ne "NULL"} {
+        set driver NULL
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "NULL"} {
+            break
+        }
+        set path [linsert $path 0 $driver]
+        set input [$driver findITerm A]
+        if {$input eq "NULL"} {
+            set input [$driver findITerm CLK]
+        }
+        if {$input eq "NULL"} {
+            break
+        }
+        set net [$input getNet]
+    }
+    return $path
+}
+
+proc scan_tree_order {flops} {
+    set tree [dict create]
+    foreach inst $flops {
+        dict set tree {*}[scan_clock_path $inst] $inst {}
+    }
+    return [scan_walk $tree 0]
+}
+
+proc scan_walk {tree depth} {
+    set children {}
+    dict for {node below} $tree {
+        lassign [$node getLocation] x y
+        lappend children [list $node $below [expr {$depth % 2 ? $y : $x}]]
+    }
+    set order {}
+    foreach child [lsort -integer -index 2 $children] {
+        lassign $child node below
+        if {[dict size $below] == 0} {
+            lappend order $node
+        } else {
+            lappend order {*}[scan_walk $below [expr {$depth + 1}]]
+        }
+    }
+    return $order
+}
+
+proc scan_keep_order {flops} {
+    return $flops
+}
+
+proc scan_order_by_tree {first_port chains clocks first_stage_patterns lockup_cell report_file} {
+    set domains [scan_domains $clocks]
+    set main [scan_tree_order [dict get $domains [lindex $clocks 0]]]
+    set guests {}
+    foreach clock [lrange $clocks 1 end] {
+        dict set guests $clock [scan_tree_order [dict get $domains $clock]]
+    }
+    set orders [scan_plan $main $guests $chains $first_stage_patterns scan_keep_order]
+    scan_wire_chains $orders $first_port $lockup_cell $report_file
 }

@@ -1,0 +1,81 @@
+# ======================================================================
+# modes.tcl : functional and shift modes at every corner
+# ======================================================================
+
+source [file join [file dirname [file normalize [info script]]] config.tcl]
+
+# The flow loads the functional constraints alone. The functional mode
+# is read again under its own name, which after the tree takes the port
+# budgets from the built tree, and the shift mode gets a scene at each
+# corner too, so that every repair sees the scan paths.
+proc read_modes {} {
+    read_sdc -mode func $::env(FUNC_SDC)
+    read_sdc -mode shift $::env(SHIFT_SDC)
+    set scene_names [lmap scene [get_scenes] {get_name $scene}]
+    foreach corner $::env(CORNERS) {
+        set scene ${corner}_shift
+        if {$scene ni $scene_names} {
+            set libraries $::env([string toupper $corner]_LIB_FILES)
+            define_scene $scene -mode shift -liberty $libraries
+        }
+    }
+    set_mode func
+    hold_partition_scan_outputs
+}
+
+# Flat timing takes the port budgets from a mean arrival that counts the
+# partitions' flops too, which comes earlier than the top's own, and it
+# times their scan outputs against it. The flow therefore holds the scan
+# outputs that the partitions drive to FLAT_OUTPUT_MARGIN ps more than
+# the constraints give.
+proc hold_partition_scan_outputs {} {
+    set ports {}
+    for {set index 0} {$index < $::env(SCAN_FIRST_PORT)} {incr index} {
+        lappend ports "scan_out\[$index\]"
+    }
+    set budget [expr {$::env(SCAN_OUTPUT_BUDGET) + $::env(FLAT_OUTPUT_MARGIN)}]
+    set_output_delay {*}[at_mean_arrival clk] -max $budget [get_ports $ports]
+}
+
+# Repair brings no flops, latches or clock gates, and none of the
+# fractional sizes that the platform bars.
+proc set_repair_cells {} {
+    set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+proc stage_reports {stage} {
+    set reports $::env(REPORTS_DIR)
+    set summary [open $reports/${stage}_timing.txt w]
+    foreach scene [get_scenes] {
+        set name [get_name $scene]
+        foreach {side delay} {setup max hold min} {
+            report_checks -scenes $name -path_delay $delay -group_path_count 10 \
+                -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+                > $reports/${stage}_${side}_$name.rpt
+            with_output_to_variable text {
+                report_checks -scenes $name -path_delay $delay -group_path_count 1 -format end -digits 1
+            }
+            set slack ""
+            foreach line [split $text \n] {
+                if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> value]} {
+                    set slack $value
+                    break
+                }
+            }
+            set line [format "%-10s %-6s %10s ps" $name $side $slack]
+            puts $summary $line
+            puts $line
+        }
+    }
+    close $summary
+    report_tns -digits 1
+    report_worst_slack -max -digits 1
+    report_worst_slack -min -digits 1
+    report_clock_skew -digits 1
+    report_clock_latency -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/${stage}_limits.rpt
+    report_design_area
+}

@@ -1,0 +1,188 @@
+# ======================================================================
+# post_cts.tcl : SRAM and reset clocks, chain order, repair
+# ======================================================================
+
+# Hooks are sourced inside a procedure of the flow, so this file runs
+# itself again at global level.
+if {[info level] > 0} { uplevel #0 [list source [info script]]; return }
+
+source [file join [file dirname [file normalize [info script]]] layout.tcl]
+source $flow_dir/modes.tcl
+source $flow_dir/scan.tcl
+source $::env(STAGE_HOOKS)
+set_repair_cells
+
+proc is_tree_cell {inst} {
+    return [regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]
+}
+
+proc net_driver {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    return NULL
+}
+
+# Buffers of the tree below a net whose own loads include registers.
+proc register_leaf_buffers {root_net} {
+    set leaves {}
+    set pending [list $root_net]
+    while {[llength $pending]} {
+        set pending [lassign $pending net]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![is_tree_cell [$iterm getInst]]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            foreach output [$inst getITerms] {
+                if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                    continue
+                }
+                foreach load [[$output getNet] getITerms] {
+                    if {[string match SDFH* [[[$load getInst] getMaster] getName]]} {
+                        lappend leaves $inst
+                        break
+                    }
+                }
+                lappend pending [$output getNet]
+            }
+        }
+    }
+    return [lsort -unique $leaves]
+}
+
+# The net that drives a tree buffer, levels - 1 buffers further up.
+proc tree_net_above {buffer levels} {
+    set net [[$buffer findITerm A] getNet]
+    for {set level 1} {$level < $levels} {incr level} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return $net
+}
+
+# A new clock buffer stands beside the driver of the tree net that it
+# taps, so that its long wire hangs on its own output and leaves the
+# tree's arrivals as they were.
+proc clock_buffer {name master net} {
+    global block
+    set buffer [odb::dbInst_create $block $master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    lassign [[net_driver $net] getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    return $output
+}
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------
+# Each SRAM gets a buffer of its own, driven from the tree SRAM_CLOCK_LEVELS
+# above the leaf of free-running registers nearest its clock pin. Its
+# clock then comes ahead of the registers that write it, by about the
+# SRAM's hold time, so that its inputs need no hold buffers, and its
+# reads gain as much. No clock gate may stand between, because the
+# SRAM must see every edge.
+set sram_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set sram_index 0
+foreach entry $srams {
+    lassign $entry inst root_name
+    set pin [$inst findITerm clk]
+    set box [$pin getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+
+    set best NULL
+    set best_distance 1e12
+    foreach leaf [register_leaf_buffers [$block findNet $root_name]] {
+        lassign [$leaf getLocation] x y
+        set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+        if {$distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq "NULL"} {
+        utl::error FLW 50 "No register leaf of $root_name for [$inst getName]."
+    }
+
+    set net [tree_net_above $best $::env(SRAM_CLOCK_LEVELS)]
+    $pin connect [clock_buffer clkbuf_sram_$sram_index $sram_master $net]
+    utl::info FLW 51 [format "%s clocked by clkbuf_sram_%d from %s, %d levels above %s" \
+        [$inst getName] $sram_index [$net getName] $::env(SRAM_CLOCK_LEVELS) [$best getName]]
+    incr sram_index
+}
+
+# ----------------------------------------------------------------------
+# Early clock of the core reset synchronizer
+# ----------------------------------------------------------------------
+# rst_n has an input delay from the mean clock arrival and a maximum
+# delay of one core period that ignores clock latency, while shift mode
+# checks its hold against the same mean. The tree clocks the top's
+# registers with the partitions' insertion delay, well after the mean,
+# where no delay of the port path meets both checks. Both stages of the
+# synchronizer therefore take their clock from a buffer of their own,
+# EARLY_CLOCK_LEVELS above the leaf of one of them. The reset is
+# asynchronous at the pin, so only the hold repair behind the second
+# stage pays for the earlier edge.
+set early_flops {}
+foreach inst [$block getInsts] {
+    if {[string match $::env(EARLY_CLOCK_FLOPS) [$inst getName]]} {
+        lappend early_flops $inst
+    }
+}
+if {[llength $early_flops]} {
+    set first [lindex $early_flops 0]
+    set leaf [net_driver [[$first findITerm CLK] getNet]]
+    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
+        utl::error FLW 52 "No tree buffer drives [$first getName]."
+    }
+    set net [tree_net_above $leaf $::env(EARLY_CLOCK_LEVELS)]
+    set output [clock_buffer clkbuf_early_0 [$leaf getMaster] $net]
+    foreach flop $early_flops {
+        set pin [$flop findITerm CLK]
+        $pin disconnect
+        $pin connect $output
+    }
+    utl::info FLW 53 "[llength $early_flops] synchronizer flops clocked by clkbuf_early_0 from [$net getName]."
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Propagated clocks in both modes
+# ----------------------------------------------------------------------
+# Port budgets count from the mean clock arrival, which the constraints
+# take from the built tree once the flag is set.
+set ::clock_tree_built 1
+read_modes
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Chains in the order of the tree
+# ----------------------------------------------------------------------
+scan_order_by_tree $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \
+    $::env(SCAN_FIRST_STAGES) $::env(SCAN_LOCKUP_CELL) $results_dir/scan_chains.txt
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Repair in every scene
+# ----------------------------------------------------------------------
+# scan_en is a constant in both modes, so its net is buffered only when
+# ports under case analysis are included.
+case_port_repair
+repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN)
+repair_timing -hold  -hold_margin  $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+stage_reports 4_cts
