@@ -778,6 +778,8 @@ module rqp_tb;
     logic [31:0] unused;
     logic        error;
     logic        completed;
+    if (addr == ADDR_BIST_CTRL && data[0] && strb[0])
+      memory_test_window = 1'b1;
     u_apb.access(1'b1, addr, data, strb, unused, error, completed);
     check(completed, $sformatf("%s: write to 0x%03h got no pready", what, addr));
     check(error === expect_error, $sformatf("%s: write to 0x%03h pslverr %b, expected %b", what, addr, error, expect_error));
@@ -927,6 +929,57 @@ module rqp_tb;
   endtask
 
   // ================================================================
+  // Idle window
+  // ================================================================
+  // The bound power checkers judge the block as idle once it is drained,
+  // no memory test can be running and no stream port has moved for
+  // IDLE_SETTLE cycles.
+  localparam int IDLE_SETTLE = 32;
+
+  bit   memory_test_window;
+  logic block_idle;
+
+  initial begin
+    memory_test_window = 1'b0;
+    block_idle         = 1'b0;
+  end
+
+  always @(posedge clk)
+    block_idle <= model_on && rst_n && !memory_test_window && drained()
+                  && cycle - last_transfer_cycle >= IDLE_SETTLE;
+
+  // A drained datapath has room for the first block of every partition,
+  // so the first DRAIN_BEATS beats of a token that starts from idle are
+  // taken without a stall.
+  localparam int DRAIN_BEATS = 32;
+
+  bit idle_since_beat;
+  int drain_beats_left;
+
+  initial begin
+    idle_since_beat  = 1'b0;
+    drain_beats_left = 0;
+  end
+
+  always @(posedge clk) begin
+    if (!rst_n || !model_on) begin
+      idle_since_beat  <= 1'b0;
+      drain_beats_left <= 0;
+    end else if (act_valid && act_ready) begin
+      idle_since_beat  <= 1'b0;
+      drain_beats_left <= idle_since_beat ? DRAIN_BEATS - 1 : (drain_beats_left > 0 ? drain_beats_left - 1 : 0);
+    end else begin
+      if (block_idle)
+        idle_since_beat <= 1'b1;
+      if (act_valid && drain_beats_left > 0) begin
+        fail($sformatf("act_ready low %0d beats into a token started from idle",
+                       DRAIN_BEATS - drain_beats_left));
+        drain_beats_left <= 0;
+      end
+    end
+  end
+
+  // ================================================================
   // Resets
   // ================================================================
   task automatic power_on();
@@ -1018,6 +1071,7 @@ module rqp_tb;
     end while (status[STATUS_BIST_DONE] !== 1'b1 && polls < 800);
     check(status[STATUS_BIST_DONE] === 1'b1, $sformatf("%s: memory test not done after %0d reads", what, polls));
     check(status[STATUS_BIST_BUSY] === 1'b0, $sformatf("%s: bist_busy with bist_done", what));
+    memory_test_window = 1'b0;
   endtask
 
   task automatic wait_bist_started(input string what);
@@ -1654,6 +1708,13 @@ module rqp_tb;
     wait_drained(3 * case_d[slot] + 6000, "tokens with the new set");
     check(tokens_out == count_before + 2, $sformatf("%0d of 2 tokens left", tokens_out - count_before));
     group_end();
+
+    group_begin("test result cleared by rst_n");
+    reset_pulse(1'b1, 1'b0, -1, 0, 0, -1, 0);
+    check_after_reset("rst_n after a memory test", 1'b1, case_d[slot]);
+    read_status(status);
+    check(status[STATUS_BIST_DONE] === 1'b0, $sformatf("STATUS.done kept through rst_n (0x%08h)", status));
+    group_end();
   endtask
 
   task automatic test_bist_fault();
@@ -1668,7 +1729,7 @@ module rqp_tb;
     wait_bist_done("faulty memories", status);
     check(status[STATUS_BIST_PASS] === 1'b0, "bist_pass set with a stuck bit");
     apb_read(ADDR_BIST_FAIL, fails, error);
-    check(!error && fails[17:0] != 18'd0, $sformatf("BIST_FAIL 0x%08h with a stuck bit", fails));
+    check(!error && fails[17:0] == 18'h3FFFF, $sformatf("BIST_FAIL 0x%08h, not every macro failing with a stuck bit", fails));
     $display("  BIST_FAIL 0x%05h", fails[17:0]);
     group_end();
   endtask
