@@ -18,6 +18,8 @@ SYNTH_RUN       = $(SYNTH_TOOL) tools/synth.tcl
 # argument: the stage script
 ROUTER_TOOL     = laypnr
 ROUTER_RUN      = $(ROUTER_TOOL) -exit -no_splash -no_init -threads $(THREADS)
+# The flow's make file takes the router in place of OpenROAD.
+ROUTER_EXE      = $(shell command -v $(ROUTER_TOOL))
 
 # ----------------------------------------------------------------------
 # Simulation
@@ -36,13 +38,14 @@ EQUIV_RUN       = $(EQUIV_TOOL) --config
 # ----------------------------------------------------------------------
 # Layout pictures (open tool)
 # ----------------------------------------------------------------------
-PICTURE_RUN     = QT_QPA_PLATFORM=offscreen openroad -exit -no_splash -no_init -threads $(THREADS)
+PICTURE_EXE     = $(shell command -v openroad)
+PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -no_init -threads $(THREADS)
 
 # ----------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
 # ----------------------------------------------------------------------
 .PHONY: equiv-part
-equiv-part: $(PART_DIR)/place/rqp_part.odb
-	python3 tools/equiv.py --design designs/rqp_part.json --netlist $(PART_DIR)/place/rqp_part.v \
-	  --hints $(PART_DIR)/synth/hints --out $(PART_DIR)/equiv --clock clk \
+equiv-part: place-part
+	python3 tools/equiv.py --design designs/rqp_part.json --netlist $(PART_RESULTS)/3_place.v \
+	  --hints $(PART_OBJECTS)/synth/hints --out $(PART_OBJECTS)/equiv --clock clk \
 	  --remove-port scan_out --hold scan_en=0
