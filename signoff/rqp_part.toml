@@ -5,9 +5,9 @@ include = "signoff/rqp_part.limits.toml"
 design  = "designs/rqp_part.json"
 
 [files]
-synth = "build/rqp_part/synth/rqp_part.v"
-def   = "build/rqp_part/final/rqp_part.def"
-gds   = "build/rqp_part/final/rqp_part.gds"
+synth = "build/rqp_part/results/asap7/rqp_part/base/1_2_yosys.v"
+def   = "build/rqp_part/results/asap7/rqp_part/base/6_final.def"
+gds   = "build/rqp_part/results/asap7/rqp_part/base/6_final.gds"
 
 # ------------------------------------------------------------------
 # Port budgets

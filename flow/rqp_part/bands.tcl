@@ -5,7 +5,8 @@
 # the south edge up, across the whole width. The top continues the same
 # heights across the spine.
 
-set m6          [[$db getTech] findLayer M6]
+set m6          [[ord::get_db_tech] findLayer M6]
+set period      $::env(M6_BAND_PERIOD)
 set band_height $::env(M6_BAND_HEIGHT)
 set band_start  [expr {($period - $band_height) / 2}]
 set band_count  [expr {int(round($height / $period))}]

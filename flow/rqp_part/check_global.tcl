@@ -4,10 +4,6 @@
 # Fails on an unconstrained endpoint, a constraint that matches nothing,
 # an illegal macro or an unconnected supply.
 
-set flow_dir $::env(FLOW_DIR)
-source $flow_dir/load.tcl
-read_db $::env(GLOBAL_DB)
-
 set faults {}
 
 # ----------------------------------------------------------------------
@@ -15,7 +11,7 @@ set faults {}
 # ----------------------------------------------------------------------
 # Every object query of the SDC is watched while it is read, and a query
 # that returns nothing is a fault.
-set unmatched {}
+set ::unmatched {}
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query watched_$query
     proc $query {args} [string map [list QUERY $query] {
@@ -24,17 +20,17 @@ foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
         return $found
     }]
 }
-read_sdc $::env(SDC_FILE)
+set read_failed [catch {read_sdc $::env(FUNC_SDC)} message]
 foreach query {get_ports get_pins get_cells get_nets get_clocks get_lib_cells} {
     rename $query {}
     rename watched_$query $query
 }
-foreach entry $unmatched { lappend faults "constraint matches nothing: $entry" }
+if {$read_failed} { lappend faults "constraints: $message" }
+foreach entry $::unmatched { lappend faults "constraint matches nothing: $entry" }
 
 # ----------------------------------------------------------------------
 # Unconstrained endpoints, inputs and outputs, unclocked registers
 # ----------------------------------------------------------------------
-source $::env(PLATFORM_DIR)/setRC.tcl
 estimate_parasitics -placement
 with_output_to_variable text { check_setup -verbose }
 foreach line [split $text \n] {
@@ -94,7 +90,6 @@ foreach net {VDD VSS} {
 # ----------------------------------------------------------------------
 foreach fault $faults { puts "FAULT $fault" }
 if {[llength $faults]} {
-    puts "check: [llength $faults] faults"
-    exit 1
+    error "check: [llength $faults] faults"
 }
 puts "check: clean"

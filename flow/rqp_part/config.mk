@@ -1,30 +1,56 @@
 # ======================================================================
-# config.mk : rqp_part layout settings by stage
+# config.mk : rqp_part design configuration by flow stage
 # ======================================================================
 
+PART_FLOW_DIR          := $(abspath $(dir $(lastword $(MAKEFILE_LIST))))
+PART_ROOT              := $(abspath $(PART_FLOW_DIR)/../..)
+
 export DESIGN_NAME      = rqp_part
-export PLATFORM_DIR     = $(FLOW_HOME)/platforms/asap7
+export PLATFORM         = asap7
 
 # ----------------------------------------------------------------------
 # Libraries and constraints
 # ----------------------------------------------------------------------
-export LIB_CORNER       = SS
-export LIB_VTS          = LVT RVT SLVT
-export SDC_FILE         = constraints/rqp_part.func.sdc
+# LVT is the base threshold and gives taps, ties and fill. RVT and SLVT
+# stand beside it for repair and recovery.
+export ASAP7_USE_VT     = LVT RVT SLVT
+export CORNER           = WC
+export CORNERS          = ss ff
+export SRAM_LIB         = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+export SS_LIB_FILES     = $(WC_NLDM_LIB_FILES) $(SRAM_LIB)
+export FF_LIB_FILES     = $(BC_NLDM_LIB_FILES) $(SRAM_LIB)
+export TT_LIB_FILES     = $(TC_NLDM_LIB_FILES) $(SRAM_LIB)
+export ADDITIONAL_LIBS  = $(SRAM_LIB)
+export ADDITIONAL_LEFS  = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export GDS_ALLOW_EMPTY  = fakeram_256x128
+
+export SDC_FILE         = $(PART_ROOT)/constraints/rqp_part.func.sdc
+# The flow drops SDC_FILE after synthesis, so later stages read both
+# modes under these names.
 export FUNC_SDC         = $(SDC_FILE)
-export SHIFT_SDC        = constraints/rqp_part.shift.sdc
-# Corners that the layout is timed and repaired at, from placement on.
-export TIMING_CORNERS   = SS FF
+export SHIFT_SDC        = $(PART_ROOT)/constraints/rqp_part.shift.sdc
+export SYNTH_NETLIST_FILES = $(OBJECTS_DIR)/synth/rqp_part.v
+
+# Repair must not bring flops without a scan twin, clock gates or the
+# fractional sizes that the platform bars. The platform sets this list
+# after the design, so it is overridden here.
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* DFF* DHL* DLL* SDF* ICG*
+
+export ROUTER_HOOKS     = $(PART_ROOT)/tools/router_hooks.tcl
+export PART_SCRIPTS     = $(PART_FLOW_DIR)
 
 # ----------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------
-# Standard cells over the core area free of macros and halos, in percent.
-# The core is sized from the synthesized cells alone. Taps and placement
-# repair add about two points, so sizing at 50% places at the 52% target.
-export CORE_UTILIZATION = 50
+# The outline is that of doc/floorplan.rst: 24 band periods high, and as
+# wide as the synthesized cells need at 50% of the area free of macros
+# and halos, in steps of eight sites. Taps and placement repair then
+# bring the placed share to 52%.
+export DIE_AREA         = 0 0 129.168 103.68
+export CORE_AREA        = 0 0 129.168 103.68
 export PLACED_UTILIZATION = 52
 export MACRO_HALO       = 1.5
+export MACRO_PLACE_HALO = 1.5 1.5
 export MACRO_BAND       = 14
 # Channel widths between the SRAMs, as shares of the free width: the
 # token pair (normalizer, maximum, quantizer), the coefficient pair
@@ -32,32 +58,50 @@ export MACRO_BAND       = 14
 export CHANNEL_SHARES   = 0.24 0.40 0.36
 export TAP_DISTANCE     = 25
 
-# Reserved M6 bands for the array's operand buses. Each period of 32 rows
-# (135 M6 tracks) holds one band of 45 tracks at its centre, so the bands
-# are symmetric when the partition is mirrored.
+# Reserved M6 bands for the array's operand buses, as in
+# flow/common/m6_bands.tcl. Each period of 32 rows (135 M6 tracks) holds
+# one band of 45 tracks at its centre.
 export M6_BAND_PERIOD   = 8.64
 export M6_BAND_HEIGHT   = 2.88
+
+export FASTROUTE_TCL    = $(PART_FLOW_DIR)/fastroute.tcl
+export FOOTPRINT_TCL    = $(PART_FLOW_DIR)/footprint.tcl
+export POST_FLOORPLAN_TCL = $(PART_FLOW_DIR)/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(PART_FLOW_DIR)/macros.tcl
+export TAPCELL_TCL      = $(PART_FLOW_DIR)/tapcell.tcl
 
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
+export PDN_TCL          = $(PART_FLOW_DIR)/pdn.tcl
+export POST_PDN_TCL     = $(PART_FLOW_DIR)/pdn_pins.tcl
 export PDN_M5_WIDTH     = 0.12
 export PDN_M5_SPACING   = 0.072
-export PDN_M5_PITCH     = 5.4
+export PDN_M5_PITCH     = 2.7
 export PDN_M5_OFFSET    = 0.3
-# Two strap pairs per band period, at 1.6 and 5.92 um into it, both in
-# the free tracks.
+# Two strap pairs per band period, at 1.936 and 6.256 um into it, both
+# clear of the bands by more than the wide-metal spacing.
 export PDN_M6_WIDTH     = 0.288
 export PDN_M6_SPACING   = 0.096
 export PDN_M6_PITCH     = 4.32
-export PDN_M6_OFFSET    = 1.6
+export PDN_M6_OFFSET    = 1.936
 
 # ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 export PLACE_DENSITY    = 0.62
-export MIN_ROUTING_LAYER = M2
-export MAX_ROUTING_LAYER = M6
+# Timing-driven placement is asked for by argument, because the flow
+# strips every synthesis buffer first when GPL_TIMING_DRIVEN is set.
+export GPL_TIMING_DRIVEN = 0
+export GPL_ROUTABILITY_DRIVEN = 0
+export GLOBAL_PLACEMENT_ARGS = -timing_driven
+# Every switching port meets one buffer and no other logic. This one
+# drives the 12 fF of M4 to the spine register within the port budget.
+export PORT_BUFFER      = BUFx4_ASAP7_75t_L
+export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
+export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/place_global.tcl
+export POST_RESIZE_TCL  = $(PART_FLOW_DIR)/place_repair.tcl
+export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/place_results.tcl
 
 # ----------------------------------------------------------------------
 # Scan
@@ -69,6 +113,11 @@ export SCAN_NOT_LAST    = *u_sync*
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
+# Port budgets follow the built tree, so timing is repaired after the
+# tree by the project's script, with the constraints read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL      = $(PART_FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL     = $(PART_FLOW_DIR)/cts_post.tcl
 # Clock wires are estimated on M5, where the tree's trunks are routed,
 # in place of the platform's average of all layers.
 export CTS_WIRE_LAYER   = M5
@@ -80,8 +129,6 @@ export CTS_MAX_SKEW     = 25
 export CTS_NDR          = root_only
 # Each SRAM's own clock buffer, which drives its 25 fF clock pin.
 export CTS_SRAM_BUFFER  = BUFx8_ASAP7_75t_L
-# Drives the 12 fF of M4 to the spine register within the port budget.
-export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -91,22 +138,35 @@ export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 # few ps worse than in the block alone.
 export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15
-# Percent of each slew and capacitance limit kept in hand after timing repair.
+export SETUP_SLACK_MARGIN = $(SETUP_MARGIN)
+export HOLD_SLACK_MARGIN = $(HOLD_MARGIN)
+# Percent of each slew and capacitance limit kept in hand.
 export SLEW_MARGIN      = 15
 export CAP_MARGIN       = 10
 
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M6
 export ROUTE_ADJUSTMENT = 0.20
 # The reserved bands already take a third of M6 out of its capacity, and
 # the straps another share, so M6 keeps its remaining tracks.
 export ROUTE_ADJUSTMENT_M6 = 0.0
+export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/route_global_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/route_global_post.tcl
+export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/route_detail_post.tcl
+
+# Thresholds are recovered on the routed layout down to this setup slack
+# at SS, in ps, which keeps the repair margin.
+export RECOVER_SLACK    = 15
 
 # ----------------------------------------------------------------------
-# Fill and GDS
+# Fill, final report and GDS
 # ----------------------------------------------------------------------
-export FILL_CELLS       = FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
+# Plain fillers only: the kit's decap cells carry M1 obstructions that
+# could meet the routed wires. The platform appends decaps of every
+# threshold, so the list is overridden.
+override export FILL_CELLS = FILLER_ASAP7_75t_L FILLER_ASAP7_75t_R FILLER_ASAP7_75t_SL \
                           FILLERxp5_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL
-# The kit ships no layout of its SRAM, which stays an empty cell.
-export GDS_ALLOW_EMPTY  = fakeram_256x128
+export POST_FINAL_REPORT_TCL = $(PART_FLOW_DIR)/final_post.tcl

@@ -6,6 +6,12 @@
 # The kit's macro has its pins on the west edge in R0, so each pair
 # faces its logic channel.
 
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set width  [expr {[$die dx] / double($dbu)}]
+set height [expr {[$die dy] / double($dbu)}]
+
 # ----------------------------------------------------------------------
 # Find the SRAMs
 # ----------------------------------------------------------------------
@@ -25,6 +31,15 @@ if {[dict size $rams] != 4} {
 # ----------------------------------------------------------------------
 # Channel widths
 # ----------------------------------------------------------------------
+# The SRAMs stand in one row along the north edge. Their footprint with
+# halos is 4 widths and 5 halos long: u_tok0 at the west edge has no
+# west halo, and u_tok1 and u_coef0 stand back to back.
+set ram       [[ord::get_db] findMaster fakeram_256x128]
+set ram_w     [expr {[$ram getWidth] / double($dbu)}]
+set ram_h     [expr {[$ram getHeight] / double($dbu)}]
+set halo      $::env(MACRO_HALO)
+set blocked_w [expr {4 * $ram_w + 5 * $halo}]
+
 lassign $::env(CHANNEL_SHARES) share_token share_mac share_control
 set free_w      [expr {$width - $blocked_w}]
 set channel_tok [expr {$share_token * $free_w}]

@@ -33,21 +33,7 @@ add_pdn_connect -grid core -layers {M5 M6}
 # ----------------------------------------------------------------------
 # The macro's supply pins are M4 stripes across its width, reached by
 # the M5 straps that pass over it.
+set halo $::env(MACRO_HALO)
 define_pdn_grid -name sram -macro -cells fakeram_256x128 -orient {R0 MY} \
     -halo [list $halo $halo $halo $halo]
 add_pdn_connect -grid sram -layers {M4 M5}
-
-pdngen
-
-# The rails run to the die edge, where the grid generator also makes
-# M1 and M2 pins of them. Only the M6 straps are kept as supply pins,
-# because the top lands on M6 alone.
-foreach net {VDD VSS} {
-    foreach bterm [[$block findNet $net] getBTerms] {
-        foreach bpin [$bterm getBPins] {
-            foreach box [$bpin getBoxes] {
-                if {[[$box getTechLayer] getName] ne "M6"} { odb::dbBox_destroy $box }
-            }
-        }
-    }
-}

@@ -1,5 +1,5 @@
 # ======================================================================
-# picture.tcl : small picture of the placed partition
+# picture.tcl : small picture of the routed partition
 # ======================================================================
 
 set platform $::env(PLATFORM_DIR)
@@ -18,4 +18,4 @@ foreach net {VDD VSS} {
 }
 foreach obstruction [$block getObstructions] { odb::dbObstruction_destroy $obstruction }
 
-save_image -width 600 $::env(IMAGE)
+save_image -width 480 $::env(IMAGE)

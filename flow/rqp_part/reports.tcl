@@ -2,9 +2,7 @@
 # reports.tcl : slack by scene, clocks, limits and area
 # ======================================================================
 
-proc stage_reports {stage_dir} {
-    set block [ord::get_db_block]
-
+proc stage_reports {prefix} {
     # worst slack by scene, then totals
     foreach scene [get_scenes] {
         set name [get_name $scene]
@@ -19,9 +17,9 @@ proc stage_reports {stage_dir} {
             puts [format "slack: %-9s %-5s %8s ps" $name $side $slack]
         }
         report_checks -scenes $name -path_delay max -group_path_count 10 -format full_clock_expanded \
-            -fields {slew cap fanout} -digits 1 > $stage_dir/setup_$name.rpt
+            -fields {slew cap fanout} -digits 1 > ${prefix}_setup_$name.rpt
         report_checks -scenes $name -path_delay min -group_path_count 10 -format full_clock_expanded \
-            -fields {slew cap fanout} -digits 1 > $stage_dir/hold_$name.rpt
+            -fields {slew cap fanout} -digits 1 > ${prefix}_hold_$name.rpt
     }
     report_tns -digits 1
     report_worst_slack -max -digits 1
@@ -32,12 +30,18 @@ proc stage_reports {stage_dir} {
     report_clock_latency -digits 1
 
     # slew, capacitance and fanout
-    report_check_types -max_slew -max_capacitance -max_fanout -violators > $stage_dir/limits.rpt
-    puts "limits: [llength [split [string trim [read [set channel [open $stage_dir/limits.rpt]]]] \n]] report lines"
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > ${prefix}_limits.rpt
+    set channel [open ${prefix}_limits.rpt]
+    puts "limits: [llength [split [string trim [read $channel]] \n]] report lines"
     close $channel
 
-    # area and thresholds
     report_design_area
+    threshold_report
+}
+
+# Share of each threshold among the logic cells, without taps and fill.
+proc threshold_report {} {
+    set block [ord::get_db_block]
     set thresholds [dict create L 0 R 0 SL 0]
     foreach inst [$block getInsts] {
         if {[regexp {^(FILLER|TAPCELL)} [[$inst getMaster] getName]]} continue

@@ -1,53 +1,8 @@
 # ======================================================================
-# cts.tcl : clock tree, SRAM clocks, repair at every scene
+# cts_post.tcl : SRAM clocks, both modes, repair at every scene
 # ======================================================================
 
-set flow_dir  $::env(FLOW_DIR)
-set stage_dir $::env(STAGE_DIR)
-set name      $::env(DESIGN_NAME)
-source $flow_dir/corners.tcl
-read_db $::env(PLACE_DB)
-source $flow_dir/modes.tcl
-source $flow_dir/reports.tcl
-source $::env(STAGE_HOOKS)
-
-set block [ord::get_db_block]
-set dbu   [$block getDbUnitsPerMicron]
-
-# ----------------------------------------------------------------------
-# Port buffers
-# ----------------------------------------------------------------------
-# Every switching port meets one buffer and no other logic. Constant
-# ports (scan_en) and the clock are left out.
-buffer_ports -buffer_cell $::env(PORT_BUFFER)
-detailed_placement
-
-# ----------------------------------------------------------------------
-# SRAM clock pins off the tree
-# ----------------------------------------------------------------------
-# The tree builder would give the SRAMs a tree of their own and clock
-# them well ahead of the registers around them. Their clock pins are
-# taken off before the tree is built and hung on its leaves after it.
-set rams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne "fakeram_256x128"} continue
-    set iterm [$inst findITerm clk]
-    lappend rams [list $inst [[$iterm getNet] getName]]
-    $iterm disconnect
-}
-
-# ----------------------------------------------------------------------
-# Tree
-# ----------------------------------------------------------------------
-# The coarse clock gates stand at the roots of their branches and drive
-# the inferred gates, so the builder balances each gated branch through
-# two gate levels against the free-running registers.
-estimate_parasitics -placement
-clock_tree_synthesis \
-    -root_buf $::env(CTS_ROOT_BUFFER) \
-    -buf_list $::env(CTS_BUFFERS) \
-    -apply_ndr $::env(CTS_NDR) \
-    {*}[tree_options]
+source $::env(PART_SCRIPTS)/reports.tcl
 
 # ----------------------------------------------------------------------
 # SRAM clock pins on the register tree
@@ -86,7 +41,10 @@ proc net_driver {net} {
     return NULL
 }
 
-foreach entry $rams {
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+foreach entry $::sram_clocks {
     lassign $entry inst root_name
     set pin [$inst findITerm clk]
     set pin_box [$pin getBBox]
@@ -137,12 +95,12 @@ detailed_placement
 # Port budgets count from the mean clock arrival, which the constraints
 # take from the built tree once the flag is set.
 set ::clock_tree_built 1
-source $flow_dir/modes.tcl
+source $::env(PART_SCRIPTS)/modes.tcl
 estimate_parasitics -placement
 
-repair_design
-repair_timing -setup -setup_margin $::env(SETUP_MARGIN)
-repair_timing -hold  -hold_margin  $::env(HOLD_MARGIN)
+repair_design_helper
+repair_timing_helper -setup
+repair_timing_helper -hold
 
 # Buffers from timing repair can leave slews that the extraction at
 # sign-off reads up to a tenth higher, so limits are repaired again with
@@ -154,10 +112,7 @@ optimize_mirroring
 check_placement -verbose
 
 # ----------------------------------------------------------------------
-# Reports and results
+# Reports
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
-stage_reports $stage_dir
-
-write_db  $stage_dir/$name.odb
-write_def $stage_dir/$name.def
+stage_reports $::env(REPORTS_DIR)/4_cts
