@@ -109,6 +109,15 @@ array set ::env {
     GATE_CELL           ICGx4_ASAP7_75t_SL
 }
 
+# Free-running clock buffers from the smallest, each with the largest
+# load in fF that it drives within about 45 ps of slew at SS.
+set free_clock_sizes {
+    BUFx2_ASAP7_75t_L    4
+    BUFx4_ASAP7_75t_L   14
+    BUFx8_ASAP7_75t_L   24
+    BUFx12_ASAP7_75t_L  40
+}
+
 # ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------

@@ -166,6 +166,41 @@ read_modes
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
+# Free-running clock buffers sized by load
+# ----------------------------------------------------------------------
+# The buffers between the clock port and the root gates, partitions and
+# ungated registers toggle in every workload, idle included. The tree
+# builder sizes them for the whole tree below, so each one is taken down
+# to the smallest buffer that drives its own load, and never up.
+set sizes [dict keys $free_clock_sizes]
+set pending [list [[$block findBTerm clk] getNet]]
+set resized 0
+while {[llength $pending]} {
+    set pending [lassign $pending net]
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal] || ![string match BUF* [[$inst getMaster] getName]]} {
+            continue
+        }
+        set output [[$inst findITerm Y] getNet]
+        lappend pending $output
+        set load [expr {[sta::Net_capacitance [sta::find_net [$output getName]] [sta::cmd_scene] max] * 1e15}]
+        foreach {master limit} $free_clock_sizes {
+            if {$load <= $limit} {
+                break
+            }
+        }
+        set present [lsearch $sizes [[$inst getMaster] getName]]
+        if {$present < 0 || [lsearch $sizes $master] < $present} {
+            replace_cell [$inst getName] $master
+            incr resized
+        }
+    }
+}
+utl::info FLW 54 "$resized free-running clock buffers resized."
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Chains in the order of the tree
 # ----------------------------------------------------------------------
 scan_order_by_tree $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \
