@@ -148,7 +148,7 @@ LATENCY_OUT   ?= $(TOP_REPORTS)/latency.rpt
 latency-top:
 	LATENCY_DB=$(LATENCY_DB) LATENCY_SPEF=$(LATENCY_SPEF) PART_VIEWS=$(PART_VIEWS) FUNC_SDC=$(TOP_SDC) \
 	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/latency.tcl 2>&1 | tee $(LATENCY_OUT).log; test $${PIPESTATUS[0]} -eq 0
-	python3 $(TOP_FLOW)/latency.py $(LATENCY_OUT).log | tee $(LATENCY_OUT); test $${PIPESTATUS[0]} -eq 0
+	python3 $(TOP_FLOW)/latency.py $(LATENCY_OUT).log --views $(PART_VIEWS) | tee $(LATENCY_OUT); test $${PIPESTATUS[0]} -eq 0
 
 HOLD_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
