@@ -21,6 +21,7 @@ proc read_modes {} {
     }
     set_mode func
     hold_partition_scan_outputs
+    hold_core_outputs
 }
 
 # Flat timing takes the port budgets from a mean arrival that counts the
@@ -35,6 +36,21 @@ proc hold_partition_scan_outputs {} {
     }
     set budget [expr {$::env(SCAN_OUTPUT_BUDGET) + $::env(FLAT_OUTPUT_MARGIN)}]
     set_output_delay {*}[at_mean_arrival clk] -max $budget [get_ports $ports]
+}
+
+# The core outputs are timed the same way in flat timing, where the
+# reorder buffer's long east paths came out 1.2 ps short, so the flow
+# holds them to the same margin.
+proc hold_core_outputs {} {
+    set margin $::env(FLAT_OUTPUT_MARGIN)
+    foreach {budget ports} {
+        400 {act_ready}
+        480 {coef_ready}
+        360 {out_data[*] out_valid out_last}
+        360 {scale_data[*] scale_valid}
+    } {
+        set_output_delay {*}[at_mean_arrival clk] -max [expr {$budget + $margin}] [get_ports $ports]
+    }
 }
 
 # Repair brings no flops, latches or clock gates, and none of the
