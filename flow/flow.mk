@@ -11,7 +11,7 @@ PART_RESULTS  := $(PART_WORK)/results/asap7/rqp_part/base
 PART_LOGS     := $(PART_WORK)/logs/asap7/rqp_part/base
 PART_REPORTS  := $(PART_WORK)/reports/asap7/rqp_part/base
 PART_OBJECTS  := $(PART_WORK)/objects/asap7/rqp_part/base
-PART_VIEWS    := $(PART_DIR)/views
+PART_VIEW_DIR    := $(PART_DIR)/views
 
 PART_RTL      := $(shell python3 -c 'import json; print(" ".join(json.load(open("designs/rqp_part.json"))["files"]))')
 PART_SDC      := constraints/rqp_part.func.sdc
@@ -98,20 +98,20 @@ final-part: route-part
 # constraints without driving cells, which would count into every arc.
 PART_VIEW_SCRIPT = $(abspath flow/rqp_part/views.tcl)
 
-views-part: $(PART_VIEWS)/rqp_part.lef $(foreach corner,ss tt ff,$(PART_VIEWS)/rqp_part_$(corner).lib)
+views-part: $(PART_VIEW_DIR)/rqp_part.lef $(foreach corner,ss tt ff,$(PART_VIEW_DIR)/rqp_part_$(corner).lib)
 
-$(PART_VIEWS)/rqp_part.sdc: $(PART_SDC)
+$(PART_VIEW_DIR)/rqp_part.sdc: $(PART_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(PART_VIEWS)/rqp_part.lef: $(PART_RESULTS)/6_final.gds flow/rqp_part/views.tcl
+$(PART_VIEW_DIR)/rqp_part.lef: $(PART_RESULTS)/6_final.gds flow/rqp_part/views.tcl
 	@mkdir -p $(@D)
 	$(PART_FLOW) run RUN_SCRIPT=$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_view_lef \
 	  VIEW_LEF=$(abspath $@) CORNERS=ss
 
-$(PART_VIEWS)/rqp_part_%.lib: $(PART_RESULTS)/6_final.gds $(PART_VIEWS)/rqp_part.sdc flow/rqp_part/views.tcl
+$(PART_VIEW_DIR)/rqp_part_%.lib: $(PART_RESULTS)/6_final.gds $(PART_VIEW_DIR)/rqp_part.sdc flow/rqp_part/views.tcl
 	$(PART_FLOW) run RUN_SCRIPT=$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_view_$* \
-	  VIEW_SDC=$(abspath $(PART_VIEWS)/rqp_part.sdc) VIEW_LIB=$(abspath $@) CORNERS=$*
+	  VIEW_SDC=$(abspath $(PART_VIEW_DIR)/rqp_part.sdc) VIEW_LIB=$(abspath $@) CORNERS=$*
 
 # ----------------------------------------------------------------------
 # Pictures

@@ -26,16 +26,11 @@ proc read_modes {} {
 
 # Flat timing takes the port budgets from a mean arrival that counts the
 # partitions' flops too, which comes earlier than the top's own, and it
-# times their scan outputs against it. The flow therefore holds the scan
-# outputs that the partitions drive to FLAT_OUTPUT_MARGIN ps more than
-# the constraints give.
+# times the scan outputs against it. The flow therefore holds every scan
+# output to FLAT_OUTPUT_MARGIN ps more than the constraints give.
 proc hold_partition_scan_outputs {} {
-    set ports {}
-    for {set index 0} {$index < $::env(SCAN_FIRST_PORT)} {incr index} {
-        lappend ports "scan_out\[$index\]"
-    }
     set budget [expr {$::env(SCAN_OUTPUT_BUDGET) + $::env(FLAT_OUTPUT_MARGIN)}]
-    set_output_delay {*}[at_mean_arrival clk] -max $budget [get_ports $ports]
+    set_output_delay {*}[at_mean_arrival clk] -max $budget [get_ports {scan_out[*]}]
 }
 
 # The core outputs are timed the same way in flat timing, where the
