@@ -95,31 +95,87 @@ Top branch coverage         99.4%            99.6%
 Bench runs, wall time       about 2.4 s      about 4.8 s
 ==========================  ===============  ===============
 
-4. Open
+4. Root gates and edge values
+=============================
+
+The second round added checks of the top's root clock gates and a vector
+case for the arithmetic that the earlier survivors pointed to, and then drew
+both levels again with seeds 1 and 2 on d0fa48d, with no change to the RTL.
+
+Two checkers joined the second bench. The root-gate checker holds each of
+``u_root_act``, ``u_root_coef``, ``u_root_scale`` and ``u_root_rob`` disabled
+while the block is idle or its own branch has no work, judged from the ports
+and the bench's model. The reorder-buffer checker holds ``ce_in`` of
+``u_rob0`` and ``u_rob1`` at 0 in every cycle in which their clock, the
+output of ``u_root_rob``, does not rise. The first attempt failed on the
+correct RTL in every run, because the registers are sent to the core again
+after each reset and after every write once the core has drained, and
+because the loader holds coefficient beats while a partition waits for its
+first token. Register transfers therefore count for 256 cycles from the
+drain, and the loader is judged only with no set partly loaded.
+
+Each check was seen to fail on a copy of the RTL in which one term of an
+enable was held at 1, and passes on the correct RTL in all eleven runs.
+
+=================================  ================================================  ===========
+Check                              Failed on                                         Runs failed
+=================================  ================================================  ===========
+Root gate of the distributor       ``out_token_done`` term of ``act_root_enable``    11 of 11
+Root gate of the loader            ``set_taken`` term of the loader's branch enable  11 of 11
+Root gate of the scale path        ``scale_accept`` term of ``scale_root_enable``    11 of 11
+Root gate of the reorder buffer    ``out_token_done`` term of ``rob_root_enable``    11 of 11
+Reorder-buffer macro enable        Read term of ``ram_ce`` in ``rqp_rob.sv``         11 of 11
+=================================  ================================================  ===========
+
+The ``edges`` case (d = 1,152, eight tokens and a set whose column 0 has no
+weight) now runs at the end of the special run. Copies of the RTL with the
+drawn changes applied to the drawn instance were caught only in that group:
+top 0 and 27 (``u_part3`` and ``u_part1``, all four beat positions), and
+partition 12 and 13 (``u_part0``). The draws below confirm 12, 13, 27 and
+99. Top 0 still survives, because the drawn change sits in one beat position
+only (see section 5).
+
+=========  ====  ========  =====================  =====================  ============================
+Level      Seed  RTL       Caught, all            Caught, control        Survivors
+=========  ====  ========  =====================  =====================  ============================
+Partition  1     d0fa48d   29 of 30 (26)          18 of 20 (17)          16, 97, 102
+Partition  2     d0fa48d   28 of 30 (26)          20 of 20               8, 30
+Top        1     d0fa48d   28 of 30               20 of 20 (18)          9, 10
+Top        2     d0fa48d   28 of 30 (27)          18 of 20 (17)          0, 9, 94, 102
+=========  ====  ========  =====================  =====================  ============================
+
+Partition mutant 16 drops bit 13 of the quantizer's sticky field. A search
+over every input significand, every one of the 128 table reciprocals and
+every shift up to 24 finds 11 products where that bit is the only sticky bit
+below a set round bit, and each is at least 484 before the clamp, so no
+input reaches it. Partition mutant 30 loads the block's special flag in
+every cycle except the start, and so follows the slot under compute, which
+keeps its flag until the block ends. A copy with that change passes the
+special and random runs. The testbench document lists both.
+
+The figures before and after this round are listed below.
+
+==========================  ===============  ===============
+Figure                      Before           After
+==========================  ===============  ===============
+Partition line coverage     98.8%            98.8%
+Partition branch coverage   98.8%            98.8%
+Top line coverage           99.5%            99.5%
+Top branch coverage         99.6%            99.6%
+Special run, wall time      0.29 s           0.41 s
+==========================  ===============  ===============
+
+5. Open
 =======
 
-Partition mutants 16 and 99 of the second seed-1 draw, and 12, 13 and 30 of
-seed 2, change exactly specified arithmetic or framing that the vector cases
-do not reach. Mutant 16 drops one sticky bit of the quantizer's rounding,
-12 and 13 change the normalizer's underflow carry and leading-one position,
-and 30 inverts the special flag taken at a block start. Mutant 99 freezes
-bit 3 of the last address of ``u_tok0``, which every hidden size in the
-cases (1,024, 2,048, 2,944, 4,096 and 8,192) has at 1, so a case with a
-hidden size of 1,152 or 1,280 would show it. These need new vector cases
-from the reference model and are not written yet. Partition mutant 8 is
-caught only where the fault run runs, which is the top's configuration.
+Top mutant 0 of seed 2 drops the Inf test of one of the four beat positions
+of ``u_part3`` when it forms the block exponent. The ``edges`` case places
+every Inf and NaN in channel 0 of its block, which is beat position 0, and
+its other channels stay below 255, so a change at positions 1 to 3 is not
+reached. A block with weightless columns 0 to 3 and the Inf moved through
+those four channels would show it. It is not written yet, and the draws
+above would need to be repeated with it.
 
-Top mutants 0 and 27 of seed 2 change how ``u_part3`` and ``u_part1`` read
-an exponent field of 255 (and, for 27, of 247) when they form a block's
-exponent. The specification fixes this exactly, but every Inf or NaN in the
-vector cases makes its block's rotated values saturate, so the change does
-not reach an output. A vector case with an infinity in a block whose other
-rows keep unsaturated values would catch both. It is not written yet.
-
-The top's draws of seeds 1 (second draw) and 2 ran before the drain,
-STATUS.done and BIST_FAIL checks were added to the bench, so mutants 2 and
-90 there are caught only by the runs on the hand-made copies. The
-partition's second seed-1 draw and its seed-2 draw ran with the drain and
-STATUS.done checks but before the BIST_FAIL check. No draw was repeated
-after that. The checkers run only in the second bench, which does not count at a
-release, until their files join the bench's file list.
+Partition mutant 8 is caught only where the fault run runs, which is the
+top's configuration. The checkers run only in the second bench, which does
+not count at a release, until their files join the bench's file list.

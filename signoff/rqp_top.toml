@@ -172,15 +172,17 @@ plusargs = ["+test=bist_fault"]
 # Reset and idle checks
 # ------------------------------------------------------------------
 # The same bench and runs with checkers bound into every SRAM macro,
-# every partition clock gate and the partition ports: no macro enabled
-# during a core reset or while the block is idle, no partition gate
-# enabled while idle, and no partition ready during its reset or a
-# memory test.
+# every clock gate and the partition ports: no macro enabled during a
+# core reset or while the block is idle, no partition gate enabled while
+# idle, no root gate of the top enabled while its branch has no work, no
+# reorder-buffer macro enabled while its root gate is closed, and no
+# partition ready during its reset or a memory test.
 [[extra_bench]]
 top      = "rqp_tb"
 files    = ["tb/rqp_apb_master.sv", "tb/rqp_array_model.sv", "tb/rqp_stream_source.sv", "tb/rqp_tb.sv",
             "tb/checkers/rqp_macro_quiet_checker.sv", "tb/checkers/rqp_gate_quiet_checker.sv",
-            "tb/checkers/rqp_part_port_checker.sv", "tb/checkers/rqp_quiet_bind.sv"]
+            "tb/checkers/rqp_part_port_checker.sv", "tb/checkers/rqp_root_gate_checker.sv",
+            "tb/checkers/rqp_rob_macro_checker.sv", "tb/checkers/rqp_quiet_bind.sv"]
 plusargs = ["+test=workload", "+test=quarter", "+test=idle", "+test=random +seed=1", "+test=special",
             "+test=resets +seed=2", "+test=apb", "+test=bist", "+test=stall +seed=3", "+test=single",
             "+test=order"]

@@ -415,6 +415,7 @@ module rqp_tb;
   longint last_transfer_cycle;
   longint last_coef_cycle;
   longint last_set_cycle;
+  longint last_claim_cycle;
   longint first_beat_cycle [MAX_TOKENS];
   int     first_beat_set   [MAX_TOKENS];
   longint out_last_cycle   [MAX_TOKENS];
@@ -458,6 +459,7 @@ module rqp_tb;
     last_transfer_cycle = cycle;
     last_coef_cycle   = 0;
     last_set_cycle    = 0;
+    last_claim_cycle  = 0;
   endfunction
 
   function automatic int act_slot_of(input int index);
@@ -554,6 +556,7 @@ module rqp_tb;
         active_slot   = pending_slot;
         active_set    = pending_set;
         pending_valid = 1'b0;
+        last_claim_cycle = cycle;
       end
       if (!active_valid)
         fail($sformatf("token %0d of %s accepted with no coefficient set", token, case_name[slot]));
@@ -948,6 +951,105 @@ module rqp_tb;
     block_idle <= model_on && rst_n && !memory_test_window && drained()
                   && cycle - last_transfer_cycle >= IDLE_SETTLE;
 
+  // ================================================================
+  // Root gate windows
+  // ================================================================
+  // Each flag says that one branch of the top has no work, judged from the
+  // ports and the port-order model. The root gate checker samples them at
+  // the falling edge, so a transfer in the current cycle counts through the
+  // port signals and earlier ones through the cycle stamps below.
+  localparam int BRANCH_SETTLE   = 16;
+  localparam int REGISTER_SETTLE = 256;
+
+  longint core_reset_cycle;
+  longint register_cycle;
+  longint test_cycle;
+  longint act_take_cycle;
+  longint coef_take_cycle;
+  longint scale_take_cycle;
+  longint out_take_cycle;
+  longint out_last_cycle_seen;
+
+  initial begin
+    core_reset_cycle    = 0;
+    register_cycle      = 0;
+    test_cycle          = 0;
+    act_take_cycle      = 0;
+    coef_take_cycle     = 0;
+    scale_take_cycle    = 0;
+    out_take_cycle      = 0;
+    out_last_cycle_seen = 0;
+  end
+
+  // The registers are sent to the core after every write and at the end
+  // of either reset, and the core takes them only once drained. A write
+  // therefore counts until the model has drained, and REGISTER_SETTLE
+  // cycles beyond, which covers a second transfer queued behind the first.
+  bit write_waiting;
+
+  initial write_waiting = 1'b0;
+
+  always @(posedge clk) begin
+    if (rst_n !== 1'b1)
+      core_reset_cycle = cycle;
+    if (psel && pwrite)
+      write_waiting = 1'b1;
+    else if (tokens_admitted == tokens_out && open_tokens == 0 && act_in_token == 0)
+      write_waiting = 1'b0;
+    if (rst_n !== 1'b1 || presetn !== 1'b1 || write_waiting || memory_test_window)
+      register_cycle = cycle;
+    if (memory_test_window)
+      test_cycle = cycle;
+    if (act_valid && act_ready)
+      act_take_cycle = cycle;
+    if (coef_valid && coef_ready)
+      coef_take_cycle = cycle;
+    if (scale_valid && scale_ready)
+      scale_take_cycle = cycle;
+    if (out_valid && out_ready)
+      out_take_cycle = cycle;
+    if (out_valid && out_ready && out_last)
+      out_last_cycle_seen = cycle;
+  end
+
+  logic branch_common;
+  logic register_quiet;
+  logic act_branch_idle;
+  logic coef_branch_idle;
+  logic scale_branch_idle;
+  logic rob_branch_idle;
+
+  assign branch_common  = model_on && rst_n === 1'b1 && cycle - core_reset_cycle >= BRANCH_SETTLE;
+  assign register_quiet = cycle - register_cycle >= REGISTER_SETTLE;
+
+  // block_idle lags by a cycle, so a transfer in this cycle also ends it
+  logic root_block_idle;
+
+  assign root_block_idle = block_idle === 1'b1 && register_quiet
+                           && !(act_valid && act_ready) && !(coef_valid && coef_ready)
+                           && !(out_valid && out_ready) && !(scale_valid && scale_ready);
+
+  assign act_branch_idle = branch_common && register_quiet && open_tokens == 0
+                           && !(act_valid && act_ready)
+                           && cycle - act_take_cycle >= BRANCH_SETTLE
+                           && cycle - coef_take_cycle >= BRANCH_SETTLE
+                           && cycle - scale_take_cycle >= BRANCH_SETTLE
+                           && cycle - out_last_cycle_seen >= BRANCH_SETTLE;
+
+  assign coef_branch_idle = branch_common && register_quiet && coef_count == 0
+                            && !(coef_valid && coef_ready)
+                            && !(pending_valid && act_valid && act_ready)
+                            && cycle - coef_take_cycle >= BRANCH_SETTLE
+                            && cycle - last_claim_cycle >= BRANCH_SETTLE;
+
+  assign scale_branch_idle = branch_common && open_tokens == 0 && !scale_valid
+                             && cycle - scale_take_cycle >= BRANCH_SETTLE;
+
+  assign rob_branch_idle = branch_common && !memory_test_window && tokens_admitted == tokens_out
+                           && !out_valid
+                           && cycle - out_take_cycle >= BRANCH_SETTLE
+                           && cycle - test_cycle >= BRANCH_SETTLE;
+
   // A drained datapath has room for the first block of every partition,
   // so the first DRAIN_BEATS beats of a token that starts from idle are
   // taken without a stall.
@@ -1328,9 +1430,11 @@ module rqp_tb;
   task automatic test_special();
     int slot;
     int position_slot;
+    int edge_slot;
 
     load_case("special", slot);
     load_case("position", position_slot);
+    load_case("edges", edge_slot);
     case_link[position_slot] = slot;
     power_on();
 
@@ -1345,6 +1449,18 @@ module rqp_tb;
     // One Inf or NaN a token, in each partition and beat position, with the same set
     group_begin("special input per position");
     special_tokens(position_slot);
+    group_end();
+
+    // Inert Inf channels, exponents near 254 and 247, small leading-one
+    // positions and rounding carries below the normal range, at d = 1,152
+    group_begin("edge values");
+    apb_write(ADDR_CTRL, 32'd0, 4'hF, 1'b0, "disable");
+    wait_applied("disable");
+    wait_status(STATUS_IDLE, 1'b1, 100, "drained before a new hidden size");
+    configure(case_d[edge_slot], 1'b1);
+    coef_send(edge_slot, 0, 1);
+    wait_coef_done(4000, "edge set");
+    special_tokens(edge_slot);
     group_end();
   endtask
 

@@ -556,6 +556,12 @@ def test_special_case_files():
     assert read_hex("special_info.hex")[3] == 0xC
 
 
+def test_edge_case_files():
+    assert read_hex("edges_info.hex")[:3] == [1152, 8, 1]
+    assert check_case_files("edges", [0x7AB6, 0x7712, 0x34C0, 0x0000, 0x7910]) == 1
+    assert read_hex("edges_info.hex")[3] == 0x11
+
+
 def test_special_case_files_reject_wrong_scale():
     with pytest.raises(AssertionError):
         check_case_files("special", [0x0000, 0x3F80])

@@ -243,6 +243,80 @@ def count_ties(results):
 
 
 # ------------------------------------------------------------------------------
+# Edge case
+# ------------------------------------------------------------------------------
+
+# Column 0 of every block has no weight, so channel 0 sets the block
+# exponent without reaching any sum. Rows 0 to 30 copy one channel each, so
+# each value keeps its mantissa, and row 31 forms 2,047 from three channels,
+# which rounds up into the next binade.
+EDGE_HIDDEN = 1152
+EDGE_SPECIAL = (model.BF16_INF, 0xFF80, 0x7FC0, 0xFF81)
+
+
+def edge_block():
+    block = [[0] * model.BLOCK for _ in range(model.BLOCK)]
+    for row in range(model.BLOCK - 1):
+        block[row][row + 1] = 1
+    block[model.BLOCK - 1][1] = 1
+    block[model.BLOCK - 1][2] = 1
+    block[model.BLOCK - 1][3] = -1
+    return block
+
+
+def edge_set():
+    return [edge_block() for _ in range(model.SET_BLOCKS)]
+
+
+def edge_channel(generator, exponent):
+    return model.bf16_pack(generator.getrandbits(1), exponent, generator.getrandbits(7))
+
+
+def edge_token(generator, hidden, first, steps):
+    # Channel 0 of each block from first(block), the rest a random step below
+    token = []
+    for block in range(hidden // model.BLOCK):
+        exponent, value = first(block)
+        token.append(value)
+        token.extend(edge_channel(generator, max(exponent - generator.choice(steps), 1))
+                     for _ in range(model.BLOCK - 1))
+    return token
+
+
+def carry_token(generator, hidden):
+    # Sums of 2,047 at block exponents 4 and 5 round up and still underflow
+    token = []
+    for block in range(hidden // model.BLOCK):
+        exponent = 4 + block % 2
+        sign = generator.getrandbits(1)
+        channels = [
+            model.bf16_pack(0, exponent, 0),
+            model.bf16_pack(sign, exponent, 127),
+            model.bf16_pack(sign, exponent - 3, 7),
+            model.bf16_pack(sign, exponent - 3, 0),
+        ]
+        channels.extend(edge_channel(generator, generator.randint(1, exponent)) for _ in range(model.BLOCK - 4))
+        token.extend(channels)
+    return token
+
+
+def edge_tokens(generator, hidden):
+    special = lambda block: (254, EDGE_SPECIAL[block % len(EDGE_SPECIAL)])
+    near = lambda block: (247, model.bf16_pack(block & 1, 247, generator.getrandbits(7)))
+    level = 100 + generator.randint(0, 40)
+    small = lambda block: (level, model.bf16_pack(0, level, 0))
+    tokens = [
+        edge_token(generator, hidden, special, range(0, 12)),
+        edge_token(generator, hidden, near, range(0, 12)),
+        edge_token(generator, hidden, small, range(4, 8)),
+        carry_token(generator, hidden),
+        edge_token(generator, hidden, special, range(4, 9)),
+    ]
+    tokens.extend(random_tokens(generator, hidden, 3))
+    return tokens
+
+
+# ------------------------------------------------------------------------------
 # Case table
 # ------------------------------------------------------------------------------
 
@@ -257,6 +331,7 @@ CASES = [
     ("rnd8192", 8192, 2, 2, 105),
     ("special", 1024, 10, 1, SPECIAL_SEED),
     ("position", 1024, 16, 1, 114),
+    ("edges", EDGE_HIDDEN, 8, 1, 115),
     ("hid4096", 4096, 3, 1, 107),
     ("hid2048", 2048, 3, 1, 108),
     ("single", 1024, 1, 1, 109),
@@ -275,6 +350,8 @@ def case_inputs(name, hidden, token_count, set_count, seed):
     generator = random.Random(seed)
     if name == "special":
         return special_tokens(generator, hidden), [special_set(generator)]
+    if name == "edges":
+        return edge_tokens(generator, hidden), [edge_set()]
     if name == "position":
         special_generator = random.Random(SPECIAL_SEED)
         special_tokens(special_generator, hidden)
