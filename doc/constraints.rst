@@ -210,11 +210,13 @@ Band   From      To
 6.4 Power Grid and Pins
 -----------------------
 
-M1 and M2 carry the rails. M5 straps (0.12 um, pairs every 5.4 um) run
+M1 and M2 carry the rails. M5 straps (0.12 um, pairs every 2.7 um) run
 over the whole core, the SRAMs included, and join the SRAMs' M4 supply
-stripes. M6 straps (0.288 um, pairs every 4.32 um from 1.6 um) lie
-between the bands, at 1.6 and 5.92 um into each period, and are the
-partition's supply pins.
+stripes. M6 straps (0.288 um, pairs every 4.32 um from 1.936 um) lie
+between the bands, two pairs in each period, 24 straps of each supply,
+and are the partition's supply pins. The halved M5 pitch and the second
+VSS pair took the partition's drop from 0.589% to 0.235% of the supply
+(run part-signoff-5).
 
 All signal pins lie on the east edge on M4, at least two tracks apart,
 ordered from north to south by interface: ``in_``, ``coef_``, ``max_``,

@@ -18,8 +18,8 @@ two reorder-buffer SRAMs, and the top logic column. A channel of rows runs
 between the north and south rows of partitions, and its two mouths take the
 activation pins in the west and the output and scale pins in the east.
 
-Every size below is derived from the partition abstract by
-``flow/rqp_top/floorplan.tcl``, so the floorplan follows the partition when
+Every size below is derived from the partition abstract by the
+floorplan hook of the top's flow (``flow/rqp_top/footprint.tcl``), so the floorplan follows the partition when
 its synthesis changes its width. The abstract and the timing views of the
 three corners are those of the routed partition. The figures are those of
 its abstract of 129.168 x 103.68 um.
@@ -172,9 +172,10 @@ in the channel mouths. The V6 and V8 arrays use cut pitches of 0.078 and
 0.114 um, which keep them within their spacing rules.
 
 The M7 straps cross every supply strap of the partitions twice as often
-as the first plan's pitch of 10.8 um, because each partition brings VSS
-out on half as many M6 straps as VDD (12 against 24), and with the wider
-pitch the VSS drop at the middle of the north partitions read 2.25%.
+as the first plan's pitch of 10.8 um. With the wider pitch, and the
+partition's earlier grid that brought VSS out on 12 M6 straps against 24
+for VDD, the VSS drop at the middle of the north partitions read 2.25%.
+The partition now brings out 24 M6 straps of each supply.
 
 M8 and M9 carry nothing but the mesh, so their straps are as wide as the
 layers allow (2 um) and VDD and VSS alternate every 3.125 um, which
@@ -369,38 +370,37 @@ Power at full load                          179.4 mW, partitions included
 11. Flow
 ========
 
-The top's layout runs from its own make targets, each a session of the
-router except synthesis and the GDS merge. The targets and their results
-are listed below.
+Both levels run through the make flow of OpenROAD-flow-scripts, one
+design configuration a level (``flow/rqp_part/config.mk``,
+``flow/rqp_top/config.mk``) with its results, logs and reports under
+``build/LEVEL/{results,logs,reports}/asap7/LEVEL/base``. The flow's
+synthesis result is the project's own synthesis, and the project's
+scripts run from the flow's hook variables, as ``tools/README.rst`` lists.
+The make targets of the top and their results are listed below.
 
-================= ============================================================
-Target            Result under ``build/rqp_top``
-================= ============================================================
-``abstract-part`` ``abstract/rqp_part.lef`` and the timing views
-                  ``rqp_part_ss.lib``, ``rqp_part_tt.lib`` and
-                  ``rqp_part_ff.lib`` of the placed partition, one corner a
-                  session, from its SDC without the driving cells
-``synth-top``     ``synth/rqp_top.v``, the partitions as black boxes timed by
-                  the SS view
-``floorplan-top`` ``floorplan/floorplan.odb`` with the scan flops, and the
-                  derived sizes, pin use and bump list beside it
-``place-top``     ``place/placed.odb`` and ``placed.def`` with the chains,
-                  the chain list, the placed timing, the global route, and
-                  the check after global placement
-``cts-top``       ``cts/rqp_top.odb`` and ``rqp_top.def``, the trees, the
-                  SRAM clocks and the repair in both modes at SS and FF
-``route-top``     ``route/rqp_top.odb`` and ``rqp_top.def``, routed and
-                  repaired on extracted parasitics
-``final-top``     ``final/rqp_top.odb``, ``rqp_top.def``, ``rqp_top.v`` and
-                  ``rqp_top.gds``, merged with the partition's GDS
-``image-top``     ``place/rqp_top.png``
-================= ============================================================
+==================== =========================================================
+Target               Result
+==================== =========================================================
+``synth-top``        ``1_2_yosys.v``, the partitions as black boxes timed by
+                     the SS view
+``floorplan-top``    die, partitions, SRAMs, bands, pins, grid and scan flops
+``place-top``        placement with the chains stitched, ``3_place.def``
+``cts-top``          trees, SRAM clocks on their branch, repair in both modes
+``route-top``        routed and repaired on extracted parasitics
+``final-top``        ``6_final.{odb,def,v,spef}`` and ``6_final.gds``, merged
+                     with the partition's GDS; ``6_final_bands.def`` keeps
+                     the band blockages that the final report removes
+``views-top``        ``build/rqp_top/views``: the abstract with the bands
+                     open, a timing view a corner and the SPEF
+``latency-top``      clock latency at the partition pins and port registers
+``hold-buffers-top`` hold buffers of the routed top by class
+``image-top``        ``runs/rqp_top.png`` and ``runs/rqp_top_congestion.png``
+==================== =========================================================
 
 The top takes the partition's views from ``build/rqp_part/views`` and its
-GDS from ``build/rqp_part/final`` as they stand, so a run of the top never
+GDS from the partition's results as they stand, so a run of the top never
 starts the partition's flow, and ``make views-part`` refreshes them.
-``make place-top PART_VIEWS=build/rqp_top/abstract`` runs the top on the
-abstract of the placed partition instead.
+``PART_VIEWS`` and ``PART_GDS`` can name another copy.
 
 The check after global placement fails on any finding of the timer's
 constraint check (unconstrained endpoints, ports without a delay, unclocked
@@ -411,13 +411,14 @@ another, and on a supply pin or net that is not connected to the grid.
 12. Known Limits
 ================
 
-The repairs added 2,573 hold buffers, about one for each flop of the top.
-Followed to the pins they serve, 1,009 end at scan inputs, 764 at the data
-inputs of flops and 800 at other pins.
+The repairs add 636 hold buffers (run top-signoff-8, ``make
+hold-buffers-top``), 422 of them on port inputs, which are timed from the
+early copy of the mean arrival against the late arrival of the capture
+register.
 
-The partition abstract blocks M1 to M6 over the whole partition and 23 nm
-beyond its outline, which reaches 23 nm past the die's north edge over the
-north row.
+The partition abstract blocks M1 to M6 over the whole partition, the
+reserved M6 bands excepted, and 23 nm beyond its outline, which reaches
+23 nm past the die's north edge over the north row.
 
 The grid generator drops the M2 to M5 via stacks of one M5 strap at the
 row ends beside the SRAM column, and those rails take their supply from
