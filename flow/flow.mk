@@ -91,6 +91,10 @@ final-part: route-part
 	ln -sfn $(PART_RESULTS)/6_final.v $(PART_DIR)/final/rqp_part.v
 	ln -sfn $(PART_RESULTS)/6_final.spef $(PART_DIR)/final/rqp_part.spef
 
+# A checkout without a routed partition builds it before its views.
+$(PART_RESULTS)/6_final.gds:
+	$(MAKE) --no-print-directory final-part
+
 # ----------------------------------------------------------------------
 # Views for the top: abstract and one timing view a corner
 # ----------------------------------------------------------------------

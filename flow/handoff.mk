@@ -48,10 +48,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= part-signoff-4
-HANDOFF_RUN_TOP       ?= top-signoff-6
-HANDOFF_RUN_POWER     ?= power-part
-HANDOFF_RUN_POWER_TOP ?= power-top
+HANDOFF_RUN_PART      ?= part-signoff-5
+HANDOFF_RUN_TOP       ?= top-signoff-8
+HANDOFF_RUN_POWER     ?= power-part-2
+HANDOFF_RUN_POWER_TOP ?= power-top-3
 
 # ----------------------------------------------------------------------
 # Outputs and tools
