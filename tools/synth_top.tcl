@@ -58,7 +58,10 @@ set_design_rules -same_polarity
 set_reset_inputs {rst_n presetn}
 set_reset_gates -where_needed
 
-set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4
+# One gate for each enable up to a whole 66-bit stage of the west channel,
+# with the tree behind it. The wire to the registers then toggles with the
+# stage's own load enable, not with the branch gate above it.
+set_clock_gating -cells ICGx1_ASAP7_75t_L -min_bits 4 -max_bits 80
 
 # ----------------------------------------------------------------------
 # Constraints
