@@ -165,16 +165,72 @@ Top branch coverage         99.6%            99.6%
 Special run, wall time      0.29 s           0.41 s
 ==========================  ===============  ===============
 
-5. Open
-=======
+5. Inert beat positions
+=======================
 
-Top mutant 0 of seed 2 drops the Inf test of one of the four beat positions
-of ``u_part3`` when it forms the block exponent. The ``edges`` case places
-every Inf and NaN in channel 0 of its block, which is beat position 0, and
-its other channels stay below 255, so a change at positions 1 to 3 is not
-reached. A block with weightless columns 0 to 3 and the Inf moved through
-those four channels would show it. It is not written yet, and the draws
-above would need to be repeated with it.
+Top mutant 0 of seed 2 drops the Inf test of beat position 2 (bits 46 to 39
+of the input beat) in ``u_part3`` when the converter forms the block
+exponent, so an Inf or NaN there gives E = 255. The ``edges`` case places
+every Inf and NaN in channel 0 of its block, which is beat position 0, so
+the change was not reached. The ``position`` case reaches it, but there the
+Inf channel carries weight and sets the scale, and its mantissa stays exact
+with E one higher.
+
+The ``inert`` case (d = 1,152, four tokens and a set of its own) now runs at
+the end of the special run. Columns 0 to 3 of its set hold no weight. Every
+block holds Inf or NaN in channel 1, 2 or 3 in turn, and in all four of
+channels 0 to 3 in the last token, beside a value at exponent 251 whose y/s
+is 2.515625. With E = 255 that value loses its last bit and is quantized to
+2 instead of 3. The vector files of the other cases are unchanged.
+
+Copies of the RTL with the change applied by hand to one instance and one
+beat position were run with ``--only design,bench``. Each failed only in the
+special run, and only in the group of the new case, while the correct RTL
+passed all eleven runs.
+
+=====================  ======================  ===========================
+Copy                   Failed checks           First mismatch
+=====================  ======================  ===========================
+``u_part3``, beat 2    18 of 343               Token 0, output beat 7
+``u_part1``, beat 1    18 of 343               Token 0, output beat 1
+``u_part0``, beat 3    18 of 343               Token 0, output beat 8
+``u_part2``, beat 1    18 of 343               Token 0, output beat 2
+=====================  ======================  ===========================
+
+The drawn instance failed with this line.
+
+.. code-block:: text
+
+   MISMATCH 32191.332 ns [inert beat positions] inert token 0 set 0 beat 7: seen 00000000000c000002004f0f12700000, expected 00000000000c000002004f0f13700000
+
+Both levels were then drawn again with seed 2 on d0fa48d, with ``-j 3``.
+Mutant 0 is caught by the special run of the design's own bench. Every
+other mutant of both draws has the same place and verdict as in section 4,
+and the partition's draw is unchanged although its bench also runs the new
+case.
+
+=========  ====  ========  =====================  =====================  ============================
+Level      Seed  RTL       Caught, all            Caught, control        Survivors
+=========  ====  ========  =====================  =====================  ============================
+Partition  2     d0fa48d   28 of 30 (26)          20 of 20               8, 30
+Top        2     d0fa48d   29 of 30 (28)          18 of 20 (17)          9, 94, 102
+=========  ====  ========  =====================  =====================  ============================
+
+The figures before and after the new case are listed below.
+
+==============================  ===============  ===============
+Figure                          Before           After
+==============================  ===============  ===============
+Top seed 2, caught, all         28 of 30 (27)    29 of 30 (28)
+Top seed 2, survivors           0, 9, 94, 102    9, 94, 102
+Special run, simulated time     31 us            35 us
+==============================  ===============  ===============
+
+The eleven runs of the correct RTL took 2.5 s of wall time together.
+Coverage and the seed 1 draws were not repeated with the new case.
+
+6. Open
+=======
 
 Partition mutant 8 is caught only where the fault run runs, which is the
 top's configuration. The checkers run only in the second bench, which does

@@ -1431,10 +1431,12 @@ module rqp_tb;
     int slot;
     int position_slot;
     int edge_slot;
+    int inert_slot;
 
     load_case("special", slot);
     load_case("position", position_slot);
     load_case("edges", edge_slot);
+    load_case("inert", inert_slot);
     case_link[position_slot] = slot;
     power_on();
 
@@ -1461,6 +1463,14 @@ module rqp_tb;
     coef_send(edge_slot, 0, 1);
     wait_coef_done(4000, "edge set");
     special_tokens(edge_slot);
+    group_end();
+
+    // Inf and NaN in weightless channels 1 to 3, with a tie that a block
+    // exponent one too high rounds the other way
+    group_begin("inert beat positions");
+    coef_send(inert_slot, 0, 1);
+    wait_coef_done(4000, "inert set");
+    special_tokens(inert_slot);
     group_end();
   endtask
 

@@ -317,6 +317,63 @@ def edge_tokens(generator, hidden):
 
 
 # ------------------------------------------------------------------------------
+# Inert case
+# ------------------------------------------------------------------------------
+
+# Columns 0 to 3 of every block have no weight, so the first beat of each
+# block only sets the block exponent. An Inf or NaN in channel 1, 2 or 3
+# reaches it through beat positions 1 to 3, which the edge case leaves out.
+# Each block also holds the token's largest value at exponent 252 and a
+# value at exponent 251 whose y/s is 2.515625 with E = 254. The scale is then
+# a power of two, and a block exponent one too high drops that value's last
+# bit onto the tie at 2.5, which rounds to 2 instead of 3.
+INERT_COLUMNS = 4
+INERT_LARGEST = (252, 96)
+INERT_ABOVE_TIE = (251, 33)
+
+
+def inert_block():
+    block = [[0] * model.BLOCK for _ in range(model.BLOCK)]
+    copies = model.BLOCK - INERT_COLUMNS
+    for row in range(model.BLOCK):
+        block[row][INERT_COLUMNS + row % copies] = 1 if row < copies else -1
+    return block
+
+
+def inert_set():
+    return [inert_block() for _ in range(model.SET_BLOCKS)]
+
+
+def inert_token(generator, hidden, positions):
+    token = []
+    for block in range(hidden // model.BLOCK):
+        special = positions(block)
+        for channel in range(INERT_COLUMNS):
+            if channel in special:
+                token.append(EDGE_SPECIAL[(block + channel) % len(EDGE_SPECIAL)])
+            else:
+                token.append(edge_channel(generator, generator.randint(240, 254)))
+
+        weighted = [edge_channel(generator, generator.randint(240, 251))
+                    for _ in range(model.BLOCK - INERT_COLUMNS)]
+        largest, above_tie = generator.sample(range(len(weighted)), 2)
+        weighted[largest] = model.bf16_pack(generator.getrandbits(1), *INERT_LARGEST)
+        weighted[above_tie] = model.bf16_pack(generator.getrandbits(1), *INERT_ABOVE_TIE)
+        token.extend(weighted)
+    return token
+
+
+def inert_tokens(generator, hidden):
+    # Each partition meets every position three times in each of the first three tokens
+    tokens = []
+    for shift in range(3):
+        moving = lambda block, shift=shift: {1 + (block // model.PARTITIONS + shift) % 3}
+        tokens.append(inert_token(generator, hidden, moving))
+    tokens.append(inert_token(generator, hidden, lambda block: set(range(INERT_COLUMNS))))
+    return tokens
+
+
+# ------------------------------------------------------------------------------
 # Case table
 # ------------------------------------------------------------------------------
 
@@ -332,6 +389,7 @@ CASES = [
     ("special", 1024, 10, 1, SPECIAL_SEED),
     ("position", 1024, 16, 1, 114),
     ("edges", EDGE_HIDDEN, 8, 1, 115),
+    ("inert", EDGE_HIDDEN, 4, 1, 116),
     ("hid4096", 4096, 3, 1, 107),
     ("hid2048", 2048, 3, 1, 108),
     ("single", 1024, 1, 1, 109),
@@ -352,6 +410,8 @@ def case_inputs(name, hidden, token_count, set_count, seed):
         return special_tokens(generator, hidden), [special_set(generator)]
     if name == "edges":
         return edge_tokens(generator, hidden), [edge_set()]
+    if name == "inert":
+        return inert_tokens(generator, hidden), [inert_set()]
     if name == "position":
         special_generator = random.Random(SPECIAL_SEED)
         special_tokens(special_generator, hidden)
