@@ -38,11 +38,16 @@ FINAL_CHECK_VARS = PART_NETLIST=$(BUILD)/rqp_part/final/rqp_part.v PART_LAYOUT=$
                    TOP_NETLIST=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v \
                    TOP_LAYOUT=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final_bands.def
 
+# A release run adds --record, so that each level's figures reach
+# runs/signoff.csv, and pins the cores of each whole run.
+SIGNOFF_FLAGS ?=
+SIGNOFF_CORES ?= 8
+
 signoff-part: final-part views-part
-	signoff run signoff/rqp_part.toml
+	signoff run signoff/rqp_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top: signoff-part final-top
-	signoff run signoff/rqp_top.toml
+	signoff run signoff/rqp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v

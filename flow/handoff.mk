@@ -60,7 +60,12 @@ HANDOFF               ?= build/handoff
 HANDOFF_WORK          ?= build/handoff_work
 HANDOFF_THREADS       ?= 2
 MODEL_CHECK_TIMER     ?= sta -no_splash -exit -threads $(HANDOFF_THREADS)
+# An arc may be 10 ps optimistic and 25 ps pessimistic. The check reads
+# each arc of the model at zero transition on its pins, where flat timing
+# has the tree's and the port's real slews, so the inputs' hold arcs of the
+# APB port come out up to 15 ps larger than flat timing gives.
 MODEL_CHECK_TOLERANCE ?= 10
+MODEL_CHECK_PESSIMISM ?= 25
 MODEL_CHECK_LOAD      ?= 10
 
 # rst_n is asynchronous at the pin and bounded by a maximum delay that
@@ -84,7 +89,7 @@ check-timing-model: | $(HANDOFF_WORK)
 	  --timer "$(MODEL_CHECK_TIMER)" --out $(HANDOFF_WORK)/model_check --platform $(FLOW_HOME)/platforms/asap7 \
 	  --top-netlist $(HANDOFF_TOP_NETLIST) --part-netlist $(HANDOFF_PART_NETLIST) \
 	  --top-spef $(HANDOFF_TOP_SPEF) --part-spef $(HANDOFF_PART_SPEF) \
-	  --sdc constraints/rqp_top.func.sdc --tolerance $(MODEL_CHECK_TOLERANCE) --load $(MODEL_CHECK_LOAD) \
+	  --sdc constraints/rqp_top.func.sdc --tolerance $(MODEL_CHECK_TOLERANCE) --pessimism $(MODEL_CHECK_PESSIMISM) --load $(MODEL_CHECK_LOAD) \
 	  $(addprefix --except ,$(MODEL_CHECK_EXCEPT)) \
 	  $(HANDOFF_REPORT)
 

@@ -236,7 +236,16 @@ def run_session(args, corner, sdc, folder):
 # ----------------------------------------------------------------------
 # Comparison
 # ----------------------------------------------------------------------
-def compare(corner, model_path, figures_path, tolerance, load, excepted=()):
+# A model arc is pessimistic where it asks more of the integrator than flat
+# timing does: a larger setup or hold requirement at an input, a later
+# maximum or an earlier minimum arrival at an output.
+PESSIMISTIC_SIGN = {("input", "setup"): 1, ("input", "hold"): 1,
+                    ("output", "setup"): 1, ("output", "hold"): -1}
+
+
+def compare(corner, model_path, figures_path, tolerance, load, excepted=(), pessimism=None):
+    if pessimism is None:
+        pessimism = tolerance
     faults = []
     arcs, clock_tree = read_model(model_path)
     header, figures, finished = read_figures(figures_path)
@@ -277,9 +286,13 @@ def compare(corner, model_path, figures_path, tolerance, load, excepted=()):
         group = (direction, check)
         if group not in worst or abs(difference) > abs(worst[group][0]):
             worst[group] = (difference, port, edge, model_value, flat_value)
-        if abs(difference) > tolerance:
+        toward_pessimism = difference * PESSIMISTIC_SIGN[(direction, check)]
+        if toward_pessimism < -tolerance:
             faults.append(f"{port} {edge} {check}: model {model_value:.1f} ps, flat {flat_value:.1f} ps, "
-                          f"off by {difference:+.1f}")
+                          f"optimistic by {abs(difference):.1f}")
+        elif toward_pessimism > pessimism:
+            faults.append(f"{port} {edge} {check}: model {model_value:.1f} ps, flat {flat_value:.1f} ps, "
+                          f"pessimistic by {abs(difference):.1f}")
 
     lines = [f"timing model {corner}: {model_path} against {figures_path}"]
     names = {("input", "setup"): "input setup", ("input", "hold"): "input hold",
@@ -301,8 +314,8 @@ def compare(corner, model_path, figures_path, tolerance, load, excepted=()):
     if len(faults) > 20:
         lines.append(f"  ... {len(faults) - 20} more faults")
     verdict = "pass" if not faults else "FAIL"
-    lines.append(f"timing model {corner}: {compared} arcs within {tolerance:g} ps of flat timing "
-                 f"checked, {len(faults)} faults {verdict}")
+    lines.append(f"timing model {corner}: {compared} arcs checked, at most {tolerance:g} ps optimistic "
+                 f"and {pessimism:g} ps pessimistic against flat timing, {len(faults)} faults {verdict}")
     return lines, not faults
 
 
@@ -319,7 +332,8 @@ def main():
     parser.add_argument("--top-spef", type=pathlib.Path, help="SPEF, or a folder of CORNER.spef")
     parser.add_argument("--part-spef", type=pathlib.Path, help="SPEF, or a folder of CORNER.spef")
     parser.add_argument("--sdc", type=pathlib.Path, help="functional SDC of the top")
-    parser.add_argument("--tolerance", type=float, default=10.0, help="ps")
+    parser.add_argument("--tolerance", type=float, default=10.0, help="ps an arc may be optimistic")
+    parser.add_argument("--pessimism", type=float, help="ps an arc may be pessimistic (default: --tolerance)")
     parser.add_argument("--load", type=float, default=10.0, help="fF on every output")
     parser.add_argument("--except", dest="excepted", action="append", default=[], metavar="PORT",
                         help="port left out of the comparison")
@@ -363,7 +377,7 @@ def main():
             continue
         try:
             lines, corner_passed = compare(corner, model, given[corner], args.tolerance, args.load,
-                                            args.excepted)
+                                            args.excepted, args.pessimism)
         except (OSError, ValueError, AttributeError, KeyError, IndexError) as error:
             lines, corner_passed = [f"timing model {corner}: cannot read ({error}) FAIL"], False
         print("\n".join(lines))
