@@ -49,10 +49,12 @@ signoff-part: final-part views-part
 signoff-top: signoff-part final-top
 	signoff run signoff/rqp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
+# Every own check runs even when one fails, so that a release run shows
+# all of them; the target still fails on any.
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v
-	$(MAKE) checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
+	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks

@@ -48,10 +48,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= part-signoff-5
-HANDOFF_RUN_TOP       ?= top-signoff-8
-HANDOFF_RUN_POWER     ?= power-part-2
-HANDOFF_RUN_POWER_TOP ?= power-top-3
+HANDOFF_RUN_PART      ?= release-1
+HANDOFF_RUN_TOP       ?= release-1
+HANDOFF_RUN_POWER     ?= release-1
+HANDOFF_RUN_POWER_TOP ?= release-1
 
 # ----------------------------------------------------------------------
 # Outputs and tools
