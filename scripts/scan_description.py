@@ -24,6 +24,7 @@ CLOCK_GATE = re.compile(r"^ICG")
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
 DECLARATION = re.compile(r"^\s*(input|output|inout|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(.+?)\s*$", re.S)
+ASSIGNMENT = re.compile(r"^\s*assign\s+(.+?)\s*=\s*(.+?)\s*$", re.S)
 
 
 def net_name(text):
@@ -44,6 +45,8 @@ class Module:
         self.instances = {}
         self.sinks = collections.defaultdict(list)
         self.driver = {}
+        self.aliases = collections.defaultdict(list)
+        self.alias_source = {}
 
     def connect(self, instance, pin, net, output):
         if output:
@@ -89,6 +92,18 @@ def read_netlists(paths):
                         if kind in ("input", "output"):
                             getattr(module, kind + "s").append(name)
                             getattr(module, kind + "_bits").update(pin_bits(module, name))
+                    continue
+                # The router writes an output port that equals an internal
+                # net as an assignment, which passes the bit on unchanged.
+                assignment = ASSIGNMENT.match(statement)
+                if assignment:
+                    targets = expand(assignment.group(1), module)
+                    sources = expand(assignment.group(2), module)
+                    if len(targets) != len(sources):
+                        raise ValueError(f"{path}: widths differ in: {statement.strip()[:80]}")
+                    for target, source in zip(targets, sources):
+                        module.aliases[source].append(target)
+                        module.alias_source[target] = source
                     continue
                 instance = STATEMENT.match(statement)
                 if not instance:
@@ -148,6 +163,8 @@ def forward(module, net, modules, scan_out):
         seen.add(current)
         if current in module.output_bits and current.startswith(scan_out + "["):
             found.append(("port", current, inverted))
+        for alias in module.aliases.get(current, []):
+            stack.append((alias, inverted))
         for instance, pin in module.sinks.get(current, []):
             master = module.instances[instance][0]
             if master in modules and pin.startswith("scan_in["):
@@ -169,6 +186,9 @@ def clock_root(module, instance, pin="CLK"):
     for _ in range(200):
         if net in module.input_bits:
             return net
+        if net in module.alias_source:
+            net = module.alias_source[net]
+            continue
         source = module.driver.get(net)
         if source is None:
             return "none"
