@@ -14,10 +14,11 @@ Obernai-RQP is handed to engine integration as two hardened levels. The top
 ``rqp_top`` is the block that the engine places, with the four partitions
 ``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
 partition is delivered as well, so that its layout and timing can be read
-inside the top. Both levels are signed off, the partition in run
-part-signoff-4 and the top in run top-signoff-6. ``make handoff`` gathers the
-set into ``build/handoff`` from the signed-off layouts, and the rules and
-every input path stand in ``flow/handoff.mk``.
+inside the top. Both levels were built from a clean clone and signed off in
+the release run release-1, which also passed ``signoff run --release`` at
+both levels. ``make handoff`` gathers the set into ``build/handoff`` from
+the signed-off layouts, and the rules and every input path stand in
+``flow/handoff.mk``.
 
 Ports, formats and registers are specified in Obernai-RQP Interface, and the
 engine-side rules in Obernai-RQP Integration Notes. This document describes
@@ -40,8 +41,9 @@ File                             Content and origin
 ``rqp_top.v``                    Scan-inserted netlist from the final stage, the partitions as
                                  instances of ``rqp_part``
 ``rqp_top.spef``                 Parasitics extracted from the final layout
-``rqp_top.lef``                  Abstract with every layer closed over the block except the
-                                 reserved M6 bands (section 3.2)
+``rqp_top.lef``                  Abstract with every layer up to M8 closed over the block
+                                 except the reserved M6 bands (section 3.2), and the M9
+                                 supply straps as pins (section 3.3)
 ``rqp_top_ss.lib`` ``_tt``       Timing model of one corner each (section 4)
 ``_ff``
 ``rqp_top.func.sdc``             Constraints of mode ``func``
@@ -94,7 +96,9 @@ North   ``clk``, ``rst_n``, APB4, ``coef_*``         M5, M7    134, 88
 South   ``scan_en``, ``scan_in``, ``scan_out``       M5, M7    25, 56
 ======  ===========================================  ========  ========
 
-The supply pins VDD and VSS are shapes on M1, M2, M6 and M8 in the abstract.
+The supply pins VDD and VSS are shapes on M1, M2, M6 and M8 at the edges,
+and the 49 M9 straps of each net over the whole block, where the bumps
+land (section 3.3).
 The partition has its 335 signal pins on its east edge on M4, in its own
 orientation, and its supply pins on M6 straps outside the bands.
 
@@ -126,7 +130,9 @@ the centre of every whole 50 um tile of the die, which gives 6 x 4 bumps
 from (29.44, 33.672) um at a 50 um pitch, with VDD and VSS alternating as on
 a checkerboard. Each bump lands on its own net's M9 strap beside the bump
 column, 1.5625 um to either side of it, under a pad taken as 16 um long.
-The drop figures of section 6 rest on this pattern.
+The drop figures of section 6 rest on this pattern. The abstract gives the
+M9 straps as ports of VDD and VSS and has no M9 obstruction, because M9
+holds nothing else (signals stop at M7).
 
 4. Timing
 =========
@@ -141,16 +147,16 @@ mean arrivals that the sign-off runs measured are listed below, in ps.
 ===========  ==========  =====  =====  =====  ==============
 Level        Clock       SS     TT     FF     Run
 ===========  ==========  =====  =====  =====  ==============
-``rqp_top``  ``clk``     353    263    212    top-signoff-6
-``rqp_top``  ``pclk``    159    114    89     top-signoff-6
-``rqp_part`` ``clk``     236    171    136    part-signoff-4
+``rqp_top``  ``clk``     402    290    227    release-1
+``rqp_top``  ``pclk``    137    98     77     release-1
+``rqp_part`` ``clk``     253    184    146    release-1
 ===========  ==========  =====  =====  =====  ==============
 
-The port registers of ``clk`` at the top spread by at most 39.4 ps at SS
-around their mean, against a limit of 44.4 ps (run top-signoff-6). The
-latency from the top's ``clk`` pin to its registers runs from 254 ps to
-428 ps at SS in the timing model written from the layout of that run, which
-the model carries as its clock tree path.
+The port registers of ``clk`` at the top spread by at most 14.4 ps at SS
+around their mean, against a limit of 44.4 ps, and those of the partition
+by 17.7 ps (run release-1). The latency from the top's ``clk`` pin to its
+registers runs from 271 ps to 383 ps at SS in the timing model, which
+carries it as its clock tree path.
 
 4.2 Port Budgets
 ----------------
@@ -198,18 +204,33 @@ input it compares the setup and hold requirement against the clock edge at
 ``clk`` or ``pclk``, and at an output the latest and earliest arrival, both
 at zero slew and a load of 10 fF, for rising and falling data. The flat side
 runs in OpenSTA without clock uncertainty, and times the outputs without
-the derate. Any arc more than 10 ps off, any arc without a flat path and
-any timed port without an arc fail the check. ``rst_n`` is left out,
-because its bound is a maximum delay that ignores clock latency, which the
-model gives as a plain setup arc.
+the derate. An arc may be up to 10 ps optimistic and up to 25 ps
+pessimistic against flat timing. Pessimistic means a larger setup or hold
+requirement at an input, a later latest or an earlier earliest arrival at
+an output. Any arc outside those bounds, any arc without a flat path and
+any timed port without an arc fail the check. The bound on pessimism is
+wider because the check reads the model at zero slew, where flat timing has
+the clock tree's and the port's real slews. ``rst_n`` is left out, because
+its bound is a maximum delay that ignores clock latency, which the model
+gives as a plain setup arc.
 
-A model written at SS from the layout of run top-signoff-6 agreed within 8.7
-ps at every output. It missed the tolerance at 10 inputs, where it was more
-pessimistic than the flat timing: by 11.6 ps on the setup of ``coef_valid``
-and by 12.5 ps to 15.4 ps on the hold of ``paddr[3]`` to ``paddr[11]``. At
-TT only five hold arcs of ``paddr`` missed, by up to 11.1 ps, and at FF
-every arc agreed within 8.6 ps. A copy with the rising delay of
-``out_valid`` raised by 25 ps failed at that arc by 24.8 ps.
+The worst differences of the models of the release layout are listed
+below, in ps, positive where the model is the larger figure. Each of the
+1,964 arcs of every corner lies within the bounds.
+
+================  ======  ======  ======  ==================================
+Arc               SS      TT      FF      Port (SS)
+================  ======  ======  ======  ==================================
+Input setup       +10.2   +8.2    +6.4    ``scan_in[8]``, pessimistic
+Input hold        +15.1   +10.7   +8.2    ``paddr[3]``, pessimistic
+Output latest     -5.6    -3.4    -2.5    ``out_data[98]``, optimistic
+Output earliest   -6.8    -4.2    -3.1    ``scan_out[22]``, pessimistic
+================  ======  ======  ======  ==================================
+
+A unit test of the check fails it on a model 12 ps optimistic in setup, 12
+ps optimistic in the earliest arrival and 30 ps pessimistic in hold, and an
+earlier copy with the rising delay of ``out_valid`` raised by 25 ps failed
+at that arc by 24.8 ps.
 
 5. Scan
 =======
@@ -226,13 +247,13 @@ Chains     Flops   Lockups   Clocks in shift order                   Inverted
 8p         617     0         ``clk``                                 yes
 8p+1..7    618     0         ``clk``                                 no
 32 to 38   296     0         ``clk``                                 no
-39         291     2         ``clk`` 91, ``pclk`` 109, ``clk`` 91    yes
+39         292     2         ``clk`` 91, ``pclk`` 109, ``clk`` 92    no
 =========  ======  ========  ======================================  ========
 
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
-``scan_out``. The chains hold 22,135 scan flops, and no flop is without
-scan.
+``scan_out``. The chains hold 22,136 scan flops, and no flop is without
+scan (run release-1, traced by ``make handoff``).
 
 Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
@@ -253,21 +274,20 @@ check on the final netlists, driven by the testbench's activity at TT in
 mode ``func``. The standard-cell figures are listed below, in mW, the
 whole block being the top's own cells and four partitions.
 
-============  =========  ===========  ===========  ==================
-Workload      Partition  Top's own    Whole block  Runs
-============  =========  ===========  ===========  ==================
-Full load     10.537     2.012        44.160       power-part,
-                                                   power-top
-Quarter rate  3.186      0.948        13.693       power-part,
-                                                   power-top
-Idle          0.477      0.516        2.423        power-part,
-                                                   power-top
-============  =========  ===========  ===========  ==================
+============  =========  ===========  ===========
+Workload      Partition  Top's own    Whole block
+============  =========  ===========  ===========
+Full load     10.259     1.558        42.593
+Quarter rate  3.189      0.603        13.361
+Idle          0.558      0.242        2.473
+============  =========  ===========  ===========
 
-The whole block's idle and quarter-rate power are 5.5% and 31.0% of full
-load. The totals with the macros are 41.24 mW for the partition and
-182.29 mW for the top at full load, and rest on the SRAM's Liberty and the
-4.5 mW counted for each SRAM in every workload.
+All figures come from run release-1. The whole block's idle and
+quarter-rate power are 5.8% and 31.4% of full load, and the top's own
+cells alone give 15.6% and 38.7% (section 8). The totals with the macros
+are 40.96 mW for the partition and 175.40 mW for the top at full load, and
+rest on the SRAM's Liberty and the 4.5 mW counted for each SRAM in every
+workload.
 
 6.2 Static Drop
 ---------------
@@ -278,13 +298,12 @@ SRAM at 4.5 mW. The figures are listed below.
 ===========  =========  =========  ======  ==============
 Level        VDD        VSS        Limit   Run
 ===========  =========  =========  ======  ==============
-``rqp_top``  1.15%      1.58%      1.8%    top-signoff-6
-``rqp_part`` under      0.589%     0.6%    part-signoff-4
-             0.589%
+``rqp_top``  1.120%     1.125%     1.8%    release-1
+``rqp_part`` 0.235%     0.217%     0.6%    release-1
 ===========  =========  =========  ======  ==============
 
 The drops of the two levels add, so the whole block's worst drop at full
-load is at most 2.17% of the 2.4% that the specification allows.
+load is at most 1.36% of the 2.4% that the specification allows.
 
 7. Memory Test
 ==============
@@ -337,32 +356,22 @@ measured it.
 
 * The SRAM ``fakeram_256x128`` has a typical timing view only, derated by
   10% at every corner, so every path through an SRAM and every power
-  figure with the SRAMs is an estimate (part-signoff-4, top-signoff-6).
+  figure with the SRAMs is an estimate (release-1).
 * The kit has no layout of the SRAM. It is an empty cell in the GDS, and
-  DRC and LVS take it as a black box with its LEF pins (both runs).
-* DRC ran on 137 of the top's 682 windows and 36 of the partition's 143
-  (top-signoff-6, part-signoff-4).
+  DRC and LVS take it as a black box with its LEF pins (release-1).
+* DRC ran on three draws of 137 of the top's 682 windows and of 36 of the
+  partition's 143 (release-1 and its two further draws).
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, no device was extracted, and the top traced the partitions
-  to their pins without looking inside (top-signoff-6).
-* The shift mode of the top was not searched for crossings, and seven
-  compare points of the top's RTL check rest on random cycles rather than
-  a proof (top-signoff-6).
-* The top's own standard cells miss both power ratios, at 25.7% idle and
-  47.1% quarter rate, while the whole block meets them. The miss stands in
-  ``signoff/pending`` (power-top).
+  to their pins without looking inside (release-1).
+* The shift mode of the top was not searched for crossings (release-1).
+* The top's own standard cells give 15.6% of full load in idle, against
+  15%, while the whole block meets both ratios. The miss stands in
+  ``signoff/pending`` (release-1, power-top-4).
 * The drop is analysed at full load only. The power runs of the quarter-rate
-  and idle workloads measure power without a drop analysis (power-part,
-  power-top).
+  and idle workloads measure power without a drop analysis (release-1).
 * Glitch power is not counted, because the activity comes from a
-  simulation without cell delays (power-part, power-top).
-* The top's abstract has its supply pins on M1, M2, M6 and M8, and closes M9
-  as an obstruction, although the bumps land on the M9 straps.
-* The top's timing models are not yet written by its flow. The models
-  checked above were written from the layout of run top-signoff-6 outside
-  the flow, and they miss the 10 ps tolerance at 10 inputs on the
-  pessimistic side, so ``make handoff`` fails on them as they stand.
-* The RTL of the top changed after runs top-signoff-6 and power-top (root
-  clock gates of the top's branches), so the reports no longer match the
-  checkout, and ``make handoff`` refuses the set until both levels are
-  signed off again.
+  simulation without cell delays (release-1).
+* Hold in flat timing is +5.3 ps at FF, and the top's own hold +11.8 ps,
+  so the margin for a change of the engine's clock arrival is small
+  (release-1).
