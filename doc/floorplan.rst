@@ -417,8 +417,12 @@ early copy of the mean arrival against the late arrival of the capture
 register.
 
 The partition abstract blocks M1 to M6 over the whole partition, the
-reserved M6 bands excepted, and 23 nm beyond its outline, which reaches
-23 nm past the die's north edge over the north row.
+reserved M6 bands excepted. The router writes the closed layers 23 nm
+beyond the outline on the south and north edges, which would reach past
+the die's north edge over the top's north row, so the abstract script
+clips every obstruction to the outline before it opens the bands. The
+abstract rules of both levels fail on any obstruction or pin shape outside
+the outline of a macro (``scripts/check_abstract_outline.py``).
 
 The grid generator drops the M2 to M5 via stacks of one M5 strap at the
 row ends beside the SRAM column, and those rails take their supply from

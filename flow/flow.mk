@@ -112,6 +112,7 @@ $(PART_VIEW_DIR)/rqp_part.lef: $(PART_RESULTS)/6_final.gds flow/rqp_part/views.t
 	@mkdir -p $(@D)
 	$(PART_FLOW) run RUN_SCRIPT=$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_view_lef \
 	  VIEW_LEF=$(abspath $@) CORNERS=ss
+	python3 scripts/check_abstract_outline.py $@ | tee $(@D)/outline.rpt; test $${PIPESTATUS[0]} -eq 0
 
 $(PART_VIEW_DIR)/rqp_part_%.lib: $(PART_RESULTS)/6_final.gds $(PART_VIEW_DIR)/rqp_part.sdc flow/rqp_part/views.tcl
 	$(PART_FLOW) run RUN_SCRIPT=$(PART_VIEW_SCRIPT) RUN_LOG_NAME_STEM=7_view_$* \

@@ -101,6 +101,7 @@ $(TOP_VIEWS)/rqp_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/abstract_top.tc
 	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/abstract_top.tcl 2>&1 | tee $(@D)/abstract.log; test $${PIPESTATUS[0]} -eq 0
 	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_RESULTS)/6_final_bands.def \
 	  --lef $(@D)/rqp_top_closed.lef --out $@ | tee $(@D)/bands.rpt; test $${PIPESTATUS[0]} -eq 0
+	python3 scripts/check_abstract_outline.py $@ | tee $(@D)/outline.rpt; test $${PIPESTATUS[0]} -eq 0
 
 # Timing views, one corner a session, from the constraints without the
 # driving cells, which would otherwise count into every arc. The SPEF

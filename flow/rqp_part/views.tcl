@@ -15,6 +15,9 @@ set dbu   [$block getDbUnitsPerMicron]
 # the top reaches the pins at the edge and routes over it on M7. The
 # reserved M6 bands, the database's M6 obstructions, are then cut out
 # of the closed M6 again, so that the array's buses can cross.
+# The closed layers come out 23 nm beyond the die on the south and north
+# edges, over the top's rows at the die edge, so every obstruction is
+# clipped to the outline before the bands are cut.
 if {[info exists ::env(VIEW_LEF)]} {
     set bands {}
     foreach obstruction [$block getObstructions] {
@@ -31,22 +34,49 @@ if {[info exists ::env(VIEW_LEF)]} {
     set lines [split [read $channel] \n]
     close $channel
 
+    set die    [$block getDieArea]
+    set width  [expr {[$die dx] / double($dbu)}]
+    set height [expr {[$die dy] / double($dbu)}]
+    if {[$die xMin] != 0 || [$die yMin] != 0} { error "views: die area does not start at 0 0" }
+
     set output {}
     set layer ""
     set in_obstruction 0
     set cut 0
+    set clipped 0
     foreach line $lines {
         set words [regexp -all -inline {\S+} $line]
         set first [lindex $words 0]
+        if {$first eq "SIZE" && ([lindex $words 1] != $width || [lindex $words 3] != $height)} {
+            error "views: abstract size [lrange $words 1 3] differs from the die area $width by $height"
+        }
         if {$first eq "OBS"} { set in_obstruction 1 }
         if {$in_obstruction && $first eq "END"} { set in_obstruction 0 }
         if {$in_obstruction && $first eq "LAYER"} { set layer [lindex $words 1] }
-        if {!$in_obstruction || $layer ne "M6" || $first ne "RECT"} {
+        if {!$in_obstruction || $first ni {RECT POLYGON}} {
             lappend output $line
             continue
         }
+        if {$first ne "RECT" || [llength $words] != 6} { error "views: cannot clip the obstruction: $line" }
+
+        # Clip to the outline
         lassign [lrange $words 1 4] x1 y1 x2 y2
         set indent [string range $line 0 [expr {[string first RECT $line] - 1}]]
+        if {min($x1, $x2) < 0 || min($y1, $y2) < 0 || max($x1, $x2) > $width || max($y1, $y2) > $height} {
+            incr clipped
+            lassign [list [expr {max(min($x1, $x2), 0)}] [expr {max(min($y1, $y2), 0)}] \
+                          [expr {min(max($x1, $x2), $width)}] [expr {min(max($y1, $y2), $height)}]] x1 y1 x2 y2
+            if {$x1 >= $x2 || $y1 >= $y2} continue
+            set values {}
+            foreach value [list $x1 $y1 $x2 $y2] { lappend values [regsub {\.?0+$} [format %.4f $value] ""] }
+            set line "${indent}RECT  [join $values] ;"
+        }
+        if {$layer ne "M6"} {
+            lappend output $line
+            continue
+        }
+
+        # Cut the bands out of M6
         set bottom $y1
         foreach band $bands {
             lassign $band low high
@@ -79,7 +109,7 @@ if {[info exists ::env(VIEW_LEF)]} {
     puts -nonewline $channel [join $output \n]
     close $channel
     file delete $closed
-    puts "views: [llength $bands] M6 bands opened in the abstract, $cut obstructions cut"
+    puts "views: $clipped obstructions clipped to the outline, [llength $bands] M6 bands opened, $cut obstructions cut"
     exit
 }
 
