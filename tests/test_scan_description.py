@@ -1,0 +1,92 @@
+# ==============================================================================
+# test_scan_description.py
+# Scan chains traced through assignments in a netlist
+# ==============================================================================
+
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+NETLIST = CASES / "scan_description_block.v"
+STITCH = CASES / "scan_description_stitch.log"
+
+# SCAN_DESCRIPTION may name another copy of the script, such as an older one.
+SCRIPT = pathlib.Path(os.environ.get("SCAN_DESCRIPTION", ROOT / "scripts" / "scan_description.py"))
+
+CHAINS = {
+    0: ["t0_a", "t0_b", "t0_c"],
+    1: ["u_leaf/l0_a", "u_leaf/l0_b", "u_leaf/l0_c", "t1_a"],
+    2: ["u_leaf/l1_a", "u_leaf/l1_b"],
+}
+
+
+def run(tmp_path, netlist=NETLIST, stitch=STITCH):
+    return subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(netlist), "--top", "scan_description_top",
+                           "--stitch", str(stitch), "--out", str(tmp_path / "chains.txt"),
+                           "--order", str(tmp_path / "order.txt")],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def read_order(path):
+    chains = {}
+    for line in path.read_text().splitlines():
+        words = line.split()
+        if words[0] == "chain":
+            elements = chains.setdefault(int(words[1]), {"ends": words[2:4], "elements": []})["elements"]
+        else:
+            elements.append(tuple(words))
+    return chains
+
+
+def variant(tmp_path, old, new, source=NETLIST):
+    text = source.read_text()
+    assert old in text
+    path = tmp_path / source.name
+    path.write_text(text.replace(old, new))
+    return path
+
+
+def test_chains_pass_through_assignments(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "3 chains, 9 of 9 scan flops, 0 faults" in result.stdout
+    chains = read_order(tmp_path / "order.txt")
+    assert sorted(chains) == [0, 1, 2]
+    for index, flops in CHAINS.items():
+        assert chains[index]["ends"] == [f"scan_in[{index}]", f"scan_out[{index}]"]
+        assert [name for kind, clock, name in chains[index]["elements"]] == flops
+        assert {kind for kind, clock, name in chains[index]["elements"]} == {"flop"}
+
+
+def test_clocks_are_traced_back_through_assignments(tmp_path):
+    result = run(tmp_path)
+    assert result.returncode == 0, result.stdout + result.stderr
+    for index, chain in read_order(tmp_path / "order.txt").items():
+        assert [clock for kind, clock, name in chain["elements"]] == ["clk"] * len(CHAINS[index])
+    table = (tmp_path / "chains.txt").read_text()
+    assert "    1  scan_in[1]   scan_out[1]      4        0  no        clk 4" in table
+
+
+def test_chain_to_two_places_fails(tmp_path):
+    netlist = variant(tmp_path, "assign scan_out[1] = t1_a_qn;", "assign scan_out[1] = c0_out;")
+    result = run(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "chain 1: c0_out leads to" in result.stdout
+    assert "5 flops on chains against 9 scan flops" in result.stdout
+
+
+def test_open_assignment_fails(tmp_path):
+    netlist = variant(tmp_path, "assign scan_out[1] = l1_b_qn;", "assign scan_out[1] = l1_a_qn;")
+    result = run(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "chain 2:" in result.stdout and "FAIL" in result.stdout
+
+
+def test_stitch_of_another_length_fails(tmp_path):
+    stitch = variant(tmp_path, "chain 1 has 4 flops, ends at t1_a", "chain 1 has 3 flops, ends at l0_c", STITCH)
+    result = run(tmp_path, stitch=stitch)
+    assert result.returncode == 1
+    assert "chain 1: 4 flops ending at t1_a, the stitch gave 3 ending at l0_c FAIL" in result.stdout
