@@ -46,8 +46,8 @@ File                             Content and origin
                                  supply straps as pins (section 3.3)
 ``rqp_top_ss.lib`` ``_tt``       Timing model of one corner each (section 4)
 ``_ff``
-``rqp_top.func.sdc``             Constraints of mode ``func``
-``rqp_top.shift.sdc``            Constraints of mode ``shift``
+``rqp_top.func.sdc``             Constraints of mode ``func``, written for the set (section 4.4)
+``rqp_top.shift.sdc``            Constraints of mode ``shift``, written for the set (section 4.4)
 ``rqp_top_scan.txt``             Chains with their ports, lengths, clocks and lockup latches
 ``rqp_top_scan_order.txt``       Flop order of every chain, scan-in first
 ``memory_test.rst``              Memory-test registers and procedure (section 7)
@@ -231,6 +231,85 @@ A unit test of the check fails it on a model 12 ps optimistic in setup, 12
 ps optimistic in the earliest arrival and 30 ps pessimistic in hold, and an
 earlier copy with the rising delay of ``out_valid`` raised by 25 ps failed
 at that arc by 24.8 ps.
+
+4.4 Delivered Constraints
+-------------------------
+
+The SDC files of the set are written by ``make handoff`` from the
+project's constraints of each mode and the routed layout of the level. They
+hold the same clocks, derates, case analysis, drivers, loads, exceptions
+and port budgets as the project's files, and a plain OpenSTA session reads
+them with no file outside the set. They differ from the project's files in
+the points below.
+
+=================  =================================================================
+Point              Delivered constraints
+=================  =================================================================
+Clocks             ``set_propagated_clock [all_clocks]`` in every session, where the
+                   project's files propagate the clocks once the flow has built the
+                   tree
+Port budgets       ``-clock clk -reference_pin $outside_pin``, with the register clock
+                   pin named in the file, where the project's files ask a helper of
+                   the sign-off timer for the mean clock arrival
+Analysis type      ``set_operating_conditions -analysis_type on_chip_variation``,
+                   which the sign-off timer sets by itself
+=================  =================================================================
+
+Every port budget of a clock counts from the arrival of that clock at one
+register clock pin of the level. The pin is the register nearest the mean
+arrival of the clock over all registers of the level at SS, macros and
+clock gates left out. It is found by the sign-off helper in one session
+that loads the routed layout at SS, so it is the pin that sign-off itself
+uses at SS. An input delay of 400 ps on ``act_data`` is therefore 400 ps
+after the clock edge reaches that pin, and an output delay of 360 ps on
+``out_data`` is required 360 ps before the next edge reaches it. The
+engine's own launch and capture times must be compared with the mean
+arrivals of section 4.1. A budget is changed by editing its delay values.
+The reference pin must stay, because it carries the block's own clock
+latency and its common clock path into the port paths.
+
+The files are read in the usual order. At the top, the Liberty files are
+the kit's, ``fakeram_256x128.lib`` and the partition's view of the corner
+(``rqp_part_ss.lib`` or ``rqp_part_ff.lib``).
+
+.. code-block:: tcl
+
+   read_liberty ...
+   read_verilog rqp_top.v
+   link_design rqp_top
+   read_sdc rqp_top.func.sdc
+   read_spef rqp_top_ss.spef
+
+Note that the kit's clock gate (``ICGx*_ASAP7_75t_*`` in the SEQ Liberty
+files) has a falling-only arc whose condition holds while ``scan_en`` is 1.
+OpenSTA then drops the gate's default arc and with it the rising clock
+edge, so in ``shift`` every gated flop would be unclocked. Sign-off reads a
+copy of the SEQ files without that condition, and so must an integrator
+who times ``shift``.
+
+The sign-off timer extracts its own parasitics from the final layout, with
+the via resistances that the flow's ``rqp_top.spef`` lacks, so the worst
+slack differs between the two. The set therefore also
+carries the parasitics that sign-off timed, one file a corner
+(``rqp_top_ss.spef``, ``rqp_top_tt.spef`` and ``rqp_top_ff.spef``, and the
+same for the partition). The kit has one set of extraction rules, so the
+three files hold the same extraction.
+
+``make handoff`` checks every delivered file before the set is written.
+``scripts/check_handoff_sdc.py`` first reads each file word by word and
+fails on a ``source`` command, a file path, a command that is not an SDC
+command of OpenSTA, a call of the sign-off helper or the flow's variable
+``clock_tree_built``. It then times each mode at SS and at FF, each in a
+fresh ``sta`` session, with the level's delivered netlist, the sign-off
+parasitics of the corner and the Liberty above. The worst setup slack at SS
+and the worst hold slack at SS and FF must lie within 1 ps of the whole
+sign-off run of the same layout. At SS both count from the same pin and
+agree to the timer's rounding. At FF sign-off counts from the pin nearest
+the FF mean, and a port path's hold slack moves with the early arrival and
+the common clock path of that pin. A session that fails, a message while an SDC is read, a clock that
+stays ideal, a reference pin that is no register clock pin, a loaded net
+without parasitics and a missing figure also fail the check. Its report is
+``sdc_check.rpt`` at the root of the set.
 
 5. Scan
 =======
