@@ -506,10 +506,18 @@ its count. The root enables take ``scale_valid`` and ``out_valid`` rather than
 the pops, to keep the late ``scale_ready`` and ``out_ready`` off the root
 gates, whose clock pins see the clock earlier than the leaf flops do.
 
-The reset synchronizer and pipeline (``rst_core_n``, ``rst_core_late_n``,
-``rst_part_n``), the core side of ``u_regs`` with its synchronizers, and the
-clock pins of the root gates, ``u_gate_mbist`` and the four partitions stay
-on the free-running clock. The partitions' clock pins are not gated. In idle
+The core side of ``u_regs`` stands behind its own gate, ``u_gate_handshake``.
+Its flops (``enable``, ``hidden``, ``config_seen``, ``config_ack``,
+``bist_ack``, ``bist_result`` and ``special_toggle``) change only while a
+handshake reset is asserted, while a configuration or memory-test request is
+synchronized in (``config_req_c``, ``bist_req_c``), while an acknowledge is
+held (``config_ack``, ``bist_ack``), or on ``special_event``, so the gate is
+enabled in exactly those cycles. A take or a hold needs ``config_req_c``, and
+a memory-test answer needs ``bist_req_c``. The reset synchronizer and
+pipeline (``rst_core_n``, ``rst_core_late_n``, ``rst_part_n``), the core-side
+synchronizers, ``status_c``, and the clock pins of the root gates,
+``u_gate_mbist``, ``u_gate_handshake`` and the four partitions stay on the
+free-running clock. The partitions' clock pins are not gated. In idle
 they take about 46 uW of the top's clock power, and their coarse gates
 already stop the partition datapaths. A top gate in front of a partition
 would need an enable that covers the partition's own state, such as a token
@@ -718,5 +726,11 @@ and reorder buffer      toggle in idle, feeding about 130 free-running flops,   
                         SRAM clock buffers (0.032 mW) and the partitions' pins  counted in RTL simulation
                         (0.046 mW). Leakage of the top's cells is 0.026 mW in
                         total, so the idle power is clock power.
+Clock gate for the      Run power-top-4: in idle the top's own cells take       Idle about 0.02 mW lower,
+core side of the        15.6% of full load (0.242 mW). 38 flops stay on the     from the clock pins of 20
+register handshakes     free-running clock, and 20 of them (the                 flops and their share of
+(``u_gate_handshake``,  configuration copies and the core side of the           the free-running leaves
+section 9.1)            handshakes) load only while a request or acknowledge
+                        is up, in a reset or on a special-input event.
 ======================  ======================================================  ===========================
 

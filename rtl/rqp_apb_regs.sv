@@ -19,6 +19,7 @@ module rqp_apb_regs (
 
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   output logic        enable,
   output logic [13:0] hidden,
@@ -75,6 +76,21 @@ module rqp_apb_regs (
 
   assign handshake_rst_p_n = prst_n & core_alive_p;
   assign handshake_rst_c_n = rst_n & apb_alive_c;
+
+  // ---- Core-side handshake clock -------------------------------------------
+
+  // The configuration copies and the core's side of the handshakes change
+  // only in a reset, while a request is up or its acknowledge is held, or
+  // on a special-input event, so their clock runs only then.
+  logic gclk_handshake;
+  logic handshake_enable;
+
+  rqp_clock_gate u_gate_handshake (
+    .clk     (clk),
+    .enable  (handshake_enable),
+    .scan_en (scan_en),
+    .gclk    (gclk_handshake)
+  );
 
   // ---- Register map --------------------------------------------------------
 
@@ -260,7 +276,7 @@ module rqp_apb_regs (
   // drain cannot be held off by a stream that keeps coming.
   assign config_hold    = config_pending & token_boundary & (config_data[13:0] != hidden) & ~drained;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_handshake) begin
     if (!handshake_rst_c_n) begin
       config_ack <= 1'b0;
     end else if (config_take) begin
@@ -270,7 +286,7 @@ module rqp_apb_regs (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_handshake) begin
     if (!rst_n) begin
       enable      <= 1'b0;
       hidden      <= HIDDEN_RESET;
@@ -326,7 +342,7 @@ module rqp_apb_regs (
 
   assign bist_request = bist_req_c & ~bist_ack;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_handshake) begin
     if (!handshake_rst_c_n) begin
       bist_ack    <= 1'b0;
       bist_result <= 1'b0;
@@ -344,7 +360,7 @@ module rqp_apb_regs (
   logic special_toggle_p;
   logic special_toggle_last;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge gclk_handshake) begin
     if (!handshake_rst_c_n) begin
       special_toggle <= 1'b0;
     end else if (special_event) begin
@@ -407,6 +423,12 @@ module rqp_apb_regs (
       bist_fail_p <= status_p[3] ? bist_fail : 18'd0;
     end
   end
+
+  // A take or a hold needs config_req_c and a memory-test answer needs
+  // bist_req_c, so the requests, the held acknowledges and the event cover
+  // every load.
+  assign handshake_enable = ~handshake_rst_c_n | config_req_c | config_ack | bist_req_c | bist_ack
+                          | special_event;
 
   // The register branch runs only for an access, a launch or a done edge.
   assign gate_enable = ~handshake_rst_p_n | psel | config_launch | (status_p[3] != bist_done_p);

@@ -463,6 +463,7 @@ module rqp_top (
     .pslverr           (pslverr),
     .clk               (clk),
     .rst_n             (rst_core_n),
+    .scan_en           (scan_en),
     .enable            (enable),
     .hidden            (hidden),
     .config_seen       (config_seen),
