@@ -248,35 +248,61 @@ the nearest leaf buffer of the free-running register tree, driven from
 the same net. The SRAMs then see every edge with the registers' latency,
 and no register leaf carries their load.
 
-The trees are summarized below, at SS on estimated wires.
+The trees are summarized below, as the builder reports them at SS on
+estimated wires, before the steps that follow.
 
 ======== ====== ======== ================== ================ =============
 Clock    Sinks  Buffers  Latency (ps)       Largest slew at  Wire (um)
                                             a register (ps)
 ======== ====== ======== ================== ================ =============
-``clk``  2,259  664      125.9 to 374.2     40.8             4,873
-``pclk`` 110    39       164.4 to 168.7     32.3             347
+``clk``  2,260  367      123.7 to 417.6     37.2             6,039
+``pclk`` 110    28       164.9 to 174.1     23.6             405
 ======== ====== ======== ================== ================ =============
 
 The ``clk`` range runs from the partition pins, which arrive early by the
-partitions' insertion delay, to the top's registers at about 370 ps.
+partitions' insertion delay, to the top's registers.
 
-Both stages of the core reset synchronizer ``u_core_reset`` then take
-their clock from a buffer of their own, driven from the net four levels
-above the leaf of the first stage (286 ps at SS against about 370 ps
-for the other registers). ``rst_n`` has an input delay of 400 ps from
-the mean clock arrival and a maximum delay of one core period that
-ignores clock latency, which leaves its port path about 72 ps at SS. In
-shift mode the same port keeps a hold check against the mean arrival, and
-a first stage clocked with the other registers needed about 100 ps of
-path, so no delay of the path met both checks. The reset is asynchronous
-at the pin, so the earlier edge costs only hold buffers behind the second
-stage.
+The builder delays every sink of the free-running clock to the same
+latency as the gated registers, through a chain of buffers that toggles in
+every cycle. After the tree, the sinks outside the root gates (the reset
+synchronizer and pipeline, the core-side synchronizers, ``status_c`` and
+the gates ``u_gate_mbist`` and ``u_gate_handshake``) are moved onto two
+leaves of their own, driven from the net two levels above the root gate
+``u_root_act``, and the 24 buffers left without loads are removed. Those
+sinks then see the clock about 100 ps before the other registers at SS,
+and hold repair pays for it with buffers on nets that are static while the
+block is idle. The root gates keep their late clock, because their enables
+come from the ports (``act_valid``, ``coef_valid``) with budgets from the
+mean arrival. The free-running buffers that do not lead to a root gate are
+then taken down to the smallest size that drives their load.
+
+The cells of the final ``clk`` tree are counted by branch below, with the
+power of each workload (run power-top-5, ``make clock-tree-top``).
+
+======================================  =====  ==========  ============  ==========
+Branch                                  Cells  Full (uW)   Quarter (uW)  Idle (uW)
+======================================  =====  ==========  ============  ==========
+Trunk buffer                            1      27.0        27.0          27.0
+Free-running, to the partition pins     4      25.6        25.6          25.6
+Free-running, to the root gates         5      43.2        43.2          43.2
+Free-running, to ungated sinks          2      28.0        28.0          28.0
+Clock gates on the free-running clock   6      8.8         7.0           4.2
+Behind ``u_root_act``                   65     212.3       86.7          0.2
+Behind ``u_root_coef``                  89     19.6        0.3           0.3
+Behind ``u_root_scale``                 31     0.3         0.3           0.1
+Behind ``u_root_rob``                   142    35.0        9.8           0.6
+Behind ``u_gate_mbist``                 6      0.0         0.0           0.0
+Behind ``u_gate_handshake``             1      0.0         0.0           0.0
+Clock gates behind a gate               64     26.3        13.9          0.4
+======================================  =====  ==========  ============  ==========
+
+The free-running part of the tree (the first five rows) takes 128 uW
+in idle, 99% of the tree's idle power.
 
 After the tree the constraints are read again with propagated clocks, so
 that the port budgets count from the mean clock arrival, and setup and
 hold are repaired in both modes at SS and FF with margins of 10 ps and
-15 ps.
+5 ps.
 
 9. Routing and GDS
 ==================

@@ -42,7 +42,7 @@ TOP_MAKE       = env -i HOME="$(HOME)" PATH="$(PATH)" TMPDIR=/tmp FLOW_HOME="$(F
                  -o $(TOP_SYNTH_V) -o $(TOP_SYNTH_SDC)
 
 .PHONY: synth-top floorplan-top place-top cts-top grt-top route-top final-top clean-top clean-top-layout
-.PHONY: abstract-top views-top image-top latency-top hold-buffers-top
+.PHONY: abstract-top views-top image-top latency-top hold-buffers-top clock-tree-top
 
 synth-top:     $(TOP_RESULTS)/1_2_yosys.v
 
@@ -150,6 +150,18 @@ latency-top:
 	LATENCY_DB=$(LATENCY_DB) LATENCY_SPEF=$(LATENCY_SPEF) PART_VIEWS=$(PART_VIEWS) FUNC_SDC=$(TOP_SDC) \
 	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/latency.tcl 2>&1 | tee $(LATENCY_OUT).log; test $${PIPESTATUS[0]} -eq 0
 	python3 $(TOP_FLOW)/latency.py $(LATENCY_OUT).log --views $(PART_VIEWS) | tee $(LATENCY_OUT); test $${PIPESTATUS[0]} -eq 0
+
+# Cells of the clk tree by branch, with their power in the three
+# workloads of the power runs
+TREE_DB       ?= $(TOP_RESULTS)/6_final.odb
+TREE_POWER    ?= build/power
+TREE_OUT      ?= $(TOP_REPORTS)/clock_tree.rpt
+
+clock-tree-top:
+	TREE_DB=$(TREE_DB) $(TOP_ROUTER_RUN) $(TOP_FLOW)/clock_tree.tcl 2>&1 | tee $(TREE_OUT).log; test $${PIPESTATUS[0]} -eq 0
+	python3 $(TOP_FLOW)/clock_tree.py $(TREE_OUT).log \
+	  $(foreach run,workload quarter idle,--power $(run)=$(TREE_POWER)/top_$(run)/power/instances.tsv) \
+	  | tee $(TREE_OUT); test $${PIPESTATUS[0]} -eq 0
 
 HOLD_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 

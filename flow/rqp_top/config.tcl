@@ -99,12 +99,14 @@ set ::env(SCAN_FIRST_STAGES) {
 # ----------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------
-# The core reset synchronizer is clocked EARLY_CLOCK_LEVELS above its
-# leaf, and each SRAM SRAM_CLOCK_LEVELS above the leaf nearest its pin.
+# Free-running sinks take leaves of at most FREE_LEAF_SINKS sinks,
+# FREE_TAP_LEVELS above the clock pin of FREE_TAP_GATE, and each SRAM is
+# clocked SRAM_CLOCK_LEVELS above the leaf nearest its pin.
 array set ::env {
     PORT_BUFFER         BUFx4_ASAP7_75t_L
-    EARLY_CLOCK_FLOPS   u_core_reset.*
-    EARLY_CLOCK_LEVELS  4
+    FREE_TAP_GATE       u_root_act.u_icg
+    FREE_TAP_LEVELS     2
+    FREE_LEAF_SINKS     10
     SRAM_CLOCK_LEVELS   4
     GATE_CELL           ICGx4_ASAP7_75t_SL
 }

@@ -83,6 +83,104 @@ proc clock_buffer {name master net} {
 }
 
 # ----------------------------------------------------------------------
+# Free-running sinks on early leaves
+# ----------------------------------------------------------------------
+# The tree builder delays every register and gate outside the root gates
+# to the partitions' insertion delay, through a chain of buffers that
+# runs in every cycle, idle included. Those sinks are taken off the chain
+# onto leaves of their own, FREE_TAP_LEVELS above the root gate
+# FREE_TAP_GATE so that the root gates' own net takes no more load, and
+# the chain that is left without loads is removed. Their paths into the later registers get
+# hold buffers instead, on nets that are static while the block is idle.
+proc free_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set name [$inst getName]
+        set master [[$inst getMaster] getName]
+        if {[is_tree_cell $inst]} {
+            lappend sinks {*}[free_sinks [[$inst findITerm Y] getNet]]
+        } elseif {$master ne "rqp_part" && ![string match fakeram* $master] &&
+                  ![regexp {^u_root_\w+\.u_icg$} $name]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc tree_kinds {net} {
+    set kinds {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        if {[is_tree_cell $inst]} {
+            lappend kinds {*}[tree_kinds [[$inst findITerm Y] getNet]]
+        } elseif {[regexp {^u_root_\w+\.u_icg$} [$inst getName]]} {
+            lappend kinds root
+        }
+    }
+    return [lsort -unique $kinds]
+}
+
+proc dead_tree_cells {net} {
+    set removed 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] || ![is_tree_cell [$iterm getInst]]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set output [[$inst findITerm Y] getNet]
+        incr removed [dead_tree_cells $output]
+        if {[llength [$output getITerms]] == 1 && [llength [$output getBTerms]] == 0} {
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            incr removed
+        }
+    }
+    return $removed
+}
+
+set clock_net [[$block findBTerm clk] getNet]
+set tap [[[$block findInst $::env(FREE_TAP_GATE)] findITerm CLK] getNet]
+if {$::env(FREE_TAP_LEVELS) > 1} {
+    set tap [tree_net_above [net_driver $tap] [expr {$::env(FREE_TAP_LEVELS) - 1}]]
+}
+set sinks [lsort -command {apply {{a b} {
+    expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}
+}}} [free_sinks $clock_net]]
+set leaf_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
+set leaf_index 0
+for {set first 0} {$first < [llength $sinks]} {incr first $::env(FREE_LEAF_SINKS)} {
+    set group [lrange $sinks $first [expr {$first + $::env(FREE_LEAF_SINKS) - 1}]]
+    set x 0
+    set y 0
+    foreach iterm $group {
+        lassign [[$iterm getInst] getLocation] sink_x sink_y
+        incr x $sink_x
+        incr y $sink_y
+    }
+    set name clkbuf_free_$leaf_index
+    set leaf [odb::dbInst_create $block $leaf_master $name]
+    set output [odb::dbNet_create $block ${name}_clk]
+    $output setSigType CLOCK
+    [$leaf findITerm A] connect $tap
+    [$leaf findITerm Y] connect $output
+    $leaf setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $leaf setPlacementStatus PLACED
+    foreach iterm $group {
+        $iterm disconnect
+        $iterm connect $output
+    }
+    incr leaf_index
+}
+utl::info FLW 55 "[llength $sinks] free-running sinks moved to $leaf_index leaves on [$tap getName], [dead_tree_cells $clock_net] tree cells removed."
+
+# ----------------------------------------------------------------------
 # SRAM clock pins on the register tree
 # ----------------------------------------------------------------------
 # Each SRAM gets a buffer of its own, driven from the tree SRAM_CLOCK_LEVELS
@@ -121,39 +219,6 @@ foreach entry $srams {
     incr sram_index
 }
 
-# ----------------------------------------------------------------------
-# Early clock of the core reset synchronizer
-# ----------------------------------------------------------------------
-# rst_n has an input delay from the mean clock arrival and a maximum
-# delay of one core period that ignores clock latency, while shift mode
-# checks its hold against the same mean. The tree clocks the top's
-# registers with the partitions' insertion delay, well after the mean,
-# where no delay of the port path meets both checks. Both stages of the
-# synchronizer therefore take their clock from a buffer of their own,
-# EARLY_CLOCK_LEVELS above the leaf of one of them. The reset is
-# asynchronous at the pin, so only the hold repair behind the second
-# stage pays for the earlier edge.
-set early_flops {}
-foreach inst [$block getInsts] {
-    if {[string match $::env(EARLY_CLOCK_FLOPS) [$inst getName]]} {
-        lappend early_flops $inst
-    }
-}
-if {[llength $early_flops]} {
-    set first [lindex $early_flops 0]
-    set leaf [net_driver [[$first findITerm CLK] getNet]]
-    if {$leaf eq "NULL" || ![string match BUF* [[$leaf getMaster] getName]]} {
-        utl::error FLW 52 "No tree buffer drives [$first getName]."
-    }
-    set net [tree_net_above $leaf $::env(EARLY_CLOCK_LEVELS)]
-    set output [clock_buffer clkbuf_early_0 [$leaf getMaster] $net]
-    foreach flop $early_flops {
-        set pin [$flop findITerm CLK]
-        $pin disconnect
-        $pin connect $output
-    }
-    utl::info FLW 53 "[llength $early_flops] synchronizer flops clocked by clkbuf_early_0 from [$net getName]."
-}
 detailed_placement
 
 # ----------------------------------------------------------------------
@@ -184,6 +249,9 @@ while {[llength $pending]} {
         }
         set output [[$inst findITerm Y] getNet]
         lappend pending $output
+        if {"root" in [tree_kinds $output]} {
+            continue
+        }
         set load [expr {[sta::Net_capacitance [sta::find_net [$output getName]] [sta::cmd_scene] max] * 1e15}]
         foreach {master limit} $free_clock_sizes {
             if {$load <= $limit} {
