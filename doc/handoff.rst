@@ -15,7 +15,7 @@ Obernai-RQP is handed to engine integration as two hardened levels. The top
 ``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
 partition is delivered as well, so that its layout and timing can be read
 inside the top. Both levels were built from a clean clone and signed off in
-the release run release-1, which also passed ``signoff run --release`` at
+the release run release-2, which also passed ``signoff run --release`` at
 both levels. ``make handoff`` gathers the set into ``build/handoff`` from
 the signed-off layouts, and the rules and every input path stand in
 ``flow/handoff.mk``.
@@ -40,7 +40,9 @@ File                             Content and origin
                                  GDS merged in. The SRAM stays an empty cell.
 ``rqp_top.v``                    Scan-inserted netlist from the final stage, the partitions as
                                  instances of ``rqp_part``
-``rqp_top.spef``                 Parasitics extracted from the final layout
+``rqp_top.spef``                 Parasitics extracted from the final layout by the flow
+``rqp_top_ss.spef`` ``_tt``      Parasitics that the sign-off run extracted and timed, one
+``_ff``                          file a corner (section 4.4)
 ``rqp_top.lef``                  Abstract with every layer up to M8 closed over the block
                                  except the reserved M6 bands (section 3.2), and the M9
                                  supply straps as pins (section 3.3)
@@ -56,7 +58,9 @@ File                             Content and origin
 ===============================  ============================================================
 
 ``MANIFEST.txt`` lists the SHA-256 and size of every file, the run that
-made it and the commit of the checkout. ``handoff.rst`` is this document.
+made it and the commit of the checkout. ``sdc_check.rpt`` holds the check
+of the delivered constraints of both levels (section 4.4), and
+``handoff.rst`` is this document.
 
 2.2 How the Set Is Made
 -----------------------
@@ -67,8 +71,9 @@ every input they judged, and the target fails when any of those files
 differs now, whether a layout, a view or a source file. The GDS, abstracts
 and timing views that reach the hand-off are therefore the ones that the
 sign-off runs judged. The netlist and SPEF are written by the same final
-stage as the judged DEF. The target runs ``check-timing-model`` and traces
-the scan chains first, and a failure of either stops it. A set that fails
+stage as the judged DEF. The target runs ``check-timing-model`` and
+``check-handoff-sdc`` and traces the scan chains first, and a failure of
+any of them stops it. A set that fails
 is not written.
 
 The timing models are written by the router from the routed top, one
@@ -144,19 +149,20 @@ The port budgets are taken from the mean clock arrival at the port
 registers, so an integrator must drive ``clk`` early by that latency. The
 mean arrivals that the sign-off runs measured are listed below, in ps.
 
-===========  ==========  =====  =====  =====  ==============
-Level        Clock       SS     TT     FF     Run
-===========  ==========  =====  =====  =====  ==============
-``rqp_top``  ``clk``     402    290    227    release-1
-``rqp_top``  ``pclk``    137    98     77     release-1
-``rqp_part`` ``clk``     253    184    146    release-1
-===========  ==========  =====  =====  =====  ==============
+============  ==========  =====  =====  =====  ==============
+Level         Clock       SS     TT     FF     Run
+============  ==========  =====  =====  =====  ==============
+``rqp_top``   ``clk``     403    292    229    release-2
+``rqp_top``   ``pclk``    167    120    93     release-2
+``rqp_part``  ``clk``     253    184    146    release-2
+============  ==========  =====  =====  =====  ==============
 
-The port registers of ``clk`` at the top spread by at most 14.4 ps at SS
+The port registers of ``clk`` at the top spread by at most 13.2 ps at SS
 around their mean, against a limit of 44.4 ps, and those of the partition
-by 17.7 ps (run release-1). The latency from the top's ``clk`` pin to its
-registers runs from 271 ps to 383 ps at SS in the timing model, which
-carries it as its clock tree path.
+by 17.7 ps (run release-2). The latency from the top's ``clk`` pin to its
+registers runs from 200 ps to 389 ps at SS in the timing model, which
+carries it as its clock tree path. The earliest are the free-running
+registers outside the root gates (``doc/floorplan.rst``, section 8).
 
 4.2 Port Budgets
 ----------------
@@ -214,17 +220,17 @@ the clock tree's and the port's real slews. ``rst_n`` is left out, because
 its bound is a maximum delay that ignores clock latency, which the model
 gives as a plain setup arc.
 
-The worst differences of the models of the release layout are listed
-below, in ps, positive where the model is the larger figure. Each of the
+The worst differences of the models of the release layout (run
+release-2) are listed below, in ps, positive where the model is the larger figure. Each of the
 1,964 arcs of every corner lies within the bounds.
 
 ================  ======  ======  ======  ==================================
 Arc               SS      TT      FF      Port (SS)
 ================  ======  ======  ======  ==================================
-Input setup       +10.2   +8.2    +6.4    ``scan_in[8]``, pessimistic
-Input hold        +15.1   +10.7   +8.2    ``paddr[3]``, pessimistic
-Output latest     -5.6    -3.4    -2.5    ``out_data[98]``, optimistic
-Output earliest   -6.8    -4.2    -3.1    ``scan_out[22]``, pessimistic
+Input setup       +9.7    +7.4    +5.5    ``scan_in[16]``, pessimistic
+Input hold        +14.6   +10.5   +8.0    ``paddr[4]``, pessimistic
+Output latest     -6.9    -4.3    -2.7    ``out_data[56]``, optimistic
+Output earliest   -7.8    -5.0    -3.4    ``out_data[56]``, pessimistic
 ================  ======  ======  ======  ==================================
 
 A unit test of the check fails it on a model 12 ps optimistic in setup, 12
@@ -332,7 +338,7 @@ Chains     Flops   Lockups   Clocks in shift order                   Inverted
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
 ``scan_out``. The chains hold 22,136 scan flops, and no flop is without
-scan (run release-1, traced by ``make handoff``).
+scan (run release-2, traced by ``make handoff``).
 
 Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
@@ -356,15 +362,15 @@ whole block being the top's own cells and four partitions.
 ============  =========  ===========  ===========
 Workload      Partition  Top's own    Whole block
 ============  =========  ===========  ===========
-Full load     10.259     1.558        42.593
-Quarter rate  3.189      0.603        13.361
-Idle          0.558      0.242        2.473
+Full load     10.259     1.489        42.525
+Quarter rate  3.189      0.535        13.292
+Idle          0.558      0.182        2.413
 ============  =========  ===========  ===========
 
-All figures come from run release-1. The whole block's idle and
-quarter-rate power are 5.8% and 31.4% of full load, and the top's own
-cells alone give 15.6% and 38.7% (section 8). The totals with the macros
-are 40.96 mW for the partition and 175.40 mW for the top at full load, and
+All figures come from run release-2. The whole block's idle and
+quarter-rate power are 5.7% and 31.3% of full load, and the top's own
+cells alone give 12.2% and 35.9%. The totals with the macros
+are 40.96 mW for the partition and 175.33 mW for the top at full load, and
 rest on the SRAM's Liberty and the 4.5 mW counted for each SRAM in every
 workload.
 
@@ -374,12 +380,12 @@ workload.
 The drop is analysed in each level's sign-off run at full load, with every
 SRAM at 4.5 mW. The figures are listed below.
 
-===========  =========  =========  ======  ==============
-Level        VDD        VSS        Limit   Run
-===========  =========  =========  ======  ==============
-``rqp_top``  1.120%     1.125%     1.8%    release-1
-``rqp_part`` 0.235%     0.217%     0.6%    release-1
-===========  =========  =========  ======  ==============
+============  =========  =========  ======  ==============
+Level         VDD        VSS        Limit   Run
+============  =========  =========  ======  ==============
+``rqp_top``   1.120%     1.124%     1.8%    release-2
+``rqp_part``  0.235%     0.217%     0.6%    release-2
+============  =========  =========  ======  ==============
 
 The drops of the two levels add, so the whole block's worst drop at full
 load is at most 1.36% of the 2.4% that the specification allows.
@@ -435,22 +441,21 @@ measured it.
 
 * The SRAM ``fakeram_256x128`` has a typical timing view only, derated by
   10% at every corner, so every path through an SRAM and every power
-  figure with the SRAMs is an estimate (release-1).
+  figure with the SRAMs is an estimate (release-2).
 * The kit has no layout of the SRAM. It is an empty cell in the GDS, and
-  DRC and LVS take it as a black box with its LEF pins (release-1).
-* DRC ran on three draws of 137 of the top's 682 windows and of 36 of the
-  partition's 143 (release-1 and its two further draws).
+  DRC and LVS take it as a black box with its LEF pins (release-2).
+* DRC ran on one draw of 137 of the top's 682 windows and of 36 of the
+  partition's 143 (release-2). Release-1 and its two further draws passed
+  on other windows of the earlier top layout and of the same partition
+  layout.
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, no device was extracted, and the top traced the partitions
-  to their pins without looking inside (release-1).
-* The shift mode of the top was not searched for crossings (release-1).
-* The top's own standard cells give 15.6% of full load in idle, against
-  15%, while the whole block meets both ratios. The miss stands in
-  ``signoff/pending`` (release-1, power-top-4).
+  to their pins without looking inside (release-2).
+* The shift mode of the top was not searched for crossings (release-2).
 * The drop is analysed at full load only. The power runs of the quarter-rate
-  and idle workloads measure power without a drop analysis (release-1).
+  and idle workloads measure power without a drop analysis (release-2).
 * Glitch power is not counted, because the activity comes from a
-  simulation without cell delays (release-1).
-* Hold in flat timing is +5.3 ps at FF, and the top's own hold +11.8 ps,
-  so the margin for a change of the engine's clock arrival is small
-  (release-1).
+  simulation without cell delays (release-2).
+* Hold in flat timing is +7.8 ps at FF, and the top's own setup +8.5 ps
+  on the ``rst_n`` port path, so the margin for a change of the engine's
+  clock arrival is small (release-2).

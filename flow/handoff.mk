@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-1
-HANDOFF_RUN_TOP       ?= release-1
-HANDOFF_RUN_POWER     ?= release-1
-HANDOFF_RUN_POWER_TOP ?= release-1
+HANDOFF_RUN_PART      ?= release-2
+HANDOFF_RUN_TOP       ?= release-2
+HANDOFF_RUN_POWER     ?= release-2
+HANDOFF_RUN_POWER_TOP ?= release-2
 
 # ----------------------------------------------------------------------
 # Outputs and tools
