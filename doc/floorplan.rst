@@ -270,8 +270,8 @@ the gates ``u_gate_mbist`` and ``u_gate_handshake``) are moved onto two
 leaves of their own, driven from the net two levels above the root gate
 ``u_root_act``, and the 24 buffers left without loads are removed. Those
 sinks then see the clock about 100 ps before the other registers at SS,
-and hold repair pays for it with buffers on nets that are static while the
-block is idle. The root gates keep their late clock, because their enables
+and hold repair pays for it with buffers on the paths that they launch
+(section 12). The root gates keep their late clock, because their enables
 come from the ports (``act_valid``, ``coef_valid``) with budgets from the
 mean arrival. The free-running buffers that do not lead to a root gate are
 then taken down to the smallest size that drives their load.
@@ -437,10 +437,12 @@ another, and on a supply pin or net that is not connected to the grid.
 12. Known Limits
 ================
 
-The repairs add 636 hold buffers (run top-signoff-8, ``make
-hold-buffers-top``), 422 of them on port inputs, which are timed from the
+The repairs add 1,132 hold buffers (run release-2, ``make
+hold-buffers-top``), 649 of them on port inputs, which are timed from the
 early copy of the mean arrival against the late arrival of the capture
-register.
+register, and 251 on the SRAM inputs. The layout of run release-1 had 694
+(552 on port inputs and 88 on SRAM inputs). All 1,132 take 27.3 uW at
+full load and 0.2 uW in idle (run power-top-5).
 
 The partition abstract blocks M1 to M6 over the whole partition, the
 reserved M6 bands excepted. The router writes the closed layers 23 nm

@@ -15,9 +15,9 @@ sign-off run judged the layout they are its own, over both modes and all
 corners. Cell area counts standard cells and taps, without the SRAMs.
 The record of part-cts-2 is part of part-signoff-1. Runs part-signoff-5
 and after are on the make flow of OpenROAD-flow-scripts (record
-make-flow-1). The power runs power-top-2, power-top-3 and power-top-4
-have records of their own. Run release-1 built both levels from a clean
-clone with ``make signoff`` (record release-1).
+make-flow-1). The power runs power-top-2 to power-top-5 have records of
+their own. Runs release-1 and release-2 built both levels from a clean
+clone with ``make signoff`` (records release-1 and release-2).
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -46,4 +46,6 @@ top-signoff-7   rqp_top    GDS, sign-off     +5.7      0        +11.8      0    
 top-signoff-8   rqp_top    GDS, sign-off     +7.3      0        +12.7      0         0      2,004
 release-1       rqp_part   GDS, sign-off     +18.5     0        +10.6      0         0      4,100
 release-1       rqp_top    GDS, sign-off     +11.5     0        +11.8      0         0      1,914
+release-2       rqp_part   GDS, sign-off     +18.5     0        +10.6      0         0      4,100
+release-2       rqp_top    GDS, sign-off     +8.5      0        +13.9      0         0      1,956
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -19,17 +19,17 @@ rqp_top,bench_lanes,16
 rqp_top,bench_power_from_ns,1331.6
 rqp_top,bench_power_to_ns,22981.9
 rqp_top,bench_token_cycles,4096
-rqp_top,cell_area_um2,1914.16
+rqp_top,cell_area_um2,1956.39
 rqp_top,core_area_um2,66968.3
 rqp_top,die_area_um2,67133.2
 rqp_top,excepted_endpoints,198
 rqp_top,exceptions,12
-rqp_top,hold_slack_ns,0.011762
+rqp_top,hold_slack_ns,0.013864
 rqp_top,max_delays_ns,0.8888
 rqp_top,period_ns,0.8888
-rqp_top,power_mw,175.399
-rqp_top,setup_slack_ns,0.011503
-rqp_top,synth_cells,7369
-rqp_top,timed_endpoints,12746
+rqp_top,power_mw,175.331
+rqp_top,setup_slack_ns,0.008477
+rqp_top,synth_cells,7219
+rqp_top,timed_endpoints,12748
 rqp_top,token_cycles_ratio,1
-rqp_top,wire_length_um,201749
+rqp_top,wire_length_um,200221
