@@ -84,7 +84,19 @@ output_ns = [0.0, 4.0]
 driver    = "BUFx4_ASAP7_75t_R"
 load_ff   = 10
 
-# clocks, resets and scan ports in functional mode
+# core reset: asynchronous at the pin and synchronized inside, so its
+# bound of one period ignores clock latency and its budget counts from
+# the clock pin, not from the registers' mean arrival
+[[timing.port]]
+name      = "rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+driver    = "BUFx4_ASAP7_75t_R"
+load_ff   = 10
+against   = "pin"
+
+# clocks and scan ports in functional mode
 [[timing.port]]
 name      = "*"
 modes     = ["func"]
