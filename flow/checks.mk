@@ -41,15 +41,34 @@ check-slvt-top: | $(CHECKS_DIR)
 # ----------------------------------------------------------------------
 # Bench runs with the bound checkers
 # ----------------------------------------------------------------------
-check-bench-runs: | $(CHECKS_DIR)
-	python3 scripts/run_bench.py --simulator $(CHECK_SIM) --out $(CHECKS_DIR)/bench \
-	  $(PATCH_ARGS) $(if $(CHECK_RUNS),--runs $(CHECK_RUNS)) $(REPORT)
+BENCH_DIR       = $(CHECKS_DIR)/bench
+BENCH_PENDING  ?= signoff/pending
 
-check-sram-enable: check-bench-runs
-	python3 scripts/sram_enable_check.py $(CHECKS_DIR)/bench/*.log $(REPORT)
+# A row of the pending list keyed bench_NAME carries the failed run
+# test=NAME as a listed miss. The checks leave that run out of their figures
+# and fail once it passes, so removing the row ends the exemption. Runs not
+# made under CHECK_RUNS are not listed, to avoid a miss that matches no log.
+BENCH_LISTED_MISSES = $(filter $(or $(CHECK_RUNS),%),$(shell sed -n 's/^bench_\([^[:space:]]*\)[[:space:]].*/test=\1/p' $(BENCH_PENDING)))
+LISTED_ARGS     = $(addprefix --listed-miss ,$(BENCH_LISTED_MISSES))
 
-check-scale-loop: check-bench-runs
-	python3 scripts/scale_loop.py $(CHECKS_DIR)/bench/*.log $(REPORT)
+.PHONY: bench-logs
+
+# The exit status of the runs is not taken here. Every check below judges
+# each run again from its log, so a failed run fails each of them and is
+# named in its result line.
+bench-logs: | $(CHECKS_DIR)
+	rm -f $(BENCH_DIR)/*.log
+	python3 scripts/run_bench.py --simulator $(CHECK_SIM) --out $(BENCH_DIR) \
+	  $(PATCH_ARGS) $(if $(CHECK_RUNS),--runs $(CHECK_RUNS)) $(LISTED_ARGS) | tee $(CHECKS_DIR)/$@.rpt
+
+check-bench-runs: bench-logs
+	python3 scripts/bench_verdict.py $(BENCH_DIR)/*.log $(LISTED_ARGS) $(REPORT)
+
+check-sram-enable: bench-logs
+	python3 scripts/sram_enable_check.py $(BENCH_DIR)/*.log $(LISTED_ARGS) $(REPORT)
+
+check-scale-loop: bench-logs
+	python3 scripts/scale_loop.py $(BENCH_DIR)/*.log $(LISTED_ARGS) $(REPORT)
 
 # ----------------------------------------------------------------------
 # Control outputs after reset, four states
