@@ -97,9 +97,13 @@ set_output_delay {*}$core_outside -min 0   [get_ports {scale_data[*] scale_valid
 set_input_delay  {*}$core_outside -max 360 [get_ports scale_ready]
 set_input_delay  {*}$core_outside -min 0   [get_ports scale_ready]
 
-# core reset, bounded above
-set_input_delay  {*}$core_outside -max 400 [get_ports rst_n]
-set_input_delay  {*}$core_outside -min 0   [get_ports rst_n]
+# core reset, from the clock pin
+# rst_n is asynchronous and bounded by a maximum delay that ignores clock
+# latency, so its budget counts from the clock edge at the pin. Counted
+# from the registers' mean arrival, the tree's latency would come off
+# that bound.
+set_input_delay  -clock clk -max 400 [get_ports rst_n]
+set_input_delay  -clock clk -min 0   [get_ports rst_n]
 
 # APB4, with its reset timed as an APB input
 set_input_delay  {*}$apb_outside -max 4000 [get_ports presetn]

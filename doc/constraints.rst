@@ -75,9 +75,20 @@ The minimum input and output delays are 0 ps.
 ====================================
 
 ``rst_n`` and ``presetn`` are asynchronous at the top's pins and enter
-through two-stage synchronizers. They have no input delay. Their paths
-are bounded by ``set_max_delay -ignore_clock_latency`` of 888.8 ps, and
-their hold checks are removed.
+through two-stage synchronizers. In ``func``, ``rst_n`` has an input
+delay of 400 ps (minimum 0 ps) on ``clk`` counted from the clock edge at
+the pin, and its paths are bounded by ``set_max_delay
+-ignore_clock_latency`` of 888.8 ps with the hold check removed. The
+bound ignores the clock tree, so the budget ignores it as well and the
+synchronizer keeps 488.8 ps. Counted from the registers' mean arrival,
+as the other core ports are, the budget would take the tree's latency
+of about 400 ps out of the bound.
+
+``presetn`` is timed as the other APB inputs are, 4,000 ps (minimum
+0 ps) on ``pclk`` from the registers' mean arrival, because the APB
+period leaves its synchronizer ample room without an exception. In
+``shift`` both resets take the 4,000 ps budget of every other port from
+the mean arrival.
 
 Every path between ``clk`` and ``pclk`` passes a request and acknowledge
 handshake whose data is stable while the request is up. Each direction
