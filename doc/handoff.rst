@@ -52,6 +52,7 @@ File                             Content and origin
 ``rqp_top.shift.sdc``            Constraints of mode ``shift``, written for the set (section 4.4)
 ``rqp_top_scan.txt``             Chains with their ports, lengths, clocks and lockup latches
 ``rqp_top_scan_order.txt``       Flop order of every chain, scan-in first
+``rqp_top_spares.csv``           Spare cells with their places and tie nets (section 8)
 ``memory_test.rst``              Memory-test registers and procedure (section 7)
 ``timing_model_check.rpt``       Model against the flat timing of the routed design
 ``power/``                       Sign-off report, drop reports and power reports (section 6)
@@ -433,7 +434,79 @@ the four SRAMs through the ports ``bist_active``, ``bist_ce``, ``bist_we``,
 the final netlists of both levels, and a model with bit 37 stuck at 1 made
 it flag all 18 SRAMs.
 
-8. Estimates and Limitations
+8. Spare Cells
+==============
+
+8.1 Islands
+-----------
+
+Each level carries islands of unused spare cells for metal-only changes.
+They are placed after global placement as top-level instances of the
+level's netlist and stay in the final layout. Every spare is an LVT
+cell of the kit. Each island has one TIEHI and one TIELO cell, every input
+of its spares is tied to one of their nets, and every output is left open.
+The flops have D and CLK tied, and the clock gates CLK, ENA and SE.
+
+The instances and nets are named as listed below, where ``NN`` is the
+two-digit island index and ``K`` counts the cells of one kind.
+
+=======================  =========================  ================================
+Name                     Cell                       Use
+=======================  =========================  ================================
+``spare_iNN_KIND_K``     LVT cell of the kind       Spare cell
+``spare_iNN_tiehi``      ``TIEHIx1_ASAP7_75t_L``    Drives net ``spare_iNN_one``
+``spare_iNN_tielo``      ``TIELOx1_ASAP7_75t_L``    Drives net ``spare_iNN_zero``
+=======================  =========================  ================================
+
+``KIND`` is one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
+``xor2``, ``dff`` and ``icg``. Because their clocks are tied, the spare flops
+and clock gates are unclocked in timing. The spare flops are not scan flops
+and lie on no chain, so the scan description and the shift simulation
+count them apart, and the clock-gate coverage counts them as ungated flops.
+
+8.2 Spare-Cell List
+-------------------
+
+The list of each level (``rqp_top_spares.csv`` and ``rqp_part_spares.csv``)
+holds one row for every cell of the islands, tie cells included, ordered by
+island and kind. Its columns are listed below.
+
+===============  ==============================================================
+Column           Content
+===============  ==============================================================
+``instance``     Instance name in the level's netlist
+``cell``         Library cell
+``kind``         One of the nine kinds, or ``tiehi`` or ``tielo`` for a tie cell
+``island``       Two-digit island index
+``x_um``         x of the cell's placement point in the DEF, in um in the level's
+                 own coordinates
+``y_um``         y of the cell's placement point, in the same way
+``orientation``  DEF orientation of the cell (``N``, ``FS`` and so on)
+``tie_nets``     For a spare, each input pin with its net, such as
+                 ``A=spare_i03_zero B=spare_i03_one``. For a tie cell, its
+                 output pin and net.
+===============  ==============================================================
+
+``make handoff`` writes both lists with ``scripts/spare_cells.py`` from the
+final DEF of each level, which is the one that sign-off judged. Pin
+directions come from the kit's LEF, and at the top also from the
+partition's abstract. The check prints the spares by kind and island. The
+target fails, and no set is written, in each of the cases below.
+
+* The DEF holds no spare cell.
+* An input of a spare is on no net, or on a net that no TIEHI or TIELO
+  output drives.
+* A tie net is also driven by another output or by an input port, or is
+  driven both high and low.
+* An output of a spare reaches another pin, so the spare is in use.
+* An instance named ``spare_`` breaks the naming, is not placed, has no pin
+  directions, or is a cell of another kind than its name gives.
+* A tie cell of an island drives a net other than its own.
+
+An input tied by the tie cell of another island is accepted and named in
+the report.
+
+9. Estimates and Limitations
 ============================
 
 The items below limit what the set shows. Each names the run that

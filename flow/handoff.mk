@@ -91,7 +91,7 @@ HANDOFF_SDC_DIR        = $(HANDOFF_WORK)/sdc
 
 HANDOFF_REPORT         = | tee $(HANDOFF_WORK)/$@.rpt; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: handoff check-timing-model handoff-scan handoff-memory-test handoff-sdc check-handoff-sdc
+.PHONY: handoff check-timing-model handoff-scan handoff-spares handoff-memory-test handoff-sdc check-handoff-sdc
 
 $(HANDOFF_WORK):
 	mkdir -p $@
@@ -156,6 +156,18 @@ handoff-scan: | $(HANDOFF_WORK)
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
+# Spare-cell lists, each spare checked unused and tied
+# ----------------------------------------------------------------------
+# The top's DEF holds the partitions as blocks, whose pin directions come
+# from the partition's abstract.
+handoff-spares: | $(HANDOFF_WORK)
+	python3 scripts/spare_cells.py --def $(HANDOFF_PART_DEF) --out $(HANDOFF_WORK)/rqp_part_spares.csv \
+	  $(HANDOFF_REPORT)
+	python3 scripts/spare_cells.py --def $(HANDOFF_TOP_DEF) --lef $(HANDOFF_PART_LEF) \
+	  --out $(HANDOFF_WORK)/rqp_top_spares.csv | tee -a $(HANDOFF_WORK)/$@.rpt; \
+	  test $${PIPESTATUS[0]} -eq 0
+
+# ----------------------------------------------------------------------
 # Memory test, cut from the hand-off document
 # ----------------------------------------------------------------------
 handoff-memory-test: | $(HANDOFF_WORK)
@@ -198,6 +210,8 @@ HANDOFF_GENERATED = \
   --file rqp_part/rqp_part_scan_order.txt=$(HANDOFF_WORK)/rqp_part_scan_order.txt@handoff \
   --file rqp_top/rqp_top_scan.txt=$(HANDOFF_WORK)/rqp_top_scan.txt@handoff \
   --file rqp_top/rqp_top_scan_order.txt=$(HANDOFF_WORK)/rqp_top_scan_order.txt@handoff \
+  --file rqp_part/rqp_part_spares.csv=$(HANDOFF_WORK)/rqp_part_spares.csv@handoff \
+  --file rqp_top/rqp_top_spares.csv=$(HANDOFF_WORK)/rqp_top_spares.csv@handoff \
   --file rqp_top/memory_test.rst=$(HANDOFF_WORK)/memory_test.rst@commit \
   --file rqp_top/timing_model_check.rpt=$(HANDOFF_WORK)/check-timing-model.rpt@handoff \
   --file sdc_check.rpt=$(HANDOFF_WORK)/check-handoff-sdc.rpt@handoff \
@@ -222,6 +236,6 @@ HANDOFF_POWER = \
   --file rqp_top/power/ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-top.rpt@$(HANDOFF_RUN_POWER_TOP) \
   --file rqp_top/power/block_ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-block.rpt@$(HANDOFF_RUN_POWER_TOP)
 
-handoff: check-timing-model check-handoff-sdc handoff-scan handoff-memory-test
+handoff: check-timing-model check-handoff-sdc handoff-scan handoff-spares handoff-memory-test
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(HANDOFF_LEVEL_FILES) $(HANDOFF_GENERATED) \
 	  $(HANDOFF_POWER) $(HANDOFF_REPORT)

@@ -4,7 +4,8 @@
 # ======================================================================
 """Print the share of flops of a flat gate netlist whose clock comes from a
 clock gate, directly or through buffers and inverters, and exit 1 below the
-limit."""
+limit. Spare flops (instances named spare_*) have a tied clock and count as
+ungated. The share without them is printed beside it."""
 
 import argparse
 import re
@@ -13,6 +14,7 @@ import sys
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
 REPEATER = re.compile(r"^(BUF|INV|CKINV)")
+SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(.*?)\s*\)\s*(?:,|$)", re.S)
 
@@ -27,13 +29,14 @@ def read_instances(path):
         if not match or match.group(1) in ("module", "input", "output", "wire", "assign", "inout"):
             continue
         pins = {pin: " ".join(net.split()) for pin, net in CONNECTION.findall(match.group(3))}
-        instances.append((match.group(1), match.group(2), pins))
+        instances.append((match.group(1), match.group(2).lstrip("\\"), pins))
     return instances
 
 
 def coverage(instances):
+    # A spare gate's open output reads as an empty net, which gates nothing.
     gated = {pins.get("GCLK") for cell, _, pins in instances if GATE.match(cell)}
-    gated.discard(None)
+    gated -= {None, ""}
 
     # follow buffers and inverters of the gated clocks
     repeaters = [(pins.get("A"), pins.get("Y")) for cell, _, pins in instances if REPEATER.match(cell)]
@@ -45,9 +48,10 @@ def coverage(instances):
                 gated.add(sink)
                 grown = True
 
-    flops = [pins.get("CLK") for cell, _, pins in instances if FLOP.match(cell)]
-    behind = sum(1 for clock in flops if clock in gated)
-    return behind, len(flops)
+    flops = [(name.startswith(SPARE_PREFIX), pins.get("CLK")) for cell, name, pins in instances if FLOP.match(cell)]
+    behind = sum(1 for spare, clock in flops if clock in gated and not spare)
+    spares = sum(1 for spare, _ in flops if spare)
+    return behind, len(flops), spares
 
 
 def main():
@@ -56,13 +60,22 @@ def main():
     parser.add_argument("--limit", type=float, default=92.0, help="least share in percent")
     arguments = parser.parse_args()
 
-    behind, total = coverage(read_instances(arguments.netlist))
-    if total == 0:
-        print(f"clock gate coverage: no flops in {arguments.netlist}")
+    try:
+        behind, total, spares = coverage(read_instances(arguments.netlist))
+    except OSError as error:
+        print(f"clock gate coverage: cannot read {arguments.netlist} ({error}) FAIL")
+        return 1
+    if total == spares:
+        print(f"clock gate coverage: no flops besides {spares} spares in {arguments.netlist} FAIL")
         return 1
     share = 100.0 * behind / total
     verdict = "pass" if share >= arguments.limit else "FAIL"
-    print(f"clock gate coverage: {behind} of {total} flops, {share:.1f}% "
+    counted = ""
+    if spares:
+        print(f"clock gate coverage: without the {spares} spare flops ({SPARE_PREFIX}*) {behind} of "
+              f"{total - spares} flops, {100.0 * behind / (total - spares):.1f}%")
+        counted = f", {spares} spare flops among the {total - behind} ungated"
+    print(f"clock gate coverage: {behind} of {total} flops, {share:.1f}%{counted} "
           f"(limit {arguments.limit:.0f}%) {verdict}")
     return 0 if share >= arguments.limit else 1
 

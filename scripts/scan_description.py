@@ -20,6 +20,7 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+SPARE_PREFIX = "spare_"
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -304,21 +305,25 @@ def main():
             continue
         chains[index] = (chain, end)
 
-    # Every scan flop of the design lies on exactly one chain.
+    # Every scan flop of the design lies on exactly one chain. Spare flops
+    # are tied off and stay off the chains, so they are counted apart.
     def count_flops(module):
-        scan, plain = 0, 0
-        for master, _ in module.instances.values():
+        scan, plain, spare = 0, 0, 0
+        for name, (master, _) in module.instances.items():
             if master in modules:
-                inner_scan, inner_plain = count_flops(modules[master])
+                inner_scan, inner_plain, inner_spare = count_flops(modules[master])
                 scan += inner_scan
                 plain += inner_plain
+                spare += inner_spare
+            elif name.startswith(SPARE_PREFIX) and PLAIN_FLOP.match(master) and not LOCKUP.match(master):
+                spare += 1
             elif SCAN_FLOP.match(master):
                 scan += 1
             elif PLAIN_FLOP.match(master) and not LOCKUP.match(master):
                 plain += 1
-        return scan, plain
+        return scan, plain, spare
 
-    scan_flops, plain_flops = count_flops(top)
+    scan_flops, plain_flops, spare_flops = count_flops(top)
     on_chains = [name for chain, _ in chains.values() for kind, name, _ in chain.elements if kind == "flop"]
     if len(on_chains) != len(set(on_chains)):
         faults.append("a flop lies on two chains")
@@ -359,7 +364,8 @@ def main():
         for _, name, clock in lockups:
             lines.append(f"{'':>7}lockup {name} on {clock}")
     lines.append("")
-    lines.append(f"{len(chains)} chains, {len(on_chains)} scan flops, {plain_flops} flops without scan")
+    lines.append(f"{len(chains)} chains, {len(on_chains)} scan flops, {plain_flops} flops without scan, "
+                 f"{spare_flops} spare flops left out")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
 
@@ -371,6 +377,8 @@ def main():
                 for kind, name, clock in chain.elements:
                     order.write(f"  {kind:<6} {clock:<6} {name}\n")
 
+    if spare_flops:
+        print(f"scan description: {spare_flops} spare flops ({SPARE_PREFIX}*) left out of the chains")
     for fault in faults:
         print(f"scan description: {fault} FAIL")
     print(f"scan description: {len(chains)} chains, {len(on_chains)} of {scan_flops} scan flops, "

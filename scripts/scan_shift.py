@@ -8,7 +8,9 @@ than any chain can be, then find for each chain the delay at which its
 scan_out repeats its scan_in. The delay is the chain's length. Stages may
 invert, because the kit's scan flop has only QN, so the pattern is matched
 in either polarity. Exit 1 on a chain that does not shift, when the chains
-do not hold every scan flop of the design, or on a flop without scan."""
+do not hold every scan flop of the design, or on a flop without scan.
+Spare flops (instances named spare_*) are unused and tied off, so they are
+counted apart and left out of both checks."""
 
 import argparse
 import pathlib
@@ -27,6 +29,7 @@ INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\("
 KIT_MASTER = re.compile(r"_ASAP7_75t_(R|L|SL)$|^fakeram")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
+SPARE_PREFIX = "spare_"
 SHIFT_PERIOD_NS = 10.0
 OVERLAP = 64
 
@@ -43,32 +46,38 @@ def read_modules(paths):
                 for port in names.split(","):
                     ports.append((direction, port.strip(), width))
             masters = []
+            instances = []
             for statement in body.split(";"):
                 match = INSTANCE.match(statement)
                 if match and match.group(1) not in ("input", "output", "inout", "wire", "assign", "reg", "supply0",
                                                     "supply1"):
                     masters.append(match.group(1))
+                    instances.append((match.group(1), match.group(2).lstrip("\\")))
             empty = not masters and "assign" not in body
             # a black box stub of a block must not replace the block's netlist
             if name not in modules or not modules[name]["masters"]:
-                modules[name] = {"ports": ports, "masters": masters, "path": path, "empty": empty}
+                modules[name] = {"ports": ports, "masters": masters, "instances": instances, "path": path,
+                                 "empty": empty}
     return modules
 
 
 def flop_counts(modules, name, seen=()):
     if name in seen:
         raise SystemExit(f"module {name} instantiates itself")
-    scan = plain = 0
-    for master in modules[name]["masters"]:
+    scan = plain = spare = 0
+    for master, instance in modules[name]["instances"]:
         if master in modules:
-            sub_scan, sub_plain = flop_counts(modules, master, seen + (name,))
+            sub_scan, sub_plain, sub_spare = flop_counts(modules, master, seen + (name,))
             scan += sub_scan
             plain += sub_plain
+            spare += sub_spare
+        elif FLOP.match(master) and instance.startswith(SPARE_PREFIX):
+            spare += 1
         elif SCAN_FLOP.match(master):
             scan += 1
         elif FLOP.match(master):
             plain += 1
-    return scan, plain
+    return scan, plain, spare
 
 
 def write_bench(path, top, ports, clocks, chains, cycles, seed):
@@ -189,7 +198,7 @@ def main():
     clocks = arguments.clock or ["clk"]
 
     # shift longer than all scan flops of the design could make one chain
-    scan_flops, plain_flops = flop_counts(modules, arguments.top)
+    scan_flops, plain_flops, spare_flops = flop_counts(modules, arguments.top)
     cycles = scan_flops + 2 * OVERLAP
     bench = out / "scan_shift_tb.sv"
     write_bench(bench, arguments.top, ports, clocks, arguments.chains, cycles,
@@ -208,7 +217,8 @@ def main():
         print(f"scan shift: {len(outputs[0])} of {cycles} shift cycles in {log} FAIL")
         return 1
     print(f"scan shift: {arguments.top} from {' '.join(arguments.netlist)}, {arguments.chains} chains, "
-          f"{scan_flops} scan flops, {plain_flops} other flops, {len(outputs[0])} shift cycles, log {log}")
+          f"{scan_flops} scan flops, {plain_flops} other flops, {spare_flops} spare flops, "
+          f"{len(outputs[0])} shift cycles, log {log}")
     faults = 0
     shifting = 0
     total = 0
@@ -231,6 +241,8 @@ def main():
     if plain_flops:
         print(f"  {plain_flops} flops are not scan flops, against full scan FAIL")
         faults += 1
+    if spare_flops:
+        print(f"  {spare_flops} spare flops ({SPARE_PREFIX}*) are left out of full scan")
 
     verdict = "FAIL" if faults else "pass"
     print(f"scan shift check: {shifting} of {arguments.chains} chains shift, holding {total} of "

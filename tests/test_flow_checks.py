@@ -22,6 +22,13 @@ def test_clock_gate_coverage_fails_on_sparse_gating():
     assert "2 of 10 flops, 20.0%" in result.stdout
 
 
+def test_clock_gate_coverage_counts_spare_flops_as_ungated():
+    result = run("clock_gate_coverage.py", CASES / "clock_gates_spares.v")
+    assert result.returncode == 1
+    assert "without the 2 spare flops (spare_*) 11 of 11 flops, 100.0%" in result.stdout
+    assert "11 of 13 flops, 84.6%, 2 spare flops among the 2 ungated (limit 92%) FAIL" in result.stdout
+
+
 def test_floorplan_check_fails_on_wrong_layout():
     result = run("check_floorplan.py", "--def", CASES / "floorplan_bad.def",
                  "--config", CASES / "floorplan_bad.mk", "--chains", 8)

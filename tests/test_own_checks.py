@@ -25,6 +25,20 @@ def test_slvt_share_fails_above_limit():
     assert "4 SLVT of 10 cells, 40.0%" in result.stdout
 
 
+def test_slvt_share_is_not_lowered_by_spare_cells(tmp_path):
+    netlist = tmp_path / "slvt_spares.v"
+    netlist.write_text((CASES / "slvt_heavy.v").read_text().replace(
+        " TAPCELL_ASAP7_75t_R tap1 ();",
+        " TIELOx1_ASAP7_75t_L spare_i00_tielo (.L(spare_i00_zero));\n"
+        " INVx2_ASAP7_75t_L spare_i00_inv_0 (.A(spare_i00_zero));\n"
+        " TAPCELL_ASAP7_75t_R tap1 ();"))
+    result = subprocess.run([sys.executable, str(ROOT / "scripts" / "slvt_share.py"), netlist],
+                            capture_output=True, text=True, cwd=ROOT)
+    assert result.returncode == 1
+    assert "without the 2 spare cells (spare_*) 4 SLVT of 10 cells, 40.0%" in result.stdout
+    assert "4 SLVT of 12 cells, 33.3%" in result.stdout and result.stdout.rstrip().endswith("FAIL")
+
+
 def test_sram_enable_check_fails_on_enable_held_high(tmp_path):
     result = check("check-sram-enable", tmp_path, CHECK_RUNS="test=single",
                    CHECK_PATCH=CASES / "sram_enable_always.patch")
@@ -53,3 +67,22 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
     assert result.returncode != 0
     assert "chain 0: 3 flops, output inverted" in result.stdout
     assert "chain 1: scan_out[1] does not follow scan_in[1]" in result.stdout
+
+
+def test_scan_shift_leaves_spare_flops_out(tmp_path):
+    result = check("check-scan", tmp_path, SCAN_NETLISTS=CASES / "scan_spares.v", SCAN_TOP="scan_spares",
+                   SCAN_CHAINS=2, SCAN_CLOCKS="clk")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "3 scan flops, 0 other flops, 2 spare flops" in result.stdout
+    assert "  2 spare flops (spare_*) are left out of full scan" in result.stdout
+    assert "2 of 2 chains shift, holding 3 of 3 scan flops pass" in result.stdout
+
+
+def test_scan_shift_fails_on_plain_flop_beside_spares(tmp_path):
+    netlist = tmp_path / "scan_stray.v"
+    netlist.write_text((CASES / "scan_spares.v").read_text().replace("spare_i00_dff_1 (", "u_stray ("))
+    result = check("check-scan", tmp_path, SCAN_NETLISTS=netlist, SCAN_TOP="scan_spares", SCAN_CHAINS=2,
+                   SCAN_CLOCKS="clk")
+    assert result.returncode != 0
+    assert "  1 flops are not scan flops, against full scan FAIL" in result.stdout
+    assert "  1 spare flops (spare_*) are left out of full scan" in result.stdout

@@ -23,6 +23,17 @@ CHAINS = {
 }
 
 
+SPARES = """ wire spare_i00_one;
+ wire spare_i00_zero;
+ TIEHIx1_ASAP7_75t_L spare_i00_tiehi (.H(spare_i00_one));
+ TIELOx1_ASAP7_75t_L spare_i00_tielo (.L(spare_i00_zero));
+ DFFHQNx1_ASAP7_75t_L spare_i00_dff_0 (.CLK(spare_i00_zero), .D(spare_i00_zero), .QN());
+ DFFHQNx1_ASAP7_75t_L spare_i00_dff_1 (.CLK(spare_i00_zero), .D(spare_i00_one));
+ ICGx1_ASAP7_75t_L spare_i00_icg_0 (.CLK(spare_i00_zero), .ENA(spare_i00_zero), .SE(spare_i00_one), .GCLK());
+ INVx2_ASAP7_75t_L spare_i00_inv_0 (.A(spare_i00_one));
+"""
+
+
 def run(tmp_path, netlist=NETLIST, stitch=STITCH):
     return subprocess.run([sys.executable, str(SCRIPT), "--netlist", str(netlist), "--top", "scan_description_top",
                            "--stitch", str(stitch), "--out", str(tmp_path / "chains.txt"),
@@ -90,3 +101,22 @@ def test_stitch_of_another_length_fails(tmp_path):
     result = run(tmp_path, stitch=stitch)
     assert result.returncode == 1
     assert "chain 1: 4 flops ending at t1_a, the stitch gave 3 ending at l0_c FAIL" in result.stdout
+
+
+def test_spare_flops_are_left_out(tmp_path):
+    netlist = variant(tmp_path, " assign clk_local = clk;", SPARES + " assign clk_local = clk;")
+    result = run(tmp_path, netlist)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "scan description: 2 spare flops (spare_*) left out of the chains" in result.stdout
+    assert "3 chains, 9 of 9 scan flops, 0 faults" in result.stdout
+    table = (tmp_path / "chains.txt").read_text()
+    assert "3 chains, 9 scan flops, 0 flops without scan, 2 spare flops left out" in table
+
+
+def test_plain_flop_beside_spares_fails(tmp_path):
+    netlist = variant(tmp_path, " assign clk_local = clk;",
+                      SPARES.replace("spare_i00_dff_1 (", "u_stray (") + " assign clk_local = clk;")
+    result = run(tmp_path, netlist)
+    assert result.returncode == 1
+    assert "scan description: 1 flops without scan FAIL" in result.stdout
+    assert "1 spare flops (spare_*) left out of the chains" in result.stdout

@@ -33,6 +33,8 @@ foreach entry $::unmatched { lappend faults "constraint matches nothing: $entry"
 # ----------------------------------------------------------------------
 estimate_parasitics -placement
 with_output_to_variable text { check_setup -verbose }
+source $::env(PART_SCRIPTS)/../common/tied_clocks.tcl
+lassign [drop_tied_clocks $text] text tied
 foreach line [split $text \n] {
     if {[string trim $line] ne ""} { lappend faults "timing: [string trim $line]" }
 }

@@ -100,8 +100,13 @@ export GLOBAL_PLACEMENT_ARGS = -timing_driven
 export PORT_BUFFER      = BUFx4_ASAP7_75t_L
 export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
 export POST_GLOBAL_PLACE_TCL = $(PART_FLOW_DIR)/place_global.tcl
+export PRE_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/../common/spare_padding.tcl
 export POST_RESIZE_TCL  = $(PART_FLOW_DIR)/place_repair.tcl
 export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/place_results.tcl
+
+# Spare cells, about 1% of the partition's cells (doc/floorplan.rst).
+export SPARE_ISLANDS    = 19
+export SPARE_PADDING    = 2
 
 # ----------------------------------------------------------------------
 # Scan
@@ -153,6 +158,13 @@ export ROUTE_ADJUSTMENT = 0.20
 # The reserved bands already take a third of M6 out of its capacity, and
 # the straps another share, so M6 keeps its remaining tracks.
 export ROUTE_ADJUSTMENT_M6 = 0.0
+# Decaps by region, in fF, equal to each region's switched capacitance
+# per cycle (doc/floorplan.rst), within DECAP_RADIUS um of its cells and
+# SPARE_KEEPOUT um clear of the spare islands.
+export DECAP_REGIONS    = clock 7360 sram 1440 lanes 7650
+export DECAP_LANE_CELLS = u_lane*
+export DECAP_RADIUS     = 3
+export SPARE_KEEPOUT    = 1
 export PRE_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/route_global_pre.tcl
 export POST_GLOBAL_ROUTE_TCL = $(PART_FLOW_DIR)/route_global_post.tcl
 export POST_DETAIL_ROUTE_TCL = $(PART_FLOW_DIR)/route_detail_post.tcl

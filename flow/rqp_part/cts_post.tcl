@@ -87,6 +87,7 @@ foreach entry $::sram_clocks {
     puts [format "cts: %s clock from %s through %s, leaf driver %.1f um away" [$inst getName] \
         [$parent getName] [get_full_name $buffer] [expr {$best_distance / double($dbu)}]]
 }
+source $::env(PART_SCRIPTS)/../common/spare_padding.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -23,6 +23,7 @@ set_mode func
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 source $::env(PART_SCRIPTS)/modes.tcl
 
+source $::env(PART_SCRIPTS)/../common/spare_padding.tcl
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_repaired.rpt

@@ -1,6 +1,8 @@
 # ======================================================================
-# route_global_pre.tcl : both modes and layer capacity for global route
+# route_global_pre.tcl : decaps, modes and layer capacity for routing
 # ======================================================================
+
+source $::env(PART_SCRIPTS)/../common/decaps.tcl
 
 set ::clock_tree_built 1
 source $::env(PART_SCRIPTS)/modes.tcl

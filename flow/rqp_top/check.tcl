@@ -22,7 +22,9 @@ set unmatched [regexp -all -line {^\[WARNING STA-\d+\] .*(not found|does nothing
 utl::teeStringBegin
 check_setup -verbose
 set setup_log [utl::teeStringEnd]
-set unconstrained 0
+source $flow_dir/../common/tied_clocks.tcl
+lassign [drop_tied_clocks $setup_log] remaining tied
+set unconstrained [expr {-$tied}]
 foreach {match count} [regexp -all -inline {There (?:is|are) (\d+) } $setup_log] {
     incr unconstrained $count
 }

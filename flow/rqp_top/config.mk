@@ -73,6 +73,11 @@ export MIN_CLK_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export POST_GLOBAL_PLACE_TCL = $(TOP_FLOW_DIR)/scan_stitch.tcl
 export POST_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/post_place.tcl
+export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/spare_padding.tcl
+
+# Spare cells, about 1% of the top's cells (doc/floorplan.rst).
+export SPARE_ISLANDS   = 11
+export SPARE_PADDING   = 2
 
 # ----------------------------------------------------------------------
 # Clock tree and repair
@@ -95,6 +100,13 @@ export HOLD_SLACK_MARGIN  = $(HOLD_MARGIN)
 # ----------------------------------------------------------------------
 # Routing
 # ----------------------------------------------------------------------
+# Decaps by region, in fF, equal to each region's switched capacitance
+# per cycle (doc/floorplan.rst), within DECAP_RADIUS um of its cells and
+# SPARE_KEEPOUT um clear of the spare islands.
+export DECAP_REGIONS   = clock 860 sram 100
+export DECAP_LANE_CELLS =
+export DECAP_RADIUS    = 3
+export SPARE_KEEPOUT   = 1
 export PRE_GLOBAL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_grt.tcl
 export POST_GLOBAL_ROUTE_TCL = $(TOP_FLOW_DIR)/post_grt.tcl
 export PRE_DETAIL_ROUTE_TCL  = $(TOP_FLOW_DIR)/pre_drt.tcl

@@ -219,6 +219,7 @@ foreach entry $srams {
     incr sram_index
 }
 
+source $flow_dir/../common/spare_padding.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------

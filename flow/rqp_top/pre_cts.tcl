@@ -17,6 +17,7 @@ set_repair_cells
 # after placement may take them out, and the later repairs keep them.
 set_opt_config {*}$::env(PORT_BUFFER_CONFIG)
 buffer_ports -buffer_cell $::env(PORT_BUFFER)
+source $flow_dir/../common/spare_padding.tcl
 detailed_placement
 
 # ----------------------------------------------------------------------

@@ -1,8 +1,9 @@
 # ======================================================================
-# pre_grt.tcl : both modes before global routing and its repair
+# pre_grt.tcl : decaps and both modes before global routing
 # ======================================================================
 
 source [file join [file dirname [file normalize [info script]]] modes.tcl]
+source [file join [file dirname [file normalize [info script]]] .. common decaps.tcl]
 
 set ::clock_tree_built 1
 read_modes

@@ -26,14 +26,14 @@ proc scan_output_net {inst} {
 }
 
 # Tie cells, and the buffers behind them, that drive nothing after an
-# edit are removed with their nets.
+# edit are removed with their nets. Spare cells stay.
 proc scan_drop_idle_ties {} {
     set block [ord::get_db_block]
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]] || [string match spare_i* [$inst getName]]} {
                 continue
             }
             set outputs {}

@@ -18,6 +18,12 @@ buffer_ports -inputs
 global_connect
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+# They come after the chains, which they stay out of.
+source $flow_dir/../common/spares.tcl
+
+# ----------------------------------------------------------------------
 # Check after global placement
 # ----------------------------------------------------------------------
 source $flow_dir/check.tcl

@@ -1,0 +1,113 @@
+# ==============================================================================
+# test_spare_cells.py
+# Spare-cell list and tie check on small DEFs
+# ==============================================================================
+
+import csv
+import os
+import pathlib
+import subprocess
+import sys
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+CASES = ROOT / "tests" / "cases"
+CLEAN = CASES / "spare_cells_clean.def"
+LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
+
+
+def run(tmp_path, layout, *arguments):
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "spare_cells.py"), "--def", str(layout),
+                           "--out", str(tmp_path / "spares.csv"), *arguments],
+                          capture_output=True, text=True, cwd=ROOT)
+
+
+def variant(tmp_path, *replacements):
+    text = CLEAN.read_text()
+    for old, new in replacements:
+        assert old in text
+        text = text.replace(old, new)
+    path = tmp_path / "variant.def"
+    path.write_text(text)
+    return path
+
+
+def rows(tmp_path):
+    with open(tmp_path / "spares.csv") as stream:
+        return {row["instance"]: row for row in csv.DictReader(stream)}
+
+
+def test_clean_islands_pass(tmp_path):
+    result = run(tmp_path, CLEAN)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "8 spares in 2 islands, 18 inputs, 0 without a tie, 0 outputs in use, 0 faults" in result.stdout
+    assert "  all          1      0      1      0      1      0      1      3      1       8     4" in result.stdout
+    assert "spare_i01_xor2_0 input B is tied by spare_i00_tiehi" in result.stdout
+    listed = rows(tmp_path)
+    assert len(listed) == 12
+    assert listed["spare_i00_icg_0"] == {
+        "instance": "spare_i00_icg_0", "cell": "ICGx1_ASAP7_75t_L", "kind": "icg", "island": "00",
+        "x_um": "6.858", "y_um": "1.35", "orientation": "FS",
+        "tie_nets": "CLK=spare_i00_zero ENA=spare_i00_zero SE=spare_i00_one"}
+    assert listed["spare_i01_tielo"]["tie_nets"] == "L=spare_i01_zero"
+
+
+def test_liberty_gives_the_same_list(tmp_path):
+    reference = tmp_path / "lef"
+    reference.mkdir()
+    assert run(reference, CLEAN).returncode == 0
+    libraries = ["asap7sc7p5t_SEQ_LVT_TT_nldm_220123.lib", "asap7sc7p5t_INVBUF_LVT_TT_nldm_220122.lib.gz",
+                 "asap7sc7p5t_SIMPLE_LVT_TT_nldm_211120.lib.gz", "asap7sc7p5t_AO_LVT_TT_nldm_211120.lib.gz"]
+    arguments = ["--no-kit-lef"] + [word for name in libraries for word in ("--liberty", str(LIBERTY / name))]
+    result = run(tmp_path, CLEAN, *arguments)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert (tmp_path / "spares.csv").read_text() == (reference / "spares.csv").read_text()
+
+
+def test_floating_input_fails(tmp_path):
+    result = run(tmp_path, CASES / "spare_cells_floating.def")
+    assert result.returncode == 1
+    assert "spare_i00_nand2_0 input B is on no net FAIL" in result.stdout
+    assert "1 without a tie" in result.stdout and result.stdout.rstrip().endswith("FAIL")
+    assert rows(tmp_path)["spare_i00_nand2_0"]["tie_nets"] == "A=spare_i00_one B="
+
+
+def test_level_without_spares_fails(tmp_path):
+    result = run(tmp_path, CASES / "spare_cells_none.def")
+    assert result.returncode == 1
+    assert "no spare cell (spare_iNN_KIND_K)" in result.stdout
+    assert "0 spares in 0 islands" in result.stdout
+
+
+def test_input_on_a_functional_net_fails(tmp_path):
+    layout = variant(tmp_path, ("( spare_i01_dff_1 D ) ( spare_i01_dff_1 CLK )", "( spare_i01_dff_1 D )"),
+                     ("- clk ( PIN clk ) ( u_reg CLK )", "- clk ( PIN clk ) ( u_reg CLK ) ( spare_i01_dff_1 CLK )"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i01_dff_1 input CLK is on net clk with no tie driver, driven by PIN/clk FAIL" in result.stdout
+
+
+def test_spare_in_use_fails(tmp_path):
+    layout = variant(tmp_path, ("- q_n ( u_reg QN ) ( u_out A )", "- q_n ( u_reg QN )"),
+                     ("( spare_i00_inv_0 Y )", "( spare_i00_inv_0 Y ) ( u_out A )"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i00_inv_0 output Y drives net spare_i00_inv_0_y with 1 other pins, so the spare is in use" \
+        in result.stdout
+    assert "1 outputs in use" in result.stdout
+
+
+def test_names_and_cells_off_the_convention_fail(tmp_path):
+    layout = variant(tmp_path, ("spare_i01_dff_1 DFF", "spare_i01_flop_1 DFF"),
+                     ("( spare_i01_dff_1 D ) ( spare_i01_dff_1 CLK )",
+                      "( spare_i01_flop_1 D ) ( spare_i01_flop_1 CLK )"),
+                     ("spare_i00_inv_0 INVx2", "spare_i00_inv_0 BUFx2"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i01_flop_1 does not follow the naming" in result.stdout
+    assert "spare_i00_inv_0 is a BUFx2_ASAP7_75t_L, no inv cell FAIL" in result.stdout
+
+
+def test_missing_layout_fails(tmp_path):
+    result = run(tmp_path, tmp_path / "absent.def")
+    assert result.returncode == 1
+    assert "cannot read the inputs" in result.stdout
