@@ -123,6 +123,14 @@ Three partition outputs also reach logic of the top without a register.
 section 9.1), whose clock pins see the clock earlier than the spine
 registers. These paths are timed at the top against the partition's timing
 views, in both modes and at both corners, and not by the budget below.
+The scan outputs likewise pass through the top to its own ports. Under
+the budget alone these four kinds of output left the partition with
+about 450 ps of slack and slow edges, and the top's margin depended on
+how the partition happened to be placed. The partition's flow therefore
+times them against an outside delay of 650 ps (``FAST_OUTPUT_DELAY``),
+which took the clock-to-output arc of ``max_valid`` in the SS view from
+581 to 408 ps and that of the scan outputs from about 415 to 380 ps. The
+constraints themselves keep the 150 ps budget.
 
 Input and output delays of 150 ps are set on every partition port in
 both modes, which leaves the top 150 ps of each 888.8 ps period for its

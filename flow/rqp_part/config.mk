@@ -145,6 +145,9 @@ export SETUP_MARGIN     = 10
 export HOLD_MARGIN      = 15
 export SETUP_SLACK_MARGIN = $(SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN)
+# Outside delay, in ps, that the flow gives the outputs which the top
+# times without a register (modes.tcl).
+export FAST_OUTPUT_DELAY = 650
 # Percent of each slew and capacitance limit kept in hand.
 export SLEW_MARGIN      = 15
 export CAP_MARGIN       = 10

@@ -18,5 +18,13 @@ foreach corner $::env(CORNERS) {
 }
 set_mode func
 
+# The top takes max_valid, quant_valid and coef_ready into logic of its
+# own without a register, and the scan outputs through to its ports, with
+# less room than their 150 ps budget leaves. The flow holds them to
+# FAST_OUTPUT_DELAY ps so that they leave the partition soon after the
+# clock, where the budget alone left them 450 ps of slack and slow edges.
+set_output_delay {*}[at_mean_arrival clk] -max $::env(FAST_OUTPUT_DELAY) \
+    [get_ports {max_valid quant_valid coef_ready scan_out[*]}]
+
 set_wire_rc -clock -layer $::env(CTS_WIRE_LAYER)
 set_dont_use $::env(DONT_USE_CELLS)
