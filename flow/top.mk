@@ -165,6 +165,12 @@ clock-tree-top:
 
 HOLD_NETLIST  ?= $(TOP_RESULTS)/6_final.v
 
+HOLD_DB       ?= $(TOP_RESULTS)/6_final.odb
+HOLD_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+HOLD_OUT      ?= $(TOP_REPORTS)/hold_buffers.rpt
+
 hold-buffers-top:
-	python3 $(TOP_FLOW)/hold_buffers.py $(HOLD_NETLIST) --lef $(PART_LEF) \
+	HOLD_DB=$(HOLD_DB) HOLD_SPEF=$(HOLD_SPEF) PART_VIEWS=$(PART_VIEWS) FUNC_SDC=$(TOP_SDC) \
+	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/hold_launch.tcl > $(HOLD_OUT).log 2>&1
+	python3 $(TOP_FLOW)/hold_buffers.py $(HOLD_NETLIST) --launch $(HOLD_OUT).log --lef $(PART_LEF) \
 	  $(foreach lef,asap7sc7p5t_28_L_1x_220121a asap7sc7p5t_28_R_1x_220121a asap7sc7p5t_28_SL_1x_220121a fakeram_256x128,--lef $(FLOW_HOME)/platforms/asap7/lef/$(lef).lef)

@@ -111,6 +111,14 @@ array set ::env {
     GATE_CELL           ICGx4_ASAP7_75t_SL
 }
 
+# Gates on the early leaves whose registers are clocked late again by a
+# chain of at most LATE_GATE_STAGES buffers on their outputs.
+set ::env(LATE_GATES) {u_regs.u_gate_handshake.u_icg u_gate_mbist.u_icg}
+array set ::env {
+    LATE_GATE_BUFFER    BUFx2_ASAP7_75t_L
+    LATE_GATE_STAGES    12
+}
+
 # Free-running clock buffers from the smallest, each with the largest
 # load in fF that it drives within about 45 ps of slew at SS.
 set free_clock_sizes {

@@ -107,7 +107,7 @@ def port_of(net, ports):
 # ----------------------------------------------------------------------
 # Census
 # ----------------------------------------------------------------------
-def census(netlist, lefs):
+def census(netlist, lefs, launch=None):
     directions = read_directions(lefs)
     ports, instances = read_netlist(netlist)
     if not instances or not directions:
@@ -195,21 +195,96 @@ def census(netlist, lefs):
         else:
             kind = "other"
         counts[kind] += 1
-    return counts
+    groups = launch_groups(launch, cells, drivers, ports, net_of, master) if launch else {}
+    return counts, groups
+
+
+# ----------------------------------------------------------------------
+# Launching registers by clock branch
+# ----------------------------------------------------------------------
+# Each buffer is charged to the startpoint of the worst hold path through
+# it, from hold_launch.tcl. A register is named by the clock branch that
+# it hangs on: the clock gate that it sits behind, the early leaves of
+# free-running sinks, or the bare clock port.
+FLOP = re.compile(r"^(DFF|SDF|DHL|DLL)")
+GATE = re.compile(r"^ICG")
+
+
+def launch_groups(path, cells, drivers, ports, net_of, master):
+    def clock_branch(name):
+        net, moved, seen = net_of(name, "CLK"), False, set()
+        while net and net not in seen:
+            seen.add(net)
+            if net not in drivers:
+                return (net if port_of(net, ports) == "input" else "none") + (" early leaf" if moved else "")
+            driver, pin, bit = drivers[net]
+            if GATE.match(master(driver)):
+                return driver
+            if driver.startswith("clkbuf_free"):
+                moved = True
+            net = net_of(driver, "A")
+        return "none"
+
+    branches = collections.defaultdict(set)
+    for name, (cell, pins) in cells.items():
+        if FLOP.match(cell):
+            branches[clock_branch(name)].add(name)
+    branch_of = {flop: branch for branch, flops in branches.items() for flop in flops}
+
+    groups = collections.Counter()
+    traced = 0
+    with open(path) as log:
+        for line in log:
+            words = line.split()
+            if not words or words[0] != "LAUNCH":
+                if words and words[0] == "LAUNCH_DONE":
+                    traced = int(words[1])
+                continue
+            buffer, start = words[1], words[2]
+            instance = start.rsplit("/", 1)[0] if "/" in start else None
+            if instance is None:
+                group = "input ports" if start != "none" else "no hold path"
+            elif master(instance) == "rqp_part":
+                group = "partitions"
+            elif master(instance).startswith("fakeram"):
+                group = "SRAMs"
+            else:
+                group = branch_of.get(instance, "other")
+            groups[group] += 1
+    if not traced:
+        sys.exit(f"hold buffers: no traced buffer in {path}")
+
+    # Gates from synthesis have no name of their own, so each gate is
+    # shown with the register name that most of its flops share.
+    labels = {}
+    for branch, flops in branches.items():
+        stems = collections.Counter(flop.rsplit(".", 1)[0] if "." in flop else re.sub(r"(\[\d+\])+$|_reg.*|\$.*", "", flop)
+                                    for flop in flops)
+        stem, count = stems.most_common(1)[0]
+        labels[branch] = f"{branch} ({len(flops)} flops, {count} in {stem})"
+    return collections.Counter({labels.get(group, group): count for group, count in groups.items()})
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("netlist")
     parser.add_argument("--lef", action="append", required=True)
+    parser.add_argument("--launch", help="log of hold_launch.tcl")
     args = parser.parse_args()
 
-    counts = census(args.netlist, args.lef)
+    counts, groups = census(args.netlist, args.lef, args.launch)
     total = sum(counts.values())
     print(f"{'class':<10} {'buffers':>8}")
     for kind in CLASSES:
         print(f"{kind:<10} {counts[kind]:>8}")
     print(f"{'total':<10} {total:>8}")
+
+    if not groups:
+        return
+    print()
+    print(f"{'launching group':<44} {'buffers':>8}")
+    for group, count in sorted(groups.items(), key=lambda item: -item[1]):
+        print(f"{group:<44} {count:>8}")
 
 
 if __name__ == "__main__":

@@ -122,6 +122,8 @@ proc tree_kinds {net} {
             lappend kinds {*}[tree_kinds [[$inst findITerm Y] getNet]]
         } elseif {[regexp {^u_root_\w+\.u_icg$} [$inst getName]]} {
             lappend kinds root
+        } elseif {[[$inst getMaster] getName] eq "rqp_part"} {
+            lappend kinds partition
         }
     }
     return [lsort -unique $kinds]
@@ -237,7 +239,10 @@ estimate_parasitics -placement
 # The buffers between the clock port and the root gates, partitions and
 # ungated registers toggle in every workload, idle included. The tree
 # builder sizes them for the whole tree below, so each one is taken down
-# to the smallest buffer that drives its own load, and never up.
+# to the smallest buffer that drives its own load, and never up. The
+# trunk that feeds both the partitions and the root gates keeps its size,
+# because a slower edge at the partition pins delays every partition
+# output, and the scan outputs then missed their budget by 10 ps.
 set sizes [dict keys $free_clock_sizes]
 set pending [list [[$block findBTerm clk] getNet]]
 set resized 0
@@ -250,7 +255,7 @@ while {[llength $pending]} {
         }
         set output [[$inst findITerm Y] getNet]
         lappend pending $output
-        if {"root" in [tree_kinds $output]} {
+        if {[tree_kinds $output] eq {partition root}} {
             continue
         }
         set load [expr {[sta::Net_capacitance [sta::find_net [$output getName]] [sta::cmd_scene] max] * 1e15}]
@@ -268,6 +273,92 @@ while {[llength $pending]} {
 }
 utl::info FLW 54 "$resized free-running clock buffers resized."
 estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
+# Late branches behind early gates
+# ----------------------------------------------------------------------
+# The gates of LATE_GATES hang on the early leaves, so their registers
+# launch about 100 ps ahead of the rest and every path from them took
+# hold buffers. A chain of buffers on each gate's output brings its
+# registers back to the mean arrival of the registers behind the root
+# gates. The chain switches only while the gate is open, which is never
+# in idle.
+proc clock_sinks {net} {
+    set sinks {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
+        if {[is_tree_cell $inst]} {
+            lappend sinks {*}[clock_sinks [[$inst findITerm Y] getNet]]
+        } elseif {[string match ICG* $master] && [$iterm getMTerm] eq [[$inst getMaster] findMTerm CLK]} {
+            lappend sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+        } elseif {[string match *DFF* $master] || [string match SDF* $master]} {
+            lappend sinks $iterm
+        }
+    }
+    return $sinks
+}
+
+proc mean_late_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms {
+        set pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+        with_output_to_variable text {
+            report_arrival -scene ss -digits 2 [get_pins $pin]
+        }
+        if {![regexp {\(clk \^\) r [-0-9.]+:([-0-9.]+)} $text -> late]} {
+            utl::error FLW 57 "No rising arrival of clk at $pin."
+        }
+        set sum [expr {$sum + $late}]
+    }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+set root_sinks {}
+foreach inst [$block getInsts] {
+    if {[regexp {^u_root_\w+\.u_icg$} [$inst getName]]} {
+        lappend root_sinks {*}[clock_sinks [[$inst findITerm GCLK] getNet]]
+    }
+}
+set target [mean_late_arrival $root_sinks]
+set delay_master [[ord::get_db] findMaster $::env(LATE_GATE_BUFFER)]
+foreach gate_name $::env(LATE_GATES) {
+    set gate [$block findInst $gate_name]
+    set sinks [clock_sinks [[$gate findITerm GCLK] getNet]]
+    set before [mean_late_arrival $sinks]
+    set arrival $before
+    set stages 0
+    lassign [$gate getLocation] x y
+    while {$stages < $::env(LATE_GATE_STAGES)} {
+        set output [[$gate findITerm GCLK] getNet]
+        set name [string map {. _} $gate_name]_delay_$stages
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        foreach iterm [$output getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $net
+            }
+        }
+        [$buffer findITerm A] connect $output
+        [$buffer findITerm Y] connect $net
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean_late_arrival $sinks]
+        incr stages
+        if {$arrival + ($arrival - $previous) / 2 >= $target} {
+            break
+        }
+    }
+    utl::info FLW 58 [format "%s: %d delay buffers, mean arrival at SS %.1f -> %.1f ps, root-gated registers %.1f ps." \
+        $gate_name $stages $before $arrival $target]
+}
 
 # ----------------------------------------------------------------------
 # Chains in the order of the tree

@@ -446,9 +446,36 @@ proc scan_keep_order {flops} {
     return $flops
 }
 
+# The flops on the early leaves of free-running sinks see the clock about
+# 100 ps before the rest. A chain that begins or ends on one would give a
+# scan port a register far from the mean arrival, so they go together
+# into the middle of the first chain.
+proc scan_early_middle {order chains guests} {
+    set early {}
+    set rest {}
+    foreach inst $order {
+        set path [lmap cell [scan_clock_path $inst] {$cell getName}]
+        if {[lsearch -glob $path clkbuf_free_*] >= 0} {
+            lappend early $inst
+        } else {
+            lappend rest $inst
+        }
+    }
+    set length [expr {([llength $order] + $guests + $chains - 1) / $chains}]
+    if {[llength $early] + 2 > $length} {
+        utl::error FLW 43 "[llength $early] flops on early leaves do not fit inside a chain of $length."
+    }
+    set at [expr {($length - [llength $early]) / 2}]
+    return [concat [lrange $rest 0 [expr {$at - 1}]] $early [lrange $rest $at end]]
+}
+
 proc scan_order_by_tree {first_port chains clocks first_stage_patterns lockup_cell report_file} {
     set domains [scan_domains $clocks]
-    set main [scan_tree_order [dict get $domains [lindex $clocks 0]]]
+    set guests 0
+    foreach clock [lrange $clocks 1 end] {
+        incr guests [llength [dict get $domains $clock]]
+    }
+    set main [scan_early_middle [scan_tree_order [dict get $domains [lindex $clocks 0]]] $chains $guests]
     set guests {}
     foreach clock [lrange $clocks 1 end] {
         dict set guests $clock [scan_tree_order [dict get $domains $clock]]
