@@ -271,41 +271,171 @@ leaves of their own, driven from the net two levels above the root gate
 ``u_root_act``, and the 24 buffers left without loads are removed. Those
 sinks then see the clock about 100 ps before the other registers at SS,
 and hold repair pays for it with buffers on the paths that they launch
-(section 12). The root gates keep their late clock, because their enables
-come from the ports (``act_valid``, ``coef_valid``) with budgets from the
-mean arrival. The free-running buffers that do not lead to a root gate are
-then taken down to the smallest size that drives their load.
+(section 14). The registers behind ``u_gate_handshake`` (20) and
+``u_gate_mbist`` (48) launch into the core logic and the SRAM inputs, and
+took 53 and 119 hold buffers that way. Each of the two gates therefore
+drives its registers through a chain of BUFx2 buffers, added one at a
+time until their mean arrival at SS reaches that of the registers behind
+the root gates (7 buffers for ``u_gate_handshake`` and 5 for
+``u_gate_mbist``, from 315 and 339 ps to about 440 ps on placement
+estimates). The chains switch only while their gate is open, which is
+never in idle.
+
+The root gates keep their late clock, because their enables come from
+the ports (``act_valid``, ``coef_valid``) with budgets from the mean
+arrival. The free-running buffers are then taken down to the smallest
+size that drives their own load, those that lead to the root gates
+included. Only the trunk that feeds both the root gates and the
+partitions keeps the builder's size, because a slower edge at the
+partition pins delays every partition output, and with it resized the
+scan outputs missed their flow budget by 10 ps.
 
 The cells of the final ``clk`` tree are counted by branch below, with the
-power of each workload (run power-top-5, ``make clock-tree-top``).
+power of each workload (run release-3, ``make clock-tree-top``).
 
 ======================================  =====  ==========  ============  ==========
 Branch                                  Cells  Full (uW)   Quarter (uW)  Idle (uW)
 ======================================  =====  ==========  ============  ==========
-Trunk buffer                            1      27.0        27.0          27.0
-Free-running, to the partition pins     4      25.6        25.6          25.6
-Free-running, to the root gates         5      43.2        43.2          43.2
-Free-running, to ungated sinks          2      28.0        28.0          28.0
-Clock gates on the free-running clock   6      8.8         7.0           4.2
-Behind ``u_root_act``                   65     212.3       86.7          0.2
-Behind ``u_root_coef``                  89     19.6        0.3           0.3
-Behind ``u_root_scale``                 31     0.3         0.3           0.1
-Behind ``u_root_rob``                   142    35.0        9.8           0.6
-Behind ``u_gate_mbist``                 6      0.0         0.0           0.0
-Behind ``u_gate_handshake``             1      0.0         0.0           0.0
-Clock gates behind a gate               64     26.3        13.9          0.4
+Trunk buffer                            1      26.8        26.8          26.8
+Free-running, to the partition pins     4      32.7        32.7          32.7
+Free-running, to the root gates         5      34.9        34.9          34.9
+Free-running, to ungated sinks          2      25.0        25.0          25.0
+Clock gates on the free-running clock   6      9.8         7.9           5.0
+Behind ``u_root_act``                   63     218.5       88.6          0.2
+Behind ``u_root_coef``                  76     18.9        0.3           0.3
+Behind ``u_root_scale``                 36     0.4         0.4           0.2
+Behind ``u_root_rob``                   119    36.7        10.2          0.5
+Behind ``u_gate_mbist``                 11     0.0         0.0           0.0
+Behind ``u_gate_handshake``             8      0.0         0.0           0.0
+Clock gates behind a gate               64     27.2        14.1          0.4
 ======================================  =====  ==========  ============  ==========
 
-The free-running part of the tree (the first five rows) takes 128 uW
-in idle, 99% of the tree's idle power.
+The free-running part of the tree (the first five rows) takes 124 uW in
+idle, 99% of the tree's idle power. Sized by their own load, the buffers
+to the root gates take 34.9 uW, where they took 43.2 uW at the builder's
+size in release-2 (run power-top-5). The chains behind ``u_gate_mbist``
+and ``u_gate_handshake`` draw nothing in any of the three workloads.
 
 After the tree the constraints are read again with propagated clocks, so
 that the port budgets count from the mean clock arrival, and setup and
 hold are repaired in both modes at SS and FF with margins of 10 ps and
 5 ps.
 
-9. Routing and GDS
-==================
+9. Spare Cells
+==============
+
+Both levels carry spare cells for a later change in metal only. They stand
+in islands of 13 cells each, all LVT, with a tie-high and a tie-low cell of
+their own. The mix of one island is given below.
+
+============ ======================== ===== =====================
+Kind         Cell                     Count Inputs tied to
+============ ======================== ===== =====================
+Inverter     ``INVx2_ASAP7_75t_L``    2     low
+Buffer       ``BUFx2_ASAP7_75t_L``    1     low
+NAND2        ``NAND2x1_ASAP7_75t_L``  2     high
+NOR2         ``NOR2x1_ASAP7_75t_L``   2     low
+AOI22        ``AOI22x1_ASAP7_75t_L``  1     high
+OAI22        ``OAI22x1_ASAP7_75t_L``  1     low
+XOR2         ``XOR2x1_ASAP7_75t_L``   1     low
+Flop         ``DFFHQNx1_ASAP7_75t_L`` 2     low, clock included
+Clock gate   ``ICGx1_ASAP7_75t_L``    1     low, clock included
+============ ======================== ===== =====================
+
+The islands are created by ``flow/common/spares.tcl`` right after global
+placement, once the scan chains are stitched, so that no spare joins a
+chain. The hook clusters the placed logic cells by k-means (started from
+cells spread evenly through the list sorted by position, so that a run
+repeats exactly) and puts one island at the centre of each cluster. Each
+island therefore lies among the logic that it serves, in the lanes and the
+quantizer of the partition or in the spine of the top, and never in a
+corner. Every input is tied through the island's tie cells (nets
+``spare_iNN_one`` and ``spare_iNN_zero``) and every output is left open.
+The gates, the tie cells and the tie nets are marked dont_touch, so that no
+repair resizes, buffers or removes them. The flops are not, because the
+tree builder stops on a flop that it may not touch. Their clock pins are
+tied, so the tree builder never sees them. Legalization keeps two sites
+free on either side of each spare cell, and no decap cell is placed within
+1 um of one, so that a change can reach the pins with short wires.
+
+The islands of each level are listed below, from the hook's own report
+in run release-3.
+
+============== ======= ============= ============== ================ ===============
+Level          Islands Spare cells   Share of cells Mean spacing of  Farthest logic
+                       (and ties)                   islands (um)     cell (um)
+============== ======= ============= ============== ================ ===============
+``rqp_part``   19      247 (38)      1.0%           17.9             25.5
+``rqp_top``    11      143 (22)      1.0%           30.5             96.2
+============== ======= ============= ============== ================ ===============
+
+The share counts the spares against the level's placed cells at sign-off
+(run release-3), given below with and without the spares and their tie
+cells.
+
+============== =================== ====================== ==========================
+Level          Placed cells        Without spares and     Clock-gated flops, spare
+                                   ties                   flops as ungated (without)
+============== =================== ====================== ==========================
+``rqp_part``   25,041              24,756                 98.0% (98.8%)
+``rqp_top``    14,179              14,014                 97.2% (98.1%)
+============== =================== ====================== ==========================
+
+The farthest cells of the top are the port buffers at the two mouths of
+the channel, and every island of the top lies in the spine or the
+channel. The spares add 36.8 um2 to the partition, which moves its placed
+utilization from 52.3% to 52.9% of the area free of macros and halos. The hand-off set lists every spare with its
+cell, location and tie nets, and ``scripts/spare_cells.py`` fails on a spare
+with an input that no tie cell drives (``doc/handoff.rst``).
+
+10. Decoupling Cells
+====================
+
+Decap cells stand in the white space beside the three regions whose
+current comes in bursts at the clock edge: the clock buffers and gates,
+the MAC lanes (partition only) and the SRAMs' pin edges. Each region gets
+as much capacitance as it switches in one cycle, C = P / (f V^2), from
+its dynamic power at full load and TT (0.7 V, 1.125 GHz). The intrinsic
+capacitance of the idle cells comes on top and is not counted. A decap cell
+is counted at 0.643 fF for each transistor pair, the input capacitance of
+``INVx1`` at TT, so ``DECAPx10`` holds 6.43 fF in 1.188 um of row.
+
+The regions and their sizes are given below. A cell is counted in the
+lanes if it lies within 3 um of a lane register, and at the SRAM pins if
+it lies within 5 um of an SRAM signal pin. The partition's shares come
+from its power run on the layout before decaps (run power-part-3), and its
+power run of release-3 gives the same figures within 2%. The top's shares
+(0.86 and 0.10 pF) were set from a power run of its layout before spares
+and decaps. The table gives the top's figures of release-3, which lie
+within 10% of them.
+
+========== ============= ================ ============ ============== ===========
+Level      Region        Dynamic power    Charge per   Switched       Decap placed
+                         (mW)             cycle (pC)   capacitance    (pF)
+                                                       (pF)
+========== ============= ================ ============ ============== ===========
+rqp_part   Clock tree    4.06             5.15         7.36           7.36
+rqp_part   MAC lanes     4.22             5.35         7.65           7.66
+rqp_part   SRAM pins     0.79             1.01         1.44           1.44
+rqp_top    Clock tree    0.43             0.55         0.79           0.86
+rqp_top    SRAM pins     0.06             0.08         0.11           0.10
+========== ============= ================ ============ ============== ===========
+
+The partition thus holds 16.5 pF in 4,169 decap cells, and the top
+0.96 pF in 215. ``flow/common/decaps.tcl`` places them before global
+routing, so that the router sees their M1 shapes. For each region it
+fills the free sites that lie nearest the region's cells first, within
+3 um, and stops at the region's share, clock first. The SRAMs' own
+switching (12.2 mW in the four SRAMs of a partition) is drawn inside the
+macros, whose views model no supply network, and is not covered.
+
+The kit gives decap cells no Liberty view, so the power runs count no
+leakage for them. It is estimated from ``INVx1`` at TT (0.5 nW for each
+transistor pair), which gives 0.78 nW for each fF of decap, or 12.8 uW
+for a partition and 0.75 uW for the top.
+
+11. Routing and GDS
+===================
 
 Signals and clocks are routed on M2 to M7, and M8 and M9 carry only the
 supply mesh. The reserved M6 bands are obstructions in the database, so
@@ -316,13 +446,13 @@ parasitics, and after detailed routing on extracted parasitics, in up to
 three rounds of repair and reroute.
 
 The final stage checks antennas, places plain filler cells in every gap
-(the kit's decap cells carry M1 obstructions that could meet routed
-wires), connects every supply pin, checks the routing once more and writes
+left (decap cells carry M1 obstructions that could meet routed wires, so
+they are placed before routing, section 10), connects every supply pin, checks the routing once more and writes
 the final database, DEF and netlists. The GDS of the top's own cells is
 then merged with the partition's GDS from its final stage. The kit ships
 no layout of ``fakeram_256x128``, which stays an empty cell in the GDS.
 
-10. Measured Results
+12. Measured Results
 ====================
 
 Runs P1 to P4 were placement runs with the abstract and timing view of the
@@ -393,7 +523,7 @@ Static drop at full load, VDD and VSS       1.13%, 1.56% (sign-off), limit
 Power at full load                          179.4 mW, partitions included
 =========================================== ==================================
 
-11. Flow
+13. Flow
 ========
 
 Both levels run through the make flow of OpenROAD-flow-scripts, one
@@ -419,7 +549,8 @@ Target               Result
 ``views-top``        ``build/rqp_top/views``: the abstract with the bands
                      open, a timing view a corner and the SPEF
 ``latency-top``      clock latency at the partition pins and port registers
-``hold-buffers-top`` hold buffers of the routed top by class
+``hold-buffers-top`` hold buffers of the routed top by class and by the clock
+                     branch of the register that launches into each
 ``image-top``        ``runs/rqp_top.png`` and ``runs/rqp_top_congestion.png``
 ==================== =========================================================
 
@@ -434,15 +565,20 @@ registers, loops), on a constraint that matches nothing, on a block that is
 not fixed, lies off the manufacturing grid or outside the die, or overlaps
 another, and on a supply pin or net that is not connected to the grid.
 
-12. Known Limits
+14. Known Limits
 ================
 
-The repairs add 1,132 hold buffers (run release-2, ``make
-hold-buffers-top``), 649 of them on port inputs, which are timed from the
-early copy of the mean arrival against the late arrival of the capture
-register, and 251 on the SRAM inputs. The layout of run release-1 had 694
-(552 on port inputs and 88 on SRAM inputs). All 1,132 take 27.3 uW at
-full load and 0.2 uW in idle (run power-top-5).
+The repairs add 789 hold buffers (run release-3, ``make
+hold-buffers-top``), 470 of them on port inputs, whose minimum delay of
+0 ps counts from the mean arrival while the capture register may see the
+clock later, and 152 on the SRAM inputs. Charged to the register that
+launches the worst hold path through each, 482 serve input ports, 132 the
+reorder buffer's write registers, 89 the free-running flops on the early
+leaves, 36 the partitions, 21 the memory test and 5 the handshake
+registers. Release-2 had 1,132. Its flow, rebuilt with the core reset
+timed from the clock pin (run tapeout-base, base), had 1,174, of which 172
+served the memory test and handshake registers before their chains
+(section 8).
 
 The partition abstract blocks M1 to M6 over the whole partition, the
 reserved M6 bands excepted. The router writes the closed layers 23 nm
