@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-2
-HANDOFF_RUN_TOP       ?= release-2
-HANDOFF_RUN_POWER     ?= release-2
-HANDOFF_RUN_POWER_TOP ?= release-2
+HANDOFF_RUN_PART      ?= release-3
+HANDOFF_RUN_TOP       ?= release-3
+HANDOFF_RUN_POWER     ?= release-3
+HANDOFF_RUN_POWER_TOP ?= release-3
 
 # ----------------------------------------------------------------------
 # Outputs and tools
@@ -99,7 +99,9 @@ $(HANDOFF_WORK):
 # ----------------------------------------------------------------------
 # Top timing model against flat timing
 # ----------------------------------------------------------------------
-check-timing-model: | $(HANDOFF_WORK)
+# The top's views are made here when they are missing, since a release
+# run of make signoff builds the layouts but not them.
+check-timing-model: views-top | $(HANDOFF_WORK)
 	python3 scripts/check_timing_model.py \
 	  --model SS=$(HANDOFF_TOP_LIB_SS) --model TT=$(HANDOFF_TOP_LIB_TT) --model FF=$(HANDOFF_TOP_LIB_FF) \
 	  --timer "$(MODEL_CHECK_TIMER)" --out $(HANDOFF_WORK)/model_check --platform $(FLOW_HOME)/platforms/asap7 \
