@@ -16,8 +16,11 @@ corners. Cell area counts standard cells and taps, without the SRAMs.
 The record of part-cts-2 is part of part-signoff-1. Runs part-signoff-5
 and after are on the make flow of OpenROAD-flow-scripts (record
 make-flow-1). The power runs power-top-2 to power-top-5 have records of
-their own. Runs release-1 and release-2 built both levels from a clean
-clone with ``make signoff`` (records release-1 and release-2).
+their own. Runs release-1 to release-3 built both levels from a clean
+clone with ``make signoff`` (records release-1 to release-3). The runs
+tapeout-base-1 to -5 brought in the spares, the decaps and the top's late
+clock branches (record tapeout-base-1); the WNS of runs 2 and 3 is the
+flow's own, against budgets tighter than the constraints'.
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -48,4 +51,12 @@ release-1       rqp_part   GDS, sign-off     +18.5     0        +10.6      0    
 release-1       rqp_top    GDS, sign-off     +11.5     0        +11.8      0         0      1,914
 release-2       rqp_part   GDS, sign-off     +18.5     0        +10.6      0         0      4,100
 release-2       rqp_top    GDS, sign-off     +8.5      0        +13.9      0         0      1,956
+tapeout-base-1  rqp_part   GDS, sign-off     +19.8     0        +12.7      0         0      4,128
+tapeout-base-2  rqp_top    GDS, flow only    -9.9      -10.0    n/a        0         0      n/a
+tapeout-base-3  rqp_top    GDS, flow only    -12.2     -17.2    n/a        0         0      n/a
+tapeout-base-4  rqp_part   GDS, sign-off     +21.9     0        +10.9      0         0      4,139
+tapeout-base-4  rqp_top    GDS, sign-off     +36.1     0        n/a        0         0      n/a
+tapeout-base-5  rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
+release-3       rqp_part   GDS, sign-off     +21.9     0        +10.9      0         0      4,139
+release-3       rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
