@@ -14,11 +14,12 @@ Obernai-RQP is handed to engine integration as two hardened levels. The top
 ``rqp_top`` is the block that the engine places, with the four partitions
 ``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
 partition is delivered as well, so that its layout and timing can be read
-inside the top. Both levels were built from a clean clone and signed off in
-the release run release-2, which also passed ``signoff run --release`` at
-both levels. ``make handoff`` gathers the set into ``build/handoff`` from
-the signed-off layouts, and the rules and every input path stand in
-``flow/handoff.mk``.
+inside the top. Both levels were built from a clean clone of commit
+``06ef251`` and signed off in the release run release-3, which also passed
+``signoff run --release`` at both levels. The figures measured on the
+layouts come from that run. ``make handoff`` gathers the set into
+``build/handoff`` from the signed-off layouts, and the rules and every
+input path stand in ``flow/handoff.mk``.
 
 Ports, formats and registers are specified in Obernai-RQP Interface, and the
 engine-side rules in Obernai-RQP Integration Notes. This document describes
@@ -59,7 +60,8 @@ File                             Content and origin
 ===============================  ============================================================
 
 ``MANIFEST.txt`` lists the SHA-256 and size of every file, the run that
-made it and the commit of the checkout. ``sdc_check.rpt`` holds the check
+made it and the commit of the checkout. The set of run release-3 holds 59
+files besides the manifest. ``sdc_check.rpt`` holds the check
 of the delivered constraints of both levels (section 4.4), and
 ``handoff.rst`` is this document.
 
@@ -153,15 +155,15 @@ mean arrivals that the sign-off runs measured are listed below, in ps.
 ============  ==========  =====  =====  =====  ==============
 Level         Clock       SS     TT     FF     Run
 ============  ==========  =====  =====  =====  ==============
-``rqp_top``   ``clk``     403    292    229    release-2
-``rqp_top``   ``pclk``    167    120    93     release-2
-``rqp_part``  ``clk``     253    184    146    release-2
+``rqp_top``   ``clk``     407    294    230    release-3
+``rqp_top``   ``pclk``    162    117    91     release-3
+``rqp_part``  ``clk``     276    201    159    release-3
 ============  ==========  =====  =====  =====  ==============
 
-The port registers of ``clk`` at the top spread by at most 13.2 ps at SS
+The port registers of ``clk`` at the top spread by at most 12.7 ps at SS
 around their mean, against a limit of 44.4 ps, and those of the partition
-by 17.7 ps (run release-2). The latency from the top's ``clk`` pin to its
-registers runs from 200 ps to 389 ps at SS in the timing model, which
+by 21.8 ps (run release-3). The latency from the top's ``clk`` pin to its
+registers runs from 179 ps to 401 ps at SS in the timing model, which
 carries it as its clock tree path. The earliest are the free-running
 registers outside the root gates (``doc/floorplan.rst``, section 8).
 
@@ -222,16 +224,16 @@ its bound is a maximum delay that ignores clock latency, which the model
 gives as a plain setup arc.
 
 The worst differences of the models of the release layout (run
-release-2) are listed below, in ps, positive where the model is the larger figure. Each of the
-1,964 arcs of every corner lies within the bounds.
+release-3) are listed below, in ps, positive where the model is the larger
+figure. Each of the 1,964 arcs of every corner lies within the bounds.
 
 ================  ======  ======  ======  ==================================
 Arc               SS      TT      FF      Port (SS)
 ================  ======  ======  ======  ==================================
-Input setup       +9.7    +7.4    +5.5    ``scan_in[16]``, pessimistic
-Input hold        +14.6   +10.5   +8.0    ``paddr[4]``, pessimistic
-Output latest     -6.9    -4.3    -2.7    ``out_data[56]``, optimistic
-Output earliest   -7.8    -5.0    -3.4    ``out_data[56]``, pessimistic
+Input setup       +7.8    +5.1    +3.4    ``scan_in[24]``, pessimistic
+Input hold        -6.5    -4.1    +2.9    ``scan_in[24]``, optimistic
+Output latest     -5.4    -3.3    +2.2    ``out_data[67]``, optimistic
+Output earliest   -6.4    -4.1    -2.7    ``out_data[101]``, pessimistic
 ================  ======  ======  ======  ==================================
 
 A unit test of the check fails it on a model 12 ps optimistic in setup, 12
@@ -316,7 +318,9 @@ the FF mean, and a port path's hold slack moves with the early arrival and
 the common clock path of that pin. A session that fails, a message while an SDC is read, a clock that
 stays ideal, a reference pin that is no register clock pin, a loaded net
 without parasitics and a missing figure also fail the check. Its report is
-``sdc_check.rpt`` at the root of the set.
+``sdc_check.rpt`` at the root of the set. In run release-3 the top's
+figures equalled those of sign-off, and the partition's differed by at most
+0.34 ps, in its hold at FF.
 
 5. Scan
 =======
@@ -338,16 +342,17 @@ Chains     Flops   Lockups   Clocks in shift order                   Inverted
 
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
-``scan_out``. The chains hold 22,136 scan flops, and no flop is without
-scan (run release-2, traced by ``make handoff``).
+``scan_out``. The chains hold 22,136 scan flops, and the only flops
+without scan are the 174 spare flops of the block (section 8). The chains
+were traced by ``make handoff`` in run release-3.
 
 Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
 gate and holds every SRAM enable low. The longest chain needs 618 shift
 cycles to load. The shift simulation of the project's own checks passed
-through all 40 chains of the final netlists. The partition alone has chains
-0 to 7 of the first row, with its ports ``scan_in[7:0]`` and
-``scan_out[7:0]``.
+through all 40 chains of the final netlists (run release-3). The partition
+alone has chains 0 to 7 of the first row, with its ports ``scan_in[7:0]``
+and ``scan_out[7:0]``.
 
 6. Power
 ========
@@ -363,15 +368,15 @@ whole block being the top's own cells and four partitions.
 ============  =========  ===========  ===========
 Workload      Partition  Top's own    Whole block
 ============  =========  ===========  ===========
-Full load     10.259     1.489        42.525
-Quarter rate  3.189      0.535        13.292
-Idle          0.558      0.182        2.413
+Full load     10.310     1.500        42.742
+Quarter rate  3.185      0.532        13.274
+Idle          0.547      0.175        2.364
 ============  =========  ===========  ===========
 
-All figures come from run release-2. The whole block's idle and
-quarter-rate power are 5.7% and 31.3% of full load, and the top's own
-cells alone give 12.2% and 35.9%. The totals with the macros
-are 40.96 mW for the partition and 175.33 mW for the top at full load, and
+All figures come from run release-3. The whole block's idle and
+quarter-rate power are 5.5% and 31.1% of full load, and the top's own
+cells alone give 11.7% and 35.4%. The totals with the macros
+are 41.01 mW for the partition and 175.55 mW for the top at full load, and
 rest on the SRAM's Liberty and the 4.5 mW counted for each SRAM in every
 workload.
 
@@ -384,12 +389,12 @@ SRAM at 4.5 mW. The figures are listed below.
 ============  =========  =========  ======  ==============
 Level         VDD        VSS        Limit   Run
 ============  =========  =========  ======  ==============
-``rqp_top``   1.120%     1.124%     1.8%    release-2
-``rqp_part``  0.235%     0.217%     0.6%    release-2
+``rqp_top``   1.121%     1.126%     1.8%    release-3
+``rqp_part``  0.201%     0.274%     0.6%    release-3
 ============  =========  =========  ======  ==============
 
 The drops of the two levels add, so the whole block's worst drop at full
-load is at most 1.36% of the 2.4% that the specification allows.
+load is at most 1.40% of the 2.4% that the specification allows.
 
 7. Memory Test
 ==============
@@ -464,6 +469,19 @@ and clock gates are unclocked in timing. The spare flops are not scan flops
 and lie on no chain, so the scan description and the shift simulation
 count them apart, and the clock-gate coverage counts them as ungated flops.
 
+Every island holds 13 spares, two each of ``inv``, ``nand2``, ``nor2`` and
+``dff`` and one each of ``buf``, ``aoi22``, ``oai22``, ``xor2`` and ``icg``.
+The islands in the final layout of each level are counted below, as the
+spare-cell check of run release-3 found them. The top's figures leave out
+the cells inside its partitions.
+
+============  ========  ======  =========
+Level         Islands   Spares  Tie cells
+============  ========  ======  =========
+``rqp_part``  19        247     38
+``rqp_top``   11        143     22
+============  ========  ======  =========
+
 8.2 Spare-Cell List
 -------------------
 
@@ -504,7 +522,13 @@ target fails, and no set is written, in each of the cases below.
 * A tie cell of an island drives a net other than its own.
 
 An input tied by the tie cell of another island is accepted and named in
-the report.
+the report. In run release-3 the check ended with the lines below for the
+partition and the top.
+
+.. code-block:: text
+
+   spare cell check: 247 spares in 19 islands, 532 inputs, 0 without a tie, 0 outputs in use, 0 faults, list build/handoff_work/rqp_part_spares.csv pass
+   spare cell check: 143 spares in 11 islands, 308 inputs, 0 without a tie, 0 outputs in use, 0 faults, list build/handoff_work/rqp_top_spares.csv pass
 
 9. Estimates and Limitations
 ============================
@@ -514,21 +538,22 @@ measured it.
 
 * The SRAM ``fakeram_256x128`` has a typical timing view only, derated by
   10% at every corner, so every path through an SRAM and every power
-  figure with the SRAMs is an estimate (release-2).
+  figure with the SRAMs is an estimate (release-3).
 * The kit has no layout of the SRAM. It is an empty cell in the GDS, and
-  DRC and LVS take it as a black box with its LEF pins (release-2).
-* DRC ran on one draw of 137 of the top's 682 windows and of 36 of the
-  partition's 143 (release-2). Release-1 and its two further draws passed
-  on other windows of the earlier top layout and of the same partition
-  layout.
+  DRC and LVS take it as a black box with its LEF pins (release-3).
+* DRC ran at each level on the windows of the sign-off run and on three
+  further draws with the seeds 1 to 3. Every draw covered 36 of the
+  partition's 143 windows and 137 of the top's 682, and every draw passed
+  (release-3).
 * The kit has no LVS deck. The metal and vias of the GDS were traced to the
   cells' pins, no device was extracted, and the top traced the partitions
-  to their pins without looking inside (release-2).
-* The shift mode of the top was not searched for crossings (release-2).
+  to their pins without looking inside (release-3).
+* The shift mode of the top was not searched for crossings (release-3).
 * The drop is analysed at full load only. The power runs of the quarter-rate
-  and idle workloads measure power without a drop analysis (release-2).
+  and idle workloads measure power without a drop analysis (release-3).
 * Glitch power is not counted, because the activity comes from a
-  simulation without cell delays (release-2).
-* Hold in flat timing is +7.8 ps at FF, and the top's own setup +8.5 ps
-  on the ``rst_n`` port path, so the margin for a change of the engine's
-  clock arrival is small (release-2).
+  simulation without cell delays (release-3).
+* Hold in flat timing is +10.5 ps at FF, so the hold margin is small. The
+  top's worst setup is +31.9 ps at SS, on the path from
+  ``u_rob.quant_ready[3]`` to the partition input ``u_part3/quant_ready``,
+  and the ``rst_n`` port path has +348.8 ps (release-3).

@@ -1,25 +1,160 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.1 and 1.0 of Obernai-RQP
+.. Releases 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 1.1
+1. Release 1.2
 ==============
 
 1.1 Release
 -----------
 
-Release 1.1 is tagged ``v1.1``. Its layouts were built from a clean clone of
-commit ``751fa24`` by ``make signoff SIGNOFF_FLAGS=--record THREADS=5
-TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-2), which ended with every
-own check passing. The commits between ``751fa24`` and the tag change
-documents, run records and the pictures only, and the hand-off set was made
-from the tagged commit on the layouts of run release-2. Release 1.0 stays
-buildable from its tag: ``make all`` from an empty build folder at ``v1.0``
+Release 1.2 is the base for tape-out. Its layouts were built from a clean
+clone of commit ``06ef251`` by ``make signoff SIGNOFF_FLAGS=--record
+THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-3), which ended
+with every own check passing, the bench checks with the listed miss of
+section 1.5. The commits after ``06ef251`` change documents, run records,
+the pictures and the run names of the hand-off rules only. Release 1.1
+stays buildable from commit ``62afbb7``: ``make all`` from an empty build
+folder at that commit, on the same tools and thread counts, reached GDS at
+both levels with no failed target while release-3 ran.
+
+The verdicts of both levels are listed below.
+
+============  ==================================  ==================================
+Level         Whole run with ``--record``         ``signoff run --release``
+============  ==================================  ==================================
+``rqp_part``  SIGNOFF PASS, 27 checks passed      SIGNOFF PASS, 28 checks passed
+``rqp_top``   SIGNOFF PASS, 28 checks passed      SIGNOFF PASS, 29 checks passed
+============  ==================================  ==================================
+
+The release run's clone stood outside the folder that holds the locked
+limits, so its ``lock`` check had nothing to compare and was not
+applicable. ``signoff lock`` in the working checkout of the same commit
+gave ``LOCK PASS``.
+
+1.2 Changes From 1.1
+--------------------
+
+Release 1.2 adds cells but changes no function, and the testbench is as
+locked. The changes are listed below.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+Core reset budget               ``rst_n`` takes its 400 ps input delay from the clock edge at
+(constraints)                   the pin, as its latency-free bound does; its path went from
+                                +8.5 to +348.8 ps at SS (``doc/constraints.rst``, section 4)
+Spare cells (layout)            19 islands of 13 cells in the partition and 11 at the top,
+                                about 1% of each level's cells, inputs tied, outputs open,
+                                listed in the hand-off set (``doc/floorplan.rst``, section 9)
+Decap cells (layout)            16.5 pF in a partition and 0.96 pF at the top, beside the
+                                clock tree, the MAC lanes and the SRAM pins
+                                (``doc/floorplan.rst``, section 10)
+Late branches at the top        The registers behind ``u_gate_handshake`` and
+(layout)                        ``u_gate_mbist`` are clocked through short buffer chains,
+                                and the free-running buffers to the root gates are sized by
+                                their load; hold buffers fell from 1,132 to 789
+Partition outputs (layout)      The outputs that the top uses without a register leave the
+                                partition faster (``max_valid`` 581 to 408 ps at SS)
+Bench verdicts (own checks)     Each own check that reads a bench run judges its verdict;
+                                the ``order`` run is a listed miss (section 1.5)
+==============================  ==============================================================
+
+1.3 Figures Against the Targets
+-------------------------------
+
+Each target of the requirements is compared below with the figure of run
+release-3.
+
+==========================================  ==========================  ==========================================
+Target                                      Limit                       Release 1.2
+==========================================  ==========================  ==========================================
+Timing, both modes, SS and FF               no negative slack           partition +21.9 ps setup, +10.9 ps hold;
+                                                                        top +31.9 ps and +10.5 ps; flat +21.3 ps
+                                                                        and +10.5 ps
+Throughput                                  d/2 cycles a token          4,096 cycles for d = 8,192 with 16 lanes
+Idle over full load, standard cells         at most 15%                 5.5% whole block (partition 5.3%, top's
+                                                                        own cells 11.7%)
+Quarter rate over full load                 at most 40%                 31.1% whole block (partition 30.9%, top's
+                                                                        own cells 35.4%)
+Flops behind clock gates                    at least 92%                98.0% partition, 97.2% top, spare flops
+                                                                        counted as ungated
+SRAM enabled without an access              never                       0 of 715,198 enabled cycles
+SLVT share                                  at most 35% at each level   5.2% partition, 0.9% top
+Static IR drop, per rail                    at most 3% per rail         0.274% partition, 1.126% top (shares
+                                                                        0.6% and 1.8%)
+Scale loop                                  at most 9 cycles            7 cycles
+Partition utilization                       52%                         52.9% with spares (52.3% without)
+Cells                                       about 113,000 placed        114,343 (25,041 a partition, 14,179 top),
+                                                                        1,305 of them spares and their ties
+Scan                                        full scan                   40 chains, 22,136 flops, all shift
+Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
+Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
+==========================================  ==========================  ==========================================
+
+The power runs count no leakage for the decaps. The estimate of
+``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
+0.75 uW to the top, which moves no ratio by more than 0.1 point.
+
+1.4 Hand-off Set
+----------------
+
+``make handoff`` gathers the set into ``build/handoff`` from the layouts of
+run release-3, as ``doc/handoff.rst`` describes. It was made in the same
+clone with the run names of release-3 and holds 59 files with the
+manifest. Besides the files of release 1.1 it holds the spare-cell list
+of each level (instance, cell, location and tie nets), which
+``scripts/spare_cells.py`` writes and checks. Every check of the target
+passed: the top's timing models against flat timing at all three corners
+(at worst 7.8 ps pessimistic in input setup and 6.5 ps optimistic in input
+hold, at SS), the delivered constraints of both levels in a plain OpenSTA
+session (at most 0.34 ps from sign-off), the scan chains traced through
+the final netlists (40 chains, 22,136 flops, the 174 spare flops left
+out), and every spare's inputs tied.
+
+1.5 Open Items
+--------------
+
+``signoff/pending`` holds one row of the project's own, ``bench_order``.
+The testbench's ``order`` run ends in ``BENCH FAIL`` in the project's
+simulator (893 checks, 3,482 failures) and passes in the sign-off bench
+(1,223 checks). Three steps of the run write a stream limit with a
+nonblocking assignment and read it back in the same time step, and a
+quiet window is measured from a stamp that another process updates on the
+same edge. The fix waits for the next change that opens the bench
+(``tb/README.rst``, section 7). The own checks that read the bench runs
+leave the run out and name it. Their figures are over the ten runs that
+pass, so the 752,126 enabled cycles and 173 tokens that release 1.1 gave
+included the failed run.
+
+The estimates of the release are the SRAM's typical-only timing view and
+its missing layout, DRC on a sample of windows in each draw (the whole
+run's and seeds 1 to 3, each on 36 of 143 windows of the partition and
+137 of 682 of the top, all passing), an LVS that traces metal to the
+cells' pins, the
+decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
+the top and in flat timing.
+
+2. Release 1.1
+==============
+
+2.1 Release
+-----------
+
+Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
+clone of commit ``751fa24`` by ``make signoff SIGNOFF_FLAGS=--record
+THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-2), which ended with
+every own check passing. The commits between ``751fa24`` and ``62afbb7``
+change documents, run records and the pictures only, and the hand-off set
+was made from ``62afbb7`` on the layouts of run release-2. During the
+release a package that the project does not import was fetched from the
+package registry and deleted unused. Release 1.0 stays buildable from
+commit ``ef552aa``: ``make all`` from an empty build folder at that commit
 on the same tools, followed by both whole sign-off runs, gave
 ``SIGNOFF PASS`` at both levels with the slack, drop and power figures of
 release-1, and the top's power runs gave its own ratios of 15.6% and
@@ -34,7 +169,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-1.2 Changes From 1.0
+2.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -60,7 +195,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-1.3 Figures Against the Targets
+2.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -90,7 +225,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-1.4 Hand-off Set
+2.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -107,32 +242,32 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
 the ``rst_n`` port path, and the hold slack in flat timing +7.8 ps at FF.
 In the project's simulator the testbench's ``order`` run ends in
-``BENCH FAIL`` inside its own stream source, as it did at ``v1.0``, while
-the sign-off bench passes it. The estimates of the release are the SRAM's
+``BENCH FAIL``, as it did in release 1.0, while the sign-off bench passes
+it. Release 1.2 found the cause in the bench (section 1.5). The estimates of the release are the SRAM's
 typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-2. Release 1.0
+3. Release 1.0
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
-Release 1.0 is tagged ``v1.0``. Its layouts were built from a clean clone of
-commit ``7fc02d8`` by one command, ``make signoff SIGNOFF_FLAGS=--record
+Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
+clone of commit ``7fc02d8`` by one command, ``make signoff SIGNOFF_FLAGS=--record
 THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-1, 45 min 46 s). The
-commits between ``7fc02d8`` and the tag change documents, run records,
+commits between ``7fc02d8`` and ``ef552aa`` change documents, run records,
 tests, the Makefile's handling of failed own checks, the hand-off rules and
 the post-processing of the top's abstract. None of them changes the RTL,
 the constraints, synthesis or a layout stage, and the hand-off set was made
-from the tagged commit on the layouts of run release-1.
+from ``ef552aa`` on the layouts of run release-1.
 
 The verdicts of both levels are listed below.
 
@@ -147,7 +282,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-2.2 Figures Against the Targets
+3.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -177,7 +312,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-2.3 Hand-off Set
+3.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -192,7 +327,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-2.4 Open Items
+3.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's
