@@ -106,8 +106,8 @@ The power runs count no leakage for the decaps. The estimate of
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
 run release-3, as ``doc/handoff.rst`` describes. It was made in the same
-clone with the run names of release-3 and holds 59 files with the
-manifest. Besides the files of release 1.1 it holds the spare-cell list
+clone, brought to commit ``2d110c1`` (documents and run records only), with
+the run names of release-3, and holds 59 files with the manifest. Besides the files of release 1.1 it holds the spare-cell list
 of each level (instance, cell, location and tie nets), which
 ``scripts/spare_cells.py`` writes and checks. Every check of the target
 passed: the top's timing models against flat timing at all three corners

@@ -172,9 +172,12 @@ further.
 Its first attempt stopped at the timing-model check, because ``make
 signoff`` builds the layouts but not the top's timing views, which the
 check reads. After ``make views-top`` it wrote 59 files, PASS, and the
-hand-off rules now build those views first (``4f16241``). The manifest
-notes local changes in the clone, which are the figures and pictures that
-the run itself wrote into ``runs/``. Its checks gave the results below.
+hand-off rules now build those views first (``4f16241``). Once these notes
+were written, the clone was brought to commit ``2d110c1``, which changes
+documents and run records only, and ``make handoff`` ran once more on the
+same layouts, so that the set carries the refreshed hand-off notes. It
+wrote 59 files, PASS, with the manifest naming ``2d110c1`` and no local
+change. Its checks gave the results below, equal in both attempts.
 
 ==============================  ==============================================  ========
 Check                           Result                                          Verdict
