@@ -13,7 +13,8 @@ Obernai-RQP Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R10 come
 from that review, rows S1 to S5 from a second review of the plan, and rows
-T1 to T7 from a review of the top's root clock gates. Each row gives the
+T1 to T7 from a review of the top's root clock gates, and rows U1 to U3
+from a review of the metal-only change of release 1.3 (ERROR.zero). Each row gives the
 failing case, its severity, the fix that the plan and the interface now
 carry, and the testbench run, script or layout step that covers it. No
 requirement was eased by any fix. The findings are listed in the table below.
@@ -144,6 +145,19 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | in the cycle a test starts, before             |          | registered from the start and happens in the | bench                               |
 |      | ``test_active`` rises, with the branch         |          | ``test_clear`` cycle, which is among the     |                                     |
 |      | stopped.                                       |          | root enable's terms.                         |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| U1   | A core reset alone clears the zero toggle a    | High     | The ``pclk`` side takes no change of the     | ``+test=zero`` (core reset alone    |
+|      | cycle after the ``pclk`` side sees the reset,  |          | synchronized toggle while its handshake      | after an odd number of events)      |
+|      | so with the toggle at 1 the two resets race    |          | reset is asserted (specification, section    |                                     |
+|      | and the change reads as a zero event.          |          | 7.3).                                        |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| U2   | The spare islands hold only DFFHQNx1 flops,    | High     | All five new flops have synchronous resets,  | Equivalence of the changed layout,  |
+|      | with no reset and no scan input, while every   |          | built from spare gates, and join a chain of  | the scan check on the final         |
+|      | flop of the design is a scan flop.             |          | the top through scan muxes of spare gates.   | netlist                             |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| U3   | A scale of 0 leaves the loop's register in     | Medium   | The event is taken from the scale register   | ``+test=zero`` (zero token, flushed |
+|      | more than one form: all-zero tokens and        |          | with its valid, whatever made it 0, so both  | token, nonzero tokens)              |
+|      | flushed scales.                                |          | cases set the bit and no nonzero one does.   |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
 Testbench runs are named by their plusarg (``+test=NAME``). The memory-test

@@ -337,7 +337,9 @@ are not mapped.
 ======  =========  =====  =======  ======  ==========  ===============================================
 Offset  Register   Bits   Field    Access  Reset       Description
 ======  =========  =====  =======  ======  ==========  ===============================================
-0x000   ID         31:0   id       RO      0x52515001  Block identifier
+0x000   ID         31:8   id       RO      0x525150    Block identifier
+0x000   ID         7:0    rev      RO      0x02        Metal revision: 0x01 for the base layers alone,
+                                                       0x02 from the metal-only change of release 1.3
 0x004   CAPS       7:0    lanes    RO      LANES       MAC lanes in each partition (16 or 8)
 0x004   CAPS       11:8   parts    RO      4           Partitions
 0x004   CAPS       15:12  fifo     RO      4           Depth of the scale FIFO
@@ -351,6 +353,7 @@ Offset  Register   Bits   Field    Access  Reset       Description
 0x010   STATUS     5      pass     RO      0           All 18 fail bits are 0, valid with ``done``
 0x014   ERROR      0      special  RW1C    0           An infinity or NaN was seen at the input
 0x014   ERROR      1      refused  RW1C    0           A memory-test start was refused
+0x014   ERROR      2      zero     RW1C    0           The scale loop formed a scale of 0
 0x018   BIST_CTRL  0      start    WO      0           Writing 1 requests a memory test
 0x01C   BIST_FAIL  15:0   part     RO      0           Partition ``p``, macro ``m`` at bit ``4p + m``
 0x01C   BIST_FAIL  16     rob0     RO      0           ``u_rob0`` failed
@@ -368,8 +371,16 @@ ERROR.special is set when the scale loop combines the maxima of a token that
 had an infinity or NaN input, and it reads 1 at the latest eight ``pclk``
 periods after that token's scale leaves the scale port. A token without such
 an input never sets it. ERROR.refused is set when the core refuses a
-memory-test start. Writing 1 to a bit of ERROR, with ``pstrb[0]`` set, clears
+memory-test start. ERROR.zero is set when the scale loop forms a scale of 0
+(``s = 0x0000``, section 3.5), from a token whose values are all zero or one
+whose scale was flushed, and it reads 1 at the latest eight ``pclk`` periods
+after that token's scale leaves the scale port. A token with a nonzero scale
+never sets it. Writing 1 to a bit of ERROR, with ``pstrb[0]`` set, clears
 it. An event in the same cycle as its clear sets the bit.
+
+ID reads 0x52515002. Its bits 7:0 count the metal revision: 0x01 for the
+base layers of release 1.2 and 0x02 from the metal-only change that added
+ERROR.zero. A later change in metal alone counts them up.
 
 5.3 Configuration Transfer
 --------------------------
@@ -450,8 +461,8 @@ Core state          All cleared (sets, tokens in flight, scale    Kept, and the 
                     result)
 Core configuration  ``enable = 0`` and ``d = 4096`` until the     Receives the register reset values, taken
                     pair is resent                                as in section 5.3
-Registers           Kept                                          CTRL, HIDDEN and ERROR take their reset
-                                                                  values
+Registers           Kept. The reset itself sets no ERROR.zero     CTRL, HIDDEN and ERROR (all three bits)
+                    event                                         take their reset values
 Transfers           Both sides return to idle, pair resent        Both sides return to idle, pair resent
 STATUS.applied      0 until the resent pair is taken              0 until the resent pair is taken
 Streams             ``act_ready``, ``coef_ready``,                Admission stops at the next token boundary

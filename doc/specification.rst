@@ -358,6 +358,15 @@ so each crossing path is bounded by a maximum delay of one ``clk`` period and
 is not checked for hold. The core takes new configuration values only at a
 token boundary, as given in Obernai-RQP Interface, section 5.3.
 
+Each event crosses as a toggle. The core side flips a flop of its own on each
+event (``special_toggle`` for an infinity or NaN input, ``zero_toggle`` for a
+scale of 0), the flop feeds an ``rqp_sync`` in ``pclk``, and a flop behind
+the synchronizer keeps its last output, so that a change between the two sets
+the ERROR bit. Both sides reset with the handshake resets of section 7.4.
+The ``pclk`` side of ``zero_toggle`` also ignores a change while its
+handshake reset is asserted, so that a core reset alone, which clears the
+toggle, sets no ERROR.zero.
+
 7.4 Resets
 ----------
 
@@ -732,5 +741,10 @@ register handshakes     free-running clock, and 20 of them (the                 
 (``u_gate_handshake``,  configuration copies and the core side of the           the free-running leaves
 section 9.1)            handshakes) load only while a request or acknowledge
                         is up, in a reset or on a special-input event.
+ERROR.zero and metal    Functional change of release 1.3, made in metal alone   Five flops and their logic
+revision 0x02 in ID     on the spare cells of release 1.2 (Obernai-RQP          on the top's spare cells;
+(Interface, section     Interface, sections 5.2 and 7.2): software sees a       base layers, partitions
+5.2; crossing in        token whose scale is 0, and ID tells the metal          and every other register
+section 7.3)            revision                                                unchanged
 ======================  ======================================================  ===========================
 
