@@ -6,13 +6,14 @@ BUILD := build
 
 .PHONY: all ci test vectors bench signoff signoff-part signoff-top signoff-checks early-part early-top handoff
 
-all: final-part views-part final-top
+all: final-part views-part eco-top
 
 # ------------------------------------------------------------------
 # Partition flow, top flow, tools
 # ------------------------------------------------------------------
 include flow/flow.mk
 include flow/top.mk
+include flow/eco.mk
 include tools/tools.mk
 include flow/checks.mk
 include flow/handoff.mk
@@ -35,8 +36,8 @@ bench:
 # Both levels from a clean checkout to GDS, each level's whole sign-off
 # run, then the project's own checks on the final layouts.
 FINAL_CHECK_VARS = PART_NETLIST=$(BUILD)/rqp_part/final/rqp_part.v PART_LAYOUT=$(BUILD)/rqp_part/final/rqp_part.def \
-                   TOP_NETLIST=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v \
-                   TOP_LAYOUT=$(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final_bands.def
+                   TOP_NETLIST=$(BUILD)/rqp_top/results/asap7/rqp_top/eco/6_final.v \
+                   TOP_LAYOUT=$(BUILD)/rqp_top/results/asap7/rqp_top/eco/6_final_bands.def
 
 # A release run adds --record, so that each level's figures reach
 # runs/signoff.csv, and pins the cores of each whole run.
@@ -46,14 +47,14 @@ SIGNOFF_CORES ?= 8
 signoff-part: final-part views-part
 	signoff run signoff/rqp_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-signoff-top: signoff-part final-top
+signoff-top: signoff-part eco-top
 	signoff run signoff/rqp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
 # Every own check runs even when one fails, so that a release run shows
 # all of them; the target still fails on any.
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
-	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/results/asap7/rqp_top/base/6_final.v
+	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/results/asap7/rqp_top/eco/6_final.v
 	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 

@@ -133,7 +133,7 @@ power-part power-top: power-%: | $(CHECKS_DIR)
 # Memory test on the final netlists
 # ----------------------------------------------------------------------
 FINAL_PART_NETLIST ?= build/rqp_part/final/rqp_part.v
-FINAL_TOP_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+FINAL_TOP_NETLIST  ?= $(TOP_FINAL)/6_final.v
 
 .PHONY: check-mbist-part check-mbist-top
 

@@ -9,7 +9,7 @@ SHELL                 := /bin/bash
 
 # Layouts, netlists and parasitics of the final stage
 HANDOFF_PART_RESULTS  ?= build/rqp_part/results/asap7/rqp_part/base
-HANDOFF_TOP_RESULTS   ?= build/rqp_top/results/asap7/rqp_top/base
+HANDOFF_TOP_RESULTS   ?= build/rqp_top/results/asap7/rqp_top/eco
 HANDOFF_PART_GDS      ?= $(HANDOFF_PART_RESULTS)/6_final.gds
 HANDOFF_PART_NETLIST  ?= $(HANDOFF_PART_RESULTS)/6_final.v
 HANDOFF_PART_SPEF     ?= $(HANDOFF_PART_RESULTS)/6_final.spef

@@ -11,6 +11,9 @@ TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 TOP_THREADS   ?= 4
 
 TOP_RESULTS   := $(TOP_DIR)/results/asap7/rqp_top/base
+# The released layout: the base of release 1.2 with the metal-only change
+# of release 1.3 (flow/eco.mk). TOP_RESULTS holds the new RTL's synthesis.
+TOP_FINAL     := $(TOP_DIR)/results/asap7/rqp_top/eco
 TOP_LOGS      := $(TOP_DIR)/logs/asap7/rqp_top/base
 TOP_REPORTS   := $(TOP_DIR)/reports/asap7/rqp_top/base
 TOP_VIEWS     := $(TOP_DIR)/views
@@ -95,11 +98,11 @@ $(TOP_RESULTS)/1_2_yosys.v: $(TOP_RTL) $(TOP_SDC) tools/synth_top.tcl $(wildcard
 # M6 bands are opened again from the routed DEF that keeps them.
 abstract-top: $(TOP_VIEWS)/rqp_top.lef
 
-$(TOP_VIEWS)/rqp_top.lef: $(TOP_RESULTS)/6_final.odb $(TOP_FLOW)/abstract_top.tcl $(TOP_FLOW)/abstract_bands.py
+$(TOP_VIEWS)/rqp_top.lef: $(TOP_FINAL)/6_final.odb $(TOP_FLOW)/abstract_top.tcl $(TOP_FLOW)/abstract_bands.py
 	@mkdir -p $(@D)
 	FINAL_DB=$< VIEW_LEF=$(@D)/rqp_top_closed.lef \
 	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/abstract_top.tcl 2>&1 | tee $(@D)/abstract.log; test $${PIPESTATUS[0]} -eq 0
-	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_RESULTS)/6_final_bands.def \
+	python3 $(TOP_FLOW)/abstract_bands.py --def $(TOP_FINAL)/6_final_bands.def \
 	  --lef $(@D)/rqp_top_closed.lef --out $@ | tee $(@D)/bands.rpt; test $${PIPESTATUS[0]} -eq 0
 	python3 scripts/check_abstract_outline.py $@ | tee $(@D)/outline.rpt; test $${PIPESTATUS[0]} -eq 0
 
@@ -113,12 +116,12 @@ $(TOP_VIEWS)/rqp_top.sdc: $(TOP_SDC)
 	@mkdir -p $(@D)
 	grep -v set_driving_cell $< > $@
 
-$(TOP_VIEWS)/rqp_top_%.lib: $(TOP_RESULTS)/6_final.odb $(TOP_VIEWS)/rqp_top.sdc $(TOP_FLOW)/views.tcl
-	VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(TOP_RESULTS)/6_final.spef VIEW_SDC=$(TOP_VIEWS)/rqp_top.sdc \
+$(TOP_VIEWS)/rqp_top_%.lib: $(TOP_FINAL)/6_final.odb $(TOP_VIEWS)/rqp_top.sdc $(TOP_FLOW)/views.tcl
+	VIEW_CORNER=$* VIEW_DB=$< VIEW_SPEF=$(TOP_FINAL)/6_final.spef VIEW_SDC=$(TOP_VIEWS)/rqp_top.sdc \
 	  VIEW_LIB=$@ PART_VIEWS=$(PART_VIEWS) \
 	  $(TOP_ROUTER_RUN) $(TOP_FLOW)/views.tcl 2>&1 | tee $(TOP_VIEWS)/lib_$*.log; test $${PIPESTATUS[0]} -eq 0
 
-$(TOP_VIEWS)/rqp_top.spef: $(TOP_RESULTS)/6_final.spef
+$(TOP_VIEWS)/rqp_top.spef: $(TOP_FINAL)/6_final.spef
 	@mkdir -p $(@D)
 	cp $< $@
 
@@ -129,11 +132,11 @@ $(TOP_VIEWS)/rqp_top.spef: $(TOP_RESULTS)/6_final.spef
 # route, drawn by the open tool from DEF.
 image-top: runs/rqp_top.png runs/rqp_top_congestion.png
 
-runs/rqp_top.png: $(TOP_RESULTS)/6_final.def $(TOP_FLOW)/image.tcl
+runs/rqp_top.png: $(TOP_FINAL)/6_final.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_KIND=layout PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
 
-runs/rqp_top_congestion.png: $(TOP_RESULTS)/5_1_grt.def $(TOP_FLOW)/image.tcl
+runs/rqp_top_congestion.png: $(BASE_TOP)/5_1_grt.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=560 IMAGE_KIND=congestion PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image_congestion.log; test $${PIPESTATUS[0]} -eq 0
 
@@ -142,8 +145,8 @@ runs/rqp_top_congestion.png: $(TOP_RESULTS)/5_1_grt.def $(TOP_FLOW)/image.tcl
 # ----------------------------------------------------------------------
 # LATENCY_DB and LATENCY_SPEF may name another routed layout, such as
 # an earlier one, to compare with.
-LATENCY_DB    ?= $(TOP_RESULTS)/6_final.odb
-LATENCY_SPEF  ?= $(TOP_RESULTS)/6_final.spef
+LATENCY_DB    ?= $(TOP_FINAL)/6_final.odb
+LATENCY_SPEF  ?= $(TOP_FINAL)/6_final.spef
 LATENCY_OUT   ?= $(TOP_REPORTS)/latency.rpt
 
 latency-top:
@@ -153,7 +156,7 @@ latency-top:
 
 # Cells of the clk tree by branch, with their power in the three
 # workloads of the power runs
-TREE_DB       ?= $(TOP_RESULTS)/6_final.odb
+TREE_DB       ?= $(TOP_FINAL)/6_final.odb
 TREE_POWER    ?= build/power
 TREE_OUT      ?= $(TOP_REPORTS)/clock_tree.rpt
 
@@ -163,10 +166,10 @@ clock-tree-top:
 	  $(foreach run,workload quarter idle,--power $(run)=$(TREE_POWER)/top_$(run)/power/instances.tsv) \
 	  | tee $(TREE_OUT); test $${PIPESTATUS[0]} -eq 0
 
-HOLD_NETLIST  ?= $(TOP_RESULTS)/6_final.v
+HOLD_NETLIST  ?= $(TOP_FINAL)/6_final.v
 
-HOLD_DB       ?= $(TOP_RESULTS)/6_final.odb
-HOLD_SPEF     ?= $(TOP_RESULTS)/6_final.spef
+HOLD_DB       ?= $(TOP_FINAL)/6_final.odb
+HOLD_SPEF     ?= $(TOP_FINAL)/6_final.spef
 HOLD_OUT      ?= $(TOP_REPORTS)/hold_buffers.rpt
 
 hold-buffers-top:

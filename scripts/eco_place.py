@@ -1,0 +1,415 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# eco_place.py  Assigns a mapped patch to spare cells
+# ----------------------------------------------------------------------
+"""Puts every gate and register of a patch on a spare of its kind.
+
+The patch comes from eco_cones.py (its JSON) and from its mapping onto
+the spare library. Gates are drawn towards the base cells that they
+connect, then each takes the nearest free spare of its kind, and pairs
+of one kind swap while that shortens the patch's wires. New registers
+join a scan chain between two flops of their clock, take the clock
+leaf of the nearest flop of that clock without a gate, and the scan
+enable of the nearest scan flop. The result is an odb script that
+reconnects the spares, and a report.
+"""
+
+import argparse
+import json
+import math
+import os
+import re
+import sys
+from collections import defaultdict
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import eco_cones  # noqa: E402
+import netlist as nl  # noqa: E402
+
+KINDS = {
+    "INVx2_ASAP7_75t_L": "inv", "BUFx2_ASAP7_75t_L": "buf", "NAND2x1_ASAP7_75t_L": "nand2",
+    "NOR2x1_ASAP7_75t_L": "nor2", "AOI22x1_ASAP7_75t_L": "aoi22", "OAI22x1_ASAP7_75t_L": "oai22",
+    "XOR2x1_ASAP7_75t_L": "xor2", "DFFHQNx1_ASAP7_75t_L": "dff", "ICGx1_ASAP7_75t_L": "icg",
+}
+
+# ----------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------
+
+
+def read_def(path):
+    """Component places (um) and the DEF's unit."""
+    with open(path) as handle:
+        text = handle.read()
+    unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    section = text[text.index("\nCOMPONENTS"):text.index("END COMPONENTS")]
+    places = {}
+    for match in re.finditer(r"-\s+(\S+)\s+(\S+)\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section):
+        places[match.group(1)] = (match.group(2), int(match.group(3)) / unit, int(match.group(4)) / unit)
+    pins = {}
+    if "\nPINS" in text:
+        section = text[text.index("\nPINS"):text.index("END PINS")]
+        for match in re.finditer(r"-\s+(\S+)\s+\+\s+NET\s+(\S+).*?PLACED\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)", section, flags=re.S):
+            pins[match.group(2)] = (int(match.group(3)) / unit, int(match.group(4)) / unit)
+    return places, pins
+
+
+def distance(a, b):
+    return abs(a[0] - b[0]) + abs(a[1] - b[1])
+
+
+# ----------------------------------------------------------------------
+# Assignment
+# ----------------------------------------------------------------------
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--patch", required=True, help="JSON of eco_cones.py")
+    parser.add_argument("--mapped", required=True, help="the cones mapped onto the spare library")
+    parser.add_argument("--base", required=True, help="routed base netlist")
+    parser.add_argument("--def", dest="def_file", required=True, help="routed base DEF")
+    parser.add_argument("--lib", action="append", default=[])
+    parser.add_argument("--cache")
+    parser.add_argument("--tcl", required=True, help="odb script that makes the change")
+    parser.add_argument("--report", required=True)
+    parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--reach", type=float, default=60.0,
+                        help="net length in um beyond which a weak driver misses the slew limit")
+    args = parser.parse_args()
+
+    with open(args.patch) as handle:
+        patch = json.load(handle)
+    cells = eco_cones.library(args.lib, args.cache)
+    base = nl.Circuit(nl.Netlist(args.base), cells)
+    mapped = nl.Netlist(args.mapped, top="eco_cones")
+    places, pins = read_def(args.def_file)
+
+    def where(instance):
+        entry = places.get(instance)
+        return None if entry is None else (entry[1], entry[2])
+
+    def net_place(net):
+        driver = base.driver.get(net)
+        if driver is not None and where(driver[0]):
+            return where(driver[0])
+        if net in pins:
+            return pins[net]
+        loads = [where(load[0]) for load in base.loads.get(net, []) if where(load[0])]
+        if loads:
+            return (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
+        return None
+
+    # Spare slots by kind
+    slots = defaultdict(list)
+    for name, (cell, x, y) in places.items():
+        if name.startswith("spare_") and cell in KINDS and "_tie" not in name:
+            slots[KINDS[cell]].append((name, (x, y)))
+
+    # Objects: mapped gates and new registers
+    objects = {}
+    for name, (cell, pin_map) in mapped.instances.items():
+        if cell not in KINDS:
+            sys.exit(f"eco_place: mapped cell {cell} has no spare kind")
+        objects[f"g:{name}"] = {"kind": KINDS[cell], "cell": cell, "pins": {pin: bits[0] for pin, bits in pin_map.items()}}
+    registers = patch["new_registers"]
+    for register in registers:
+        port = "r_" + eco_cones.identifier(register)[2:]
+        sink = f"{register}/D"
+        objects[f"r:{register}"] = {"kind": "dff", "cell": "DFFHQNx1_ASAP7_75t_L",
+                                    "pins": {"D": "o_" + eco_cones.identifier(sink)[2:], "QN": port}}
+    for register in registers:
+        objects[f"r:{register}"]["domain"] = patch["register_clocks"][register]
+
+    # Fixed points of the patch's nets
+    inputs = patch["rtl_inputs"]
+    fixed = defaultdict(list)
+    chosen = {}
+    for port, source in inputs.items():
+        if "base_net" in source:
+            same = [candidate for candidate, inverted in source["candidates"] if not inverted]
+            chosen[port] = same or [source["base_net"]]
+    for sink in set(patch["outputs"]) | set(patch["rectified"]):
+        instance = sink.split("/")[0]
+        if instance in registers:
+            continue
+        port = "o_" + eco_cones.identifier(sink)[2:]
+        if where(instance):
+            fixed[port].append(where(instance))
+    nets = defaultdict(list)
+    for key, item in objects.items():
+        for pin, net in item["pins"].items():
+            nets[net].append(key)
+
+    # Force-directed start
+    points = [point for values in fixed.values() for point in values]
+    for port, candidates in chosen.items():
+        place = net_place(candidates[0])
+        if place:
+            points.append(place)
+    centre = (sum(p[0] for p in points) / len(points), sum(p[1] for p in points) / len(points))
+    position = {key: centre for key in objects}
+
+    def anchors(net, exclude=None):
+        result = list(fixed.get(net, []))
+        if net in chosen:
+            users = [position[key] for key in nets[net] if key != exclude] or [centre]
+            middle = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
+            best = min((net_place(candidate) for candidate in chosen[net] if net_place(candidate)),
+                       key=lambda place: distance(place, middle), default=None)
+            if best:
+                result.append(best)
+        return result
+
+    for _ in range(60):
+        for key, item in objects.items():
+            targets = []
+            for net in item["pins"].values():
+                targets += anchors(net, key)
+                targets += [position[other] for other in nets[net] if other != key]
+            if targets:
+                position[key] = (sum(p[0] for p in targets) / len(targets), sum(p[1] for p in targets) / len(targets))
+
+    # Nearest free spare, scarce kinds first
+    demand = defaultdict(int)
+    for item in objects.values():
+        demand[item["kind"]] += 1
+    for kind, count in demand.items():
+        if count > len(slots[kind]):
+            sys.exit(f"eco_place: the patch needs {count} {kind} spares and the islands hold {len(slots[kind])}")
+    assigned, used = {}, set()
+    for key in sorted(objects, key=lambda key: (len(slots[objects[key]["kind"]]) - demand[objects[key]["kind"]], key)):
+        kind = objects[key]["kind"]
+        free = [slot for slot in slots[kind] if slot[0] not in used]
+        slot = min(free, key=lambda slot: distance(slot[1], position[key]))
+        assigned[key] = slot
+        used.add(slot[0])
+
+    pin_cache = {}
+
+    def base_pins(net):
+        """Places of a base net's driver and loads."""
+        if net not in pin_cache:
+            points = []
+            driver = base.driver.get(net)
+            if driver is not None and where(driver[0]):
+                points.append(where(driver[0]))
+            points += [where(load[0]) for load in base.loads.get(net, []) if where(load[0])]
+            if net in pins:
+                points.append(pins[net])
+            pin_cache[net] = points
+        return pin_cache[net]
+
+    def net_points(net):
+        points = [assigned[key][1] for key in nets[net]]
+        points += fixed.get(net, [])
+        if net in chosen:
+            middle = points[0] if points else centre
+            best = min((candidate for candidate in chosen[net] if net_place(candidate)),
+                       key=lambda candidate: distance(net_place(candidate), middle), default=None)
+            if best:
+                points += base_pins(best)
+        return points
+
+    def net_length(net):
+        points = net_points(net)
+        if len(points) < 2:
+            return 0.0
+        xs, ys = [p[0] for p in points], [p[1] for p in points]
+        return max(xs) - min(xs) + max(ys) - min(ys)
+
+    # Weak drivers (the base's x1 cells and the spares) hold the slew
+    # limit only on short nets, so length beyond REACH costs five times.
+    def net_cost(net):
+        length = net_length(net)
+        return length + 4.0 * max(0.0, length - args.reach)
+
+    def cost(keys):
+        touched = {net for key in keys for net in objects[key]["pins"].values()}
+        return sum(net_cost(net) for net in touched)
+
+    improved = True
+    while improved:
+        improved = False
+        keys = sorted(objects)
+        for index, first in enumerate(keys):
+            kind = objects[first]["kind"]
+            for second in keys[index + 1:]:
+                if objects[second]["kind"] != kind:
+                    continue
+                before = cost([first, second])
+                assigned[first], assigned[second] = assigned[second], assigned[first]
+                if cost([first, second]) < before - 1e-6:
+                    improved = True
+                else:
+                    assigned[first], assigned[second] = assigned[second], assigned[first]
+            for slot in slots[kind]:
+                if slot[0] in used:
+                    continue
+                before = cost([first])
+                old = assigned[first]
+                assigned[first] = slot
+                if cost([first]) < before - 1e-6:
+                    used.discard(old[0])
+                    used.add(slot[0])
+                    improved = True
+                else:
+                    assigned[first] = old
+
+    # ------------------------------------------------------------------
+    # Clocks, scan chains and scan enable
+    # ------------------------------------------------------------------
+    flops = {}
+    for name, (cell, pin_map) in base.netlist.instances.items():
+        if cells[cell]["kind"] == "ff" and where(name) and not name.startswith("spare_"):
+            root, enables = eco_cones.clock_path(base, name)
+            flops[name] = {"root": root, "gated": bool(enables), "clock": base.pin_net(name, "CLK"),
+                           "place": where(name), "scan": "SI" in pin_map}
+
+    def chain_source(instance):
+        """The flop or latch whose output reaches this flop's scan input, and the net at SI."""
+        net = base.pin_net(instance, "SI")
+        start = net
+        for _ in range(50):
+            driver = base.driver.get(net)
+            if driver is None:
+                return None, start
+            cell, pin_map = base.netlist.instances[driver[0]]
+            info = cells[cell]
+            if info["kind"] in ("ff", "latch"):
+                return driver[0], start
+            inputs_used = [pin for pin in info["inputs"] if pin in pin_map]
+            if info["kind"] != "comb" or len(inputs_used) != 1:
+                return None, start
+            net = base.resolve(pin_map[inputs_used[0]][0])
+        return None, start
+
+    clocks, scan = {}, {}
+    groups = defaultdict(list)
+    for register in registers:
+        groups[patch["register_clocks"][register]].append(register)
+    for register in registers:
+        domain = patch["register_clocks"][register]
+        place = assigned[f"r:{register}"][1]
+        candidates = [(distance(info["place"], place), name) for name, info in flops.items()
+                      if info["root"] == domain and not info["gated"]]
+        if not candidates:
+            sys.exit(f"eco_place: no flop without a gate on {domain}")
+        clocks[register] = flops[min(candidates)[1]]["clock"]
+    # Links between two flops without a clock gate come first, since the
+    # new flops hang on such leaves and the shift path's hold follows the
+    # clock arrivals at both ends.
+    for domain, members in sorted(groups.items()):
+        best = None
+        for name, info in flops.items():
+            if not info["scan"] or info["root"] != domain:
+                continue
+            source, si_net = chain_source(name)
+            if source is None or source not in flops or flops[source]["root"] != domain:
+                continue
+            gated = info["gated"] or flops[source]["gated"]
+            order, here, length = [], flops[source]["place"], 0.0
+            remaining = list(members)
+            while remaining:
+                nearest = min(remaining, key=lambda register: distance(assigned[f"r:{register}"][1], here))
+                length += distance(assigned[f"r:{nearest}"][1], here)
+                here = assigned[f"r:{nearest}"][1]
+                order.append(nearest)
+                remaining.remove(nearest)
+            length += distance(here, info["place"])
+            if best is None or (gated, length) < best[0]:
+                best = ((gated, length), source, name, si_net, order)
+        if best is None:
+            sys.exit(f"eco_place: no chain link between two flops of {domain}")
+        (_, length), source, target, si_net, order = best
+        scan[domain] = {"from": source, "to": target, "net": si_net, "order": order, "length": round(length, 1)}
+    first_in_chain = {}
+    for domain, link in scan.items():
+        previous = link["net"]
+        for register in link["order"]:
+            first_in_chain[register] = previous
+            previous = "r_" + eco_cones.identifier(register)[2:]
+        link["tail"] = previous
+
+    scan_users = [assigned[key][1] for key in nets.get("scan_enable", [])]
+    scan_enable_net = None
+    if scan_users:
+        middle = (sum(p[0] for p in scan_users) / len(scan_users), sum(p[1] for p in scan_users) / len(scan_users))
+        nearest = min((distance(info["place"], middle), name) for name, info in flops.items() if info["scan"])
+        scan_enable_net = base.pin_net(nearest[1], "SE")
+
+    # ------------------------------------------------------------------
+    # Net names in the database
+    # ------------------------------------------------------------------
+    def database_net(net):
+        if net in inputs:
+            source = inputs[net]
+            if "base_net" in source:
+                middle = centre
+                users = [assigned[key][1] for key in nets[net]]
+                if users:
+                    middle = (sum(p[0] for p in users) / len(users), sum(p[1] for p in users) / len(users))
+                placed = [(distance(net_place(candidate), middle), candidate) for candidate in chosen[net]
+                          if net_place(candidate)]
+                return min(placed)[1] if placed else source["base_net"]
+            if "scan_in" in source:
+                previous = first_in_chain[source["scan_in"]]
+                return database_net(previous) if previous.startswith("r_") else previous
+            if "scan_enable" in source:
+                return scan_enable_net
+            if "register" in source:
+                return args.prefix + "q_" + eco_cones.identifier(source["register"])[2:]
+        if net.startswith("r_"):
+            register = [name for name in registers if "r_" + eco_cones.identifier(name)[2:] == net][0]
+            return args.prefix + "q_" + eco_cones.identifier(register)[2:]
+        if net in ("1'b0", "1'b1"):
+            sys.exit("eco_place: the mapped patch holds a constant")
+        return args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net)
+
+    lines = ["# Reconnections of the functional change, written by scripts/eco_place.py.",
+             "# eco_pin BLOCK INSTANCE PIN NET moves one pin onto a net, made if new.", "",
+             "set block [ord::get_db_block]"]
+    rows = []
+    for key in sorted(objects):
+        item = objects[key]
+        spare = assigned[key][0]
+        for pin, net in sorted(item["pins"].items()):
+            lines.append(f"eco_pin $block {{{spare}}} {pin} {{{database_net(net)}}}")
+        if key.startswith("r:"):
+            register = key[2:]
+            lines.append(f"eco_pin $block {{{spare}}} CLK {{{clocks[register]}}}")
+        rows.append((key, item["kind"], spare, assigned[key][1]))
+    for sink in sorted(set(patch["outputs"]) | set(patch["rectified"])):
+        instance = sink.split("/")[0]
+        if instance in registers:
+            continue
+        port = "o_" + eco_cones.identifier(sink)[2:]
+        lines.append(f"eco_pin $block {{{instance}}} D {{{database_net(port)}}}")
+    for domain, link in sorted(scan.items()):
+        lines.append(f"eco_pin $block {{{link['to']}}} SI {{{database_net(link['tail'])}}}")
+    with open(args.tcl, "w") as handle:
+        handle.write("\n".join(lines) + "\n")
+
+    # Report
+    island_use = defaultdict(lambda: defaultdict(int))
+    for key, kind, spare, place in rows:
+        island_use[spare.split("_")[1]][kind] += 1
+    left = defaultdict(int)
+    for kind, entries in slots.items():
+        left[kind] = len([slot for slot in entries if slot[0] not in used])
+    total_length = sum(net_length(net) for net in nets)
+    report = {"spares": [{"object": key, "kind": kind, "spare": spare, "x": place[0], "y": place[1]}
+                         for key, kind, spare, place in rows],
+              "by_island": {island: dict(kinds) for island, kinds in sorted(island_use.items())},
+              "left": dict(sorted(left.items())), "clocks": clocks, "scan": scan,
+              "scan_enable": scan_enable_net, "estimated_length_um": round(total_length, 1)}
+    with open(args.report, "w") as handle:
+        json.dump(report, handle, indent=1, sort_keys=True)
+    print(f"eco_place: {len(rows)} spares in {len(island_use)} islands, patch about {total_length:.0f} um "
+          f"before routing; left {dict(sorted(left.items()))}")
+    for domain, link in sorted(scan.items()):
+        print(f"eco_place: {domain} flops join the chain between {link['from']} and {link['to']}")
+
+
+if __name__ == "__main__":
+    main()
