@@ -17,7 +17,6 @@ set flow_dir [file dirname [file normalize [info script]]]
 set_routing_layers -signal M2-M7 -clock M2-M7
 set_global_routing_layer_adjustment M2-M5 0.20
 set_global_routing_layer_adjustment M6-M7 0.0
-global_route -start_incremental
 
 # ----------------------------------------------------------------------
 # Patch
@@ -52,8 +51,7 @@ proc eco_pin {block instance pin net_name} {
 }
 source $::env(ECO_PATCH)
 
-# Spares that the patch uses take part in timing repair no more than
-# the rest of the base: every cell stays where and what it is.
+# The wires of the nets whose pins changed are taken off.
 set rerouted 0
 foreach name [dict keys $eco_touched] {
     set net [$block findNet $name]
@@ -69,13 +67,57 @@ utl::info FLW 121 "$rerouted nets of the patch are routed again."
 set names [open $::env(ECO_REPORTS)/eco_nets.txt w]
 puts $names [join [lsort [dict keys $eco_touched]] "\n"]
 close $names
-global_route -end_incremental
+
+# ----------------------------------------------------------------------
+# Held wiring
+# ----------------------------------------------------------------------
+# The router also rips up neighbours and clock wires while it mends the
+# patch. Every other routed net therefore becomes special for the
+# routing, with its own shapes as special wiring, which the router keeps
+# as it stands; its wire is set aside and given back afterwards.
+set held {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [dict exists $eco_touched [$net getName]]} { continue }
+    set wire [$net getWire]
+    if {$wire eq "NULL"} { continue }
+    set swire [odb::dbSWire_create $net ROUTED]
+    set shapes [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $shapes begin $wire
+    while {[$shapes next $shape]} {
+        if {[$shape isVia]} {
+            set x [expr {([$shape xMin] + [$shape xMax]) / 2}]
+            set y [expr {([$shape yMin] + [$shape yMax]) / 2}]
+            set via [$shape getTechVia]
+            if {$via eq "NULL"} { set via [$shape getVia] }
+            odb::dbSBox_create $swire $via $x $y NONE
+        } else {
+            odb::dbSBox_create $swire [$shape getTechLayer] \
+                [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax] NONE
+        }
+    }
+    $wire detach
+    $net setSpecial
+    lappend held [list $net $wire $swire]
+}
+utl::info FLW 123 "[llength $held] routed nets are held as they stand."
+
+global_route
 
 # ----------------------------------------------------------------------
 # Detailed routing
 # ----------------------------------------------------------------------
 detailed_route -bottom_routing_layer M2 -top_routing_layer M7 \
     -output_drc $::env(ECO_REPORTS)/eco_route_drc.rpt -verbose 1
+foreach entry $held {
+    lassign $entry net wire swire
+    odb::dbSWire_destroy $swire
+    $net clearSpecial
+    $wire attach $net
+}
+
+# The restored wiring and the patch together, checked by the router.
+detailed_route -check_only -output_drc $::env(ECO_REPORTS)/eco_drc_check.rpt
 source $::env(STAGE_HOOKS)
 wiring_check
 
