@@ -388,6 +388,76 @@ utilization from 52.3% to 52.9% of the area free of macros and halos. The hand-o
 cell, location and tie nets, and ``scripts/spare_cells.py`` fails on a spare
 with an input that no tie cell drives (``doc/handoff.rst``).
 
+A change in metal only reaches the logic of its own level. The partition
+is one hardened block, and a change in its metal applies to all four
+instances alike. No island of the top can serve logic inside a partition,
+whose abstract closes M1 to M6. Within a level, every logic cell lies
+within the farthest distance of the table above from an island, and the
+cost of a spare gate is mostly the load of its wire. The delay that one
+wire leg adds at SS is given below, as the driver's extra delay for the
+wire's load plus the wire's own Elmore delay. The wire takes the mean of
+the M4 and M5 figures of the platform's layer RC (``setRC.tcl`` of the
+asap7 platform in OpenROAD-flow-scripts, 19.8 ohm and 0.181 fF per um).
+The cells take the SS Liberty of the LVT cells, with an input slew of
+20 ps and 1 fF at the far end.
+
+=============  =========  ==========  ======================  ====================
+Distance (um)  Wire (fF)  Wire (ohm)  Driven by NAND2x1 (ps)  Driven by BUFx2 (ps)
+=============  =========  ==========  ======================  ====================
+10.0           1.8        198         9.7                     2.4
+25.5           4.6        505         25.3                    9.9
+50.0           9.0        990         51.5                    24.6
+96.2           17.4       1,905       106.8                   58.9
+=============  =========  ==========  ======================  ====================
+
+A gate put into a path costs two legs, to the island and back, and its own
+delay (about 18 ps for ``NAND2x1`` and 27 ps for ``BUFx2`` at SS). At the
+partition's 25.5 um this comes to about 55 ps, with a driver of ``BUFx2``
+strength on the way out. At the top's 96.2 um a ``NAND2x1`` would drive
+the wire back with an edge of 220 ps. The island's ``BUFx2`` then follows
+it, and the change costs about 165 ps. These are 6% and 19% of the cycle
+less its uncertainty (861.8 ps). A path can take the change only where its
+slack at SS covers this cost, which the change's own timing run must show.
+Paths near the worst setup slack of release-3 (+21.9 ps in the partition,
++31.9 ps at the top) can take a gate only from an island within about
+10 um, at about 30 ps for both legs and the gate. The farthest cells of
+the top, the port buffers at the channel mouths, serve the activation
+ports in the west and the output and scale ports in the east. Their port
+budgets leave 461.8 ps and 501.8 ps of the cycle, and a change there
+takes about a third of that. A longer reach can be split by the ``BUFx2``
+of an island on the way, since neighbouring islands of the top are
+30.5 um apart.
+
+All flops of the design but the spares are mux-D scan flops on chains,
+while the islands hold plain ``DFFHQNx1_ASAP7_75t_L``. A spare flop put to
+use stands off every chain unless spare gates are wired into a scan
+multiplexer in front of it (an ``AOI22`` and an inverter, with their wires
+and delay), and an island holds one ``AOI22`` for its two flops. In the
+next base in which every layer is drawn again, the two flops of each
+island become ``SDFHx1_ASAP7_75t_L``, with SE and SI on the island's own
+tie-low net. A later metal change then joins such a flop to a chain by
+moving SE onto the nearest ``scan_en`` branch and SI and the next stage's
+SI into the chain, with no gate added. The cost is given below, from the
+cells' LEF widths.
+
+======================================  ========================  ======================
+Figure                                  Now                       Next base
+======================================  ========================  ======================
+Flop of the island                      ``DFFHQNx1_ASAP7_75t_L``  ``SDFHx1_ASAP7_75t_L``
+Flop width (um)                         1.080                     1.350
+Island, 13 spares and 2 ties (um2)      1.939                     2.085
+Partition, 19 islands (um2)             36.8                      39.6
+Top, 11 islands (um2)                   21.3                      22.9
+Inputs on the tie-low net of an island  20                        24
+Tie cells of an island                  2                         2
+======================================  ========================  ======================
+
+No tie cell is added, and the partition's utilization rises by 0.04
+points. The scan checks must then count a spare scan flop that a change
+has joined to a chain among that chain's flops, and an unused one apart.
+Nothing of this is built now, because the base layers of release 1.2 are
+fixed.
+
 10. Decoupling Cells
 ====================
 
@@ -428,6 +498,39 @@ fills the free sites that lie nearest the region's cells first, within
 3 um, and stops at the region's share, clock first. The SRAMs' own
 switching (12.2 mW in the four SRAMs of a partition) is drawn inside the
 macros, whose views model no supply network, and is not covered.
+
+Sized to one cycle's charge, the decaps hold the local droop only together
+with the cells' own capacitance. If a region's whole charge per cycle Q
+is drawn from the local capacitance before the grid refills it, the
+supply sags by Q / (C_decap + C_own), where C_own is the capacitance of
+the cells that do not switch in that cycle. C_own was estimated on the
+layouts of release-3, rebuilt from commit ``06ef251`` (25,041 and 14,179
+placed cells, as in run release-3). It is the input capacitance at TT,
+from the kit's Liberty, of every pin but clock pins on the cells near the
+region, within 3 um of a clock driver or lane cell and within 5 um of an
+SRAM signal pin. The switched capacitance of the logic regions that lie
+there is taken off, because pins that switch give no support. The clock
+region covers 23,798 of the partition's cells (45.4 pF of pins) and 9,870
+of the top's (14.2 pF), with both logic regions inside it. The droop at
+0.7 V (TT) is given below.
+
+========  ==========  =====================  ==========  ===============  ==========  ============
+Level     Region      Charge per cycle (pC)  Decap (pF)  Cells' own (pF)  Droop (mV)  Share of VDD
+========  ==========  =====================  ==========  ===============  ==========  ============
+rqp_part  Clock tree  5.15                   7.36        36.3             118         16.9%
+rqp_part  MAC lanes   5.35                   7.66        9.1              319         45.5%
+rqp_part  SRAM pins   1.01                   1.44        6.9              121         17.3%
+rqp_top   Clock tree  0.55                   0.86        14.1             37          5.3%
+rqp_top   SRAM pins   0.08                   0.10        1.3              54          7.7%
+========  ==========  =====================  ==========  ===============  ==========  ============
+
+These are upper bounds. The grid refills the local capacitance through
+its own resistance within the cycle, and the lanes draw their charge over
+the cycle rather than at the edge. No dynamic drop analysis was run. To
+bring the lanes' bound to 10% of VDD would take about 60 pF more decap,
+some 3,000 um2 of ``DECAPx10`` cells, where the partition has about
+2,400 um2 of rows left free. Nothing is placed now, because the base
+layers are fixed.
 
 The kit gives decap cells no Liberty view, so the power runs count no
 leakage for them. It is estimated from ``INVx1`` at TT (0.5 nW for each
