@@ -74,6 +74,8 @@ def main():
     parser.add_argument("--tcl", required=True, help="odb script that makes the change")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--fast-clock", default="clk", help="the clock whose cones count more")
+    parser.add_argument("--fast-weight", type=float, default=5.0)
     parser.add_argument("--reach", type=float, default=60.0,
                         help="net length in um beyond which a weak driver misses the slew limit")
     args = parser.parse_args()
@@ -141,6 +143,30 @@ def main():
         for pin, net in item["pins"].items():
             nets[net].append(key)
 
+    # Nets in the fan-in of a new register of the core clock, and the
+    # register's own nets, count several times: their paths have one
+    # core cycle, less the skew from a gated launch to a free capture.
+    weight = defaultdict(lambda: 1.0)
+    drivers = {}
+    for key, item in objects.items():
+        for pin, net in item["pins"].items():
+            if pin in ("Y", "QN"):
+                drivers[net] = key
+    for register in registers:
+        if patch["register_clocks"][register] != args.fast_clock:
+            continue
+        stack = [objects[f"r:{register}"]["pins"]["D"]]
+        seen = set()
+        while stack:
+            net = stack.pop()
+            if net in seen or net == "scan_enable" or net.startswith("s_"):
+                continue
+            seen.add(net)
+            weight[net] = args.fast_weight
+            key = drivers.get(net)
+            if key is not None and key.startswith("g:"):
+                stack += [value for pin, value in objects[key]["pins"].items() if pin != "Y"]
+
     # Force-directed start
     points = [point for values in fixed.values() for point in values]
     for port, candidates in chosen.items():
@@ -165,8 +191,9 @@ def main():
         for key, item in objects.items():
             targets = []
             for net in item["pins"].values():
-                targets += anchors(net, key)
-                targets += [position[other] for other in nets[net] if other != key]
+                copies = int(weight[net])
+                targets += anchors(net, key) * copies
+                targets += [position[other] for other in nets[net] if other != key] * copies
             if targets:
                 position[key] = (sum(p[0] for p in targets) / len(targets), sum(p[1] for p in targets) / len(targets))
 
@@ -222,7 +249,7 @@ def main():
     # limit only on short nets, so length beyond REACH costs five times.
     def net_cost(net):
         length = net_length(net)
-        return length + 4.0 * max(0.0, length - args.reach)
+        return weight[net] * (length + 4.0 * max(0.0, length - args.reach))
 
     def cost(keys):
         touched = {net for key in keys for net in objects[key]["pins"].values()}
@@ -398,11 +425,13 @@ def main():
     for kind, entries in slots.items():
         left[kind] = len([slot for slot in entries if slot[0] not in used])
     total_length = sum(net_length(net) for net in nets)
+    fast = {net: round(net_length(net), 1) for net in nets if weight[net] > 1.0}
     report = {"spares": [{"object": key, "kind": kind, "spare": spare, "x": place[0], "y": place[1]}
                          for key, kind, spare, place in rows],
               "by_island": {island: dict(kinds) for island, kinds in sorted(island_use.items())},
               "left": dict(sorted(left.items())), "clocks": clocks, "scan": scan,
-              "scan_enable": scan_enable_net, "estimated_length_um": round(total_length, 1)}
+              "scan_enable": scan_enable_net, "estimated_length_um": round(total_length, 1),
+              "fast_nets_um": fast}
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
     print(f"eco_place: {len(rows)} spares in {len(island_use)} islands, patch about {total_length:.0f} um "
