@@ -1,0 +1,135 @@
+# ==============================================================================
+# test_eco.py
+# Netlist reader, cone proofs and the change report on small cases
+# ==============================================================================
+
+import pathlib
+import subprocess
+import sys
+
+import numpy as np
+
+ROOT = pathlib.Path(__file__).resolve().parents[1]
+sys.path.insert(0, str(ROOT / "scripts"))
+
+import eco_cones  # noqa: E402
+import netlist  # noqa: E402
+
+LIBRARY = {
+    "NAND2": {"kind": "comb", "inputs": ["A", "B"], "outputs": {"Y": "(!A) + (!B)"}},
+    "INV": {"kind": "comb", "inputs": ["A"], "outputs": {"Y": "!A"}},
+    "XOR2": {"kind": "comb", "inputs": ["A", "B"], "outputs": {"Y": "(A * !B) + (!A * B)"}},
+    "DFF": {"kind": "ff", "inputs": ["CLK", "D"], "outputs": {"QN": "IQN"}},
+}
+
+BASE = """
+module top (clk, a, b, c, y);
+  input clk; input a; input b; input c; output y;
+  wire n1, n2, q;
+  NAND2 g1 (.A(a), .B(b), .Y(n1));
+  INV g2 (.A(n1), .Y(n2));
+  DFF \\r[0] (.CLK(clk), .D(n2), .QN(q));
+  assign y = q;
+endmodule
+"""
+
+# The same function by another structure
+NEW = """
+module top (clk, a, b, c, y);
+  input clk; input a; input b; input c; output y;
+  wire m1, m3, q;
+  NAND2 h1 (.A(b), .B(a), .Y(m1));
+  NAND2 h3 (.A(m1), .B(m1), .Y(m3));
+  DFF \\r[0] (.CLK(clk), .D(m3), .QN(q));
+  assign y = q;
+endmodule
+"""
+
+
+def circuit(tmp_path, name, text):
+    path = tmp_path / name
+    path.write_text(text)
+    return netlist.Circuit(netlist.Netlist(str(path)), LIBRARY)
+
+
+def test_liberty_function_compiles():
+    expression = netlist.compile_function("!((A1 * A2) + (B1 * B2))")
+    values = {"A1": np.array([1], dtype=np.uint64), "A2": np.array([1], dtype=np.uint64),
+              "B1": np.array([0], dtype=np.uint64), "B2": np.array([1], dtype=np.uint64)}
+    result = eval("lambda v, ZERO: " + expression)(values, np.zeros(1, dtype=np.uint64))
+    assert int(result[0]) & 1 == 0
+
+
+def test_escaped_names_keep_their_brackets(tmp_path):
+    base = circuit(tmp_path, "base.v", BASE)
+    assert "r\\[0\\]" in base.netlist.instances
+
+
+def test_proof_refutes_a_wrong_match_and_keeps_a_right_one(tmp_path):
+    base = circuit(tmp_path, "base.v", BASE)
+    new = circuit(tmp_path, "new.v", NEW)
+    checks = [(("right",), "{new:m3} == {base:n2}"),
+              (("inverted",), "{new:m3} == ~{base:n1}"),
+              (("wrong",), "{new:m3} == {base:n1}")]
+    failed = eco_cones.prove(checks, base, new, set(), str(tmp_path / "proof"))
+    assert failed == [("wrong",)]
+
+
+def test_rectify_finds_a_term(tmp_path):
+    random = np.random.default_rng(3)
+    old = random.integers(0, 1 << 63, size=64, dtype=np.uint64)
+    literal = random.integers(0, 1 << 63, size=64, dtype=np.uint64)
+    noise = random.integers(0, 1 << 63, size=(20, 64), dtype=np.uint64)
+    pool = ([(f"n{index}", None) for index in range(20)] + [("term", None)],
+            np.vstack([noise, literal[None, :]]))
+    assert eco_cones.rectify(old | literal, old, pool) == ("or", [("term", False, None)])
+    assert eco_cones.rectify(old & ~literal, old, pool) == ("and", [("term", False, None)])
+    assert eco_cones.rectify(old, old, pool) is None
+
+
+DEF_TEXT = """VERSION 5.8 ;
+DESIGN top ;
+UNITS DISTANCE MICRONS 1000 ;
+COMPONENTS 2 ;
+    - g1 NAND2x1_ASAP7_75t_L + PLACED ( 1000 2000 ) N ;
+    - g2 INVx2_ASAP7_75t_L + PLACED ( 3000 2000 ) N ;
+END COMPONENTS
+SPECIALNETS 1 ;
+    - VDD ( * VDD ) + USE POWER
+      + ROUTED M1 18 + SHAPE FOLLOWPIN ( 0 0 ) ( 5000 0 ) ;
+END SPECIALNETS
+NETS 2 ;
+    - n1 ( g1 Y ) ( g2 A ) + USE SIGNAL
+      + ROUTED M2 ( 1000 2000 ) ( 3000 * ) ;
+    - n2 ( g2 Y ) + USE SIGNAL
+      + ROUTED M3 ( 3000 2000 ) ( * 4000 ) ;
+END NETS
+END DESIGN
+"""
+
+
+def report(tmp_path, changed_text):
+    base = tmp_path / "base.def"
+    changed = tmp_path / "changed.def"
+    base.write_text(DEF_TEXT)
+    changed.write_text(changed_text)
+    return subprocess.run([sys.executable, str(ROOT / "scripts" / "eco_report.py"), "--base", str(base),
+                           "--changed", str(changed)], capture_output=True, text=True)
+
+
+def test_report_counts_a_rerouted_net(tmp_path):
+    result = report(tmp_path, DEF_TEXT.replace("( 3000 * )", "( 4000 * )"))
+    assert result.returncode == 0
+    assert "nets rerouted 1, new 0, removed 0" in result.stdout
+    assert "M2" in result.stdout
+
+
+def test_report_fails_on_a_moved_cell(tmp_path):
+    result = report(tmp_path, DEF_TEXT.replace("( 3000 2000 ) N", "( 3054 2000 ) N"))
+    assert result.returncode != 0
+    assert "components CHANGED" in result.stdout
+
+
+def test_report_fails_on_changed_supply_wiring(tmp_path):
+    result = report(tmp_path, DEF_TEXT.replace("( 5000 0 )", "( 6000 0 )"))
+    assert result.returncode != 0
