@@ -26,6 +26,8 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_cones  # noqa: E402
 import netlist as nl  # noqa: E402
 
+FIRST_STAGE = re.compile(r"\.meta\b|\.meta\\?\[|_reset\.stage\b")
+
 KINDS = {
     "INVx2_ASAP7_75t_L": "inv", "BUFx2_ASAP7_75t_L": "buf", "NAND2x1_ASAP7_75t_L": "nand2",
     "NOR2x1_ASAP7_75t_L": "nor2", "AOI22x1_ASAP7_75t_L": "aoi22", "OAI22x1_ASAP7_75t_L": "oai22",
@@ -333,6 +335,10 @@ def main():
                 continue
             source, si_net = chain_source(name)
             if source is None or source not in flops or flops[source]["root"] != domain:
+                continue
+            # A synchronizer's first stage keeps its output wire short, so
+            # the chain is never tapped behind one.
+            if FIRST_STAGE.search(source):
                 continue
             gated = info["gated"] or flops[source]["gated"]
             order, here, length = [], flops[source]["place"], 0.0
