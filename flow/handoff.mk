@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-3
-HANDOFF_RUN_TOP       ?= release-3
-HANDOFF_RUN_POWER     ?= release-3
-HANDOFF_RUN_POWER_TOP ?= release-3
+HANDOFF_RUN_PART      ?= release-4
+HANDOFF_RUN_TOP       ?= release-4
+HANDOFF_RUN_POWER     ?= release-4
+HANDOFF_RUN_POWER_TOP ?= release-4
 
 # ----------------------------------------------------------------------
 # Outputs and tools
@@ -91,7 +91,7 @@ HANDOFF_SDC_DIR        = $(HANDOFF_WORK)/sdc
 
 HANDOFF_REPORT         = | tee $(HANDOFF_WORK)/$@.rpt; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: handoff check-timing-model handoff-scan handoff-spares handoff-memory-test handoff-sdc check-handoff-sdc
+.PHONY: handoff check-timing-model handoff-scan handoff-spares handoff-masks handoff-memory-test handoff-sdc check-handoff-sdc
 
 $(HANDOFF_WORK):
 	mkdir -p $@
@@ -170,6 +170,18 @@ handoff-spares: | $(HANDOFF_WORK)
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
+# Mask layers changed from the base GDS, for the mask shop
+# ----------------------------------------------------------------------
+# A layer-by-layer XOR of the top's GDS against the release 1.2 base. It
+# is a note of which masks change, not a sign-off check.
+HANDOFF_BASE_GDS      ?= $(BASE_TOP)/6_final.gds
+
+handoff-masks: | $(HANDOFF_WORK)
+	python3 scripts/gds_layer_xor.py --base $(HANDOFF_BASE_GDS) --changed $(HANDOFF_TOP_GDS) \
+	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(HANDOFF_THREADS) \
+	  --out $(HANDOFF_WORK)/rqp_top_mask_layers.txt $(HANDOFF_REPORT)
+
+# ----------------------------------------------------------------------
 # Memory test, cut from the hand-off document
 # ----------------------------------------------------------------------
 handoff-memory-test: | $(HANDOFF_WORK)
@@ -214,6 +226,7 @@ HANDOFF_GENERATED = \
   --file rqp_top/rqp_top_scan_order.txt=$(HANDOFF_WORK)/rqp_top_scan_order.txt@handoff \
   --file rqp_part/rqp_part_spares.csv=$(HANDOFF_WORK)/rqp_part_spares.csv@handoff \
   --file rqp_top/rqp_top_spares.csv=$(HANDOFF_WORK)/rqp_top_spares.csv@handoff \
+  --file rqp_top/rqp_top_mask_layers.txt=$(HANDOFF_WORK)/rqp_top_mask_layers.txt@handoff \
   --file rqp_top/memory_test.rst=$(HANDOFF_WORK)/memory_test.rst@commit \
   --file rqp_top/timing_model_check.rpt=$(HANDOFF_WORK)/check-timing-model.rpt@handoff \
   --file sdc_check.rpt=$(HANDOFF_WORK)/check-handoff-sdc.rpt@handoff \
@@ -238,6 +251,6 @@ HANDOFF_POWER = \
   --file rqp_top/power/ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-top.rpt@$(HANDOFF_RUN_POWER_TOP) \
   --file rqp_top/power/block_ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-block.rpt@$(HANDOFF_RUN_POWER_TOP)
 
-handoff: check-timing-model check-handoff-sdc handoff-scan handoff-spares handoff-memory-test
+handoff: check-timing-model check-handoff-sdc handoff-scan handoff-spares handoff-masks handoff-memory-test
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(HANDOFF_LEVEL_FILES) $(HANDOFF_GENERATED) \
 	  $(HANDOFF_POWER) $(HANDOFF_REPORT)
