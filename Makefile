@@ -55,7 +55,7 @@ signoff-top: signoff-part eco-top
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_top/results/asap7/rqp_top/eco/6_final.v
-	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
+	$(MAKE) -k checks check-part-unchanged check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks

@@ -15,7 +15,7 @@ BASE_TREE       := build/base/tree
 BASE_TOP        := $(BASE_TREE)/build/rqp_top/results/asap7/rqp_top/base
 BASE_SUMS       := flow/rqp_top/base.sha256
 
-.PHONY: base-top check-base eco-top eco-report
+.PHONY: base-top check-base check-part-unchanged eco-top eco-report eco-scan-chains
 
 $(BASE_TREE)/Makefile:
 	rm -rf $(BASE_TREE)
@@ -29,6 +29,13 @@ base-top: $(BASE_TOP)/6_final.def
 
 check-base: base-top
 	sha256sum --check --strict $(BASE_SUMS)
+
+# The partition of release 1.3 is built from this tree and must be the
+# base's layout, byte for byte.
+PART_SUMS       := flow/rqp_part/release.sha256
+
+check-part-unchanged: final-part
+	sha256sum --check --strict $(PART_SUMS)
 
 # ----------------------------------------------------------------------
 # Patch
@@ -89,7 +96,21 @@ $(ECO_DIR)/eco_check.txt: $(ECO_RESULTS)/6_final.def scripts/eco_check.py
 	python3 scripts/eco_check.py --changed $(ECO_RESULTS)/6_final.v --new $(TOP_RESULTS)/1_2_yosys.v \
 	  --place $(ECO_DIR)/place.json $(ECO_LIB_ARGS) > $@; status=$$?; tail -1 $@; exit $$status
 
-eco-top: $(ECO_DIR)/eco_report.txt $(ECO_DIR)/eco_check.txt
+# ----------------------------------------------------------------------
+# Chain report of the variant eco
+# ----------------------------------------------------------------------
+# The change adds flops to two chains without a new stitch, so the base's
+# report is carried over with the links of the placement. Only finished
+# files are named here, so that the report never starts a layout run.
+$(ECO_RESULTS)/scan_chains.txt: $(ECO_DIR)/place.json $(BASE_TOP)/6_final.v $(BASE_TOP)/scan_chains.txt \
+                                scripts/eco_scan_chains.py scripts/scan_description.py
+	@mkdir -p $(@D)
+	python3 scripts/eco_scan_chains.py --base-netlist $(BASE_TOP)/6_final.v \
+	  --base-report $(BASE_TOP)/scan_chains.txt --place $(ECO_DIR)/place.json --out $@
+
+eco-scan-chains: $(ECO_RESULTS)/scan_chains.txt
+
+eco-top: $(ECO_DIR)/eco_report.txt $(ECO_DIR)/eco_check.txt $(ECO_RESULTS)/scan_chains.txt
 
 eco-report: $(ECO_DIR)/eco_report.txt
 	cat $(ECO_DIR)/place.log $<

@@ -4,8 +4,9 @@
 # ======================================================================
 """Print the share of flops of a flat gate netlist whose clock comes from a
 clock gate, directly or through buffers and inverters, and exit 1 below the
-limit. Spare flops (instances named spare_*) have a tied clock and count as
-ungated. The share without them is printed beside it."""
+limit. Unused spare flops (instances named spare_* with D on a tie net)
+have a tied clock and count as ungated, and the share without them is
+printed beside it. A spare flop in use counts as any other flop."""
 
 import argparse
 import re
@@ -13,6 +14,7 @@ import sys
 
 FLOP = re.compile(r"^(DFF|SDF)")
 GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 REPEATER = re.compile(r"^(BUF|INV|CKINV)")
 SPARE_PREFIX = "spare_"
 INSTANCE = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\((.*)\)\s*$", re.S)
@@ -48,10 +50,19 @@ def coverage(instances):
                 gated.add(sink)
                 grown = True
 
-    flops = [(name.startswith(SPARE_PREFIX), pins.get("CLK")) for cell, name, pins in instances if FLOP.match(cell)]
-    behind = sum(1 for spare, clock in flops if clock in gated and not spare)
-    spares = sum(1 for spare, _ in flops if spare)
-    return behind, len(flops), spares
+    ties = {net for cell, _, pins in instances if TIE.match(cell) for net in pins.values() if net}
+    flops = []
+    for cell, name, pins in instances:
+        if FLOP.match(cell):
+            spare = "used" if pins.get("D") and pins["D"] not in ties else "unused"
+            flops.append((spare if name.startswith(SPARE_PREFIX) else None, pins.get("CLK") in gated))
+    return {
+        "behind": sum(1 for spare, gate in flops if gate and spare != "unused"),
+        "total": len(flops),
+        "unused": sum(1 for spare, _ in flops if spare == "unused"),
+        "used": sum(1 for spare, _ in flops if spare == "used"),
+        "used_behind": sum(1 for spare, gate in flops if gate and spare == "used"),
+    }
 
 
 def main():
@@ -61,20 +72,24 @@ def main():
     arguments = parser.parse_args()
 
     try:
-        behind, total, spares = coverage(read_instances(arguments.netlist))
+        counts = coverage(read_instances(arguments.netlist))
     except OSError as error:
         print(f"clock gate coverage: cannot read {arguments.netlist} ({error}) FAIL")
         return 1
-    if total == spares:
-        print(f"clock gate coverage: no flops besides {spares} spares in {arguments.netlist} FAIL")
+    behind, total, unused = counts["behind"], counts["total"], counts["unused"]
+    if total == unused:
+        print(f"clock gate coverage: no flops besides {unused} unused spares in {arguments.netlist} FAIL")
         return 1
     share = 100.0 * behind / total
     verdict = "pass" if share >= arguments.limit else "FAIL"
+    if counts["used"]:
+        print(f"clock gate coverage: {counts['used']} spare flops in use counted as design flops, "
+              f"{counts['used_behind']} of them gated")
     counted = ""
-    if spares:
-        print(f"clock gate coverage: without the {spares} spare flops ({SPARE_PREFIX}*) {behind} of "
-              f"{total - spares} flops, {100.0 * behind / (total - spares):.1f}%")
-        counted = f", {spares} spare flops among the {total - behind} ungated"
+    if unused:
+        print(f"clock gate coverage: without the {unused} unused spare flops ({SPARE_PREFIX}*) {behind} of "
+              f"{total - unused} flops, {100.0 * behind / (total - unused):.1f}%")
+        counted = f", {unused} unused spare flops among the {total - behind} ungated"
     print(f"clock gate coverage: {behind} of {total} flops, {share:.1f}%{counted} "
           f"(limit {arguments.limit:.0f}%) {verdict}")
     return 0 if share >= arguments.limit else 1

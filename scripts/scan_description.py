@@ -5,7 +5,12 @@
 """Trace every scan chain of a final netlist from its scan-in port to its
 scan-out port, and write the chains with their lengths, clocks, lockup
 latches and flop order. The counts are held against the chain stitch's
-own report or log."""
+own report or log.
+
+A spare flop taken into use by a metal change has no scan pin. Its chain
+runs through a scan multiplexer built of spare gates into its D pin, so a
+chain is followed through any gate whose output, with the scan enable at 1
+and the tie cells' constants, is its input or the input's inverse."""
 
 import argparse
 import collections
@@ -20,7 +25,19 @@ PLAIN_FLOP = re.compile(r"^(DFF|DHL|DLL|SDF)")
 BUFFER = re.compile(r"^(BUF|HB)")
 INVERTER = re.compile(r"^(INV|CKINV)")
 CLOCK_GATE = re.compile(r"^ICG")
+TIE = re.compile(r"^TIE(HI|LO)")
 SPARE_PREFIX = "spare_"
+
+# Combinational cells that a chain may pass in shift mode, output pin Y
+GATES = [
+    (BUFFER, ("A",), lambda v: v["A"]),
+    (INVERTER, ("A",), lambda v: 1 - v["A"]),
+    (re.compile(r"^NAND2x"), ("A", "B"), lambda v: 1 - (v["A"] & v["B"])),
+    (re.compile(r"^NOR2x"), ("A", "B"), lambda v: 1 - (v["A"] | v["B"])),
+    (re.compile(r"^XOR2x"), ("A", "B"), lambda v: v["A"] ^ v["B"]),
+    (re.compile(r"^AOI22x"), ("A1", "A2", "B1", "B2"), lambda v: 1 - ((v["A1"] & v["A2"]) | (v["B1"] & v["B2"]))),
+    (re.compile(r"^OAI22x"), ("A1", "A2", "B1", "B2"), lambda v: 1 - ((v["A1"] | v["A2"]) & (v["B1"] | v["B2"]))),
+]
 
 STATEMENT = re.compile(r"^\s*(\S+)\s+(\\\S+|\S+)\s*\((.*)\)\s*$", re.S)
 CONNECTION = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|[^()]*?)\s*\)")
@@ -48,6 +65,7 @@ class Module:
         self.driver = {}
         self.aliases = collections.defaultdict(list)
         self.alias_source = {}
+        self.constants = {}
 
     def connect(self, instance, pin, net, output):
         if output:
@@ -144,6 +162,80 @@ def index_connections(modules):
 
 
 # ----------------------------------------------------------------------
+# Shift-mode constants
+# ----------------------------------------------------------------------
+def gate_of(master):
+    for pattern, inputs, function in GATES:
+        if pattern.match(master):
+            return inputs, function
+    return None
+
+
+def response(inputs, function, values, chain=()):
+    """Output of a gate over every value of its inputs that values leaves
+    unknown: 0 or 1 when constant, 'pass' or 'invert' when it follows the
+    value on the chain pins, and None otherwise."""
+    open_pins = [pin for pin in inputs if values.get(pin) is None and pin not in chain]
+    outputs = set()
+    follows = inverts = bool(chain)
+    for code in range(1 << (len(open_pins) + 1)):
+        assigned = dict(values)
+        for index, pin in enumerate(open_pins):
+            assigned[pin] = (code >> index) & 1
+        bit = (code >> len(open_pins)) & 1
+        for pin in chain:
+            assigned[pin] = bit
+        output = function(assigned)
+        outputs.add(output)
+        follows &= output == bit
+        inverts &= output != bit
+    if len(outputs) == 1:
+        return outputs.pop()
+    return "pass" if follows else "invert" if inverts else None
+
+
+def shift_constants(module, enable):
+    """Nets that are constant in shift mode: tie outputs, the scan enable at
+    1, and what the gates of GATES make of them."""
+    values = {}
+    stack = []
+    for instance, (master, pins) in module.instances.items():
+        if TIE.match(master):
+            for net in pins.get("H", []) + pins.get("L", []):
+                stack.append((net, 1 if master.startswith("TIEHI") else 0))
+    for bit in pin_bits(module, enable) if enable in module.inputs else []:
+        stack.append((bit, 1))
+    while stack:
+        net, value = stack.pop()
+        if net in values:
+            continue
+        values[net] = value
+        for alias in module.aliases.get(net, []):
+            stack.append((alias, value))
+        for instance, _ in module.sinks.get(net, []):
+            master, pins = module.instances[instance]
+            gate = gate_of(master)
+            if gate is None or not pins.get("Y"):
+                continue
+            inputs, function = gate
+            known = {pin: values.get(pins[pin][0]) if pins.get(pin) else None for pin in inputs}
+            output = response(inputs, function, known)
+            if output in (0, 1):
+                stack.append((pins["Y"][0], output))
+    module.constants = values
+
+
+def spare_flop_used(module, instance):
+    """A spare flop is in use once its D pin has left the tie nets."""
+    pins = module.instances[instance][1]
+    net = pins.get("D", [None])[0]
+    if not net:
+        return False
+    driver = module.driver.get(module.alias_source.get(net, net))
+    return not (driver and TIE.match(module.instances[driver[0]][0]))
+
+
+# ----------------------------------------------------------------------
 # Tracing
 # ----------------------------------------------------------------------
 class Chain:
@@ -153,7 +245,7 @@ class Chain:
 
 
 def forward(module, net, modules, scan_out):
-    """Next chain element behind a net, through buffers and inverters only."""
+    """Next chain element behind a net, through gates that pass it in shift mode."""
     found = []
     seen = set()
     stack = [(net, False)]
@@ -167,17 +259,25 @@ def forward(module, net, modules, scan_out):
         for alias in module.aliases.get(current, []):
             stack.append((alias, inverted))
         for instance, pin in module.sinks.get(current, []):
-            master = module.instances[instance][0]
+            master, pins = module.instances[instance]
+            gate = gate_of(master)
             if master in modules and pin.startswith("scan_in["):
                 found.append(("block", (instance, pin), inverted))
             elif SCAN_FLOP.match(master) and pin == "SI":
                 found.append(("flop", instance, inverted))
             elif LOCKUP.match(master) and pin == "D":
                 found.append(("lockup", instance, inverted))
-            elif BUFFER.match(master) and pin == "A":
-                stack.append((module.instances[instance][1]["Y"][0], inverted))
-            elif INVERTER.match(master) and pin == "A":
-                stack.append((module.instances[instance][1]["Y"][0], not inverted))
+            elif instance.startswith(SPARE_PREFIX) and PLAIN_FLOP.match(master) and not LOCKUP.match(master) \
+                    and pin == "D":
+                found.append(("flop", instance, inverted))
+            elif gate and pin in gate[0] and pins.get("Y"):
+                inputs, function = gate
+                chain = [other for other in inputs if pins.get(other) == [current]]
+                known = {other: module.constants.get(pins[other][0]) if pins.get(other) else None
+                         for other in inputs if other not in chain}
+                passed = response(inputs, function, known, chain)
+                if passed in ("pass", "invert"):
+                    stack.append((pins["Y"][0], inverted ^ (passed == "invert")))
     return found
 
 
@@ -290,6 +390,8 @@ def main():
     try:
         modules = read_netlists(args.netlist)
         index_connections(modules)
+        for module in modules.values():
+            shift_constants(module, args.scan_enable)
         top = modules[args.top]
     except (OSError, ValueError, KeyError) as error:
         print(f"scan description FAIL (cannot read the netlists: {error})")
@@ -305,30 +407,39 @@ def main():
             continue
         chains[index] = (chain, end)
 
-    # Every scan flop of the design lies on exactly one chain. Spare flops
-    # are tied off and stay off the chains, so they are counted apart.
-    def count_flops(module):
-        scan, plain, spare = 0, 0, 0
+    # Every scan flop of the design lies on exactly one chain, and so does
+    # every spare flop in use. Unused spares are tied off and counted apart.
+    def count_flops(module, context=""):
+        counts = {"scan": 0, "plain": 0, "unused": 0}
+        used = []
         for name, (master, _) in module.instances.items():
             if master in modules:
-                inner_scan, inner_plain, inner_spare = count_flops(modules[master])
-                scan += inner_scan
-                plain += inner_plain
-                spare += inner_spare
+                inner, inner_used = count_flops(modules[master], context + name + "/")
+                for key in counts:
+                    counts[key] += inner[key]
+                used += inner_used
             elif name.startswith(SPARE_PREFIX) and PLAIN_FLOP.match(master) and not LOCKUP.match(master):
-                spare += 1
+                if spare_flop_used(module, name):
+                    used.append(context + name)
+                else:
+                    counts["unused"] += 1
             elif SCAN_FLOP.match(master):
-                scan += 1
+                counts["scan"] += 1
             elif PLAIN_FLOP.match(master) and not LOCKUP.match(master):
-                plain += 1
-        return scan, plain, spare
+                counts["plain"] += 1
+        return counts, used
 
-    scan_flops, plain_flops, spare_flops = count_flops(top)
+    counts, used_spares = count_flops(top)
+    scan_flops, plain_flops, spare_flops = counts["scan"], counts["plain"], counts["unused"]
+    expected = scan_flops + len(used_spares)
     on_chains = [name for chain, _ in chains.values() for kind, name, _ in chain.elements if kind == "flop"]
     if len(on_chains) != len(set(on_chains)):
         faults.append("a flop lies on two chains")
-    if len(on_chains) != scan_flops:
-        faults.append(f"{len(on_chains)} flops on chains against {scan_flops} scan flops")
+    if len(on_chains) != expected:
+        faults.append(f"{len(on_chains)} flops on chains against {scan_flops} scan flops "
+                      f"and {len(used_spares)} spare flops in use")
+    for name in sorted(set(used_spares) - set(on_chains)):
+        faults.append(f"spare flop {name} is in use and on no chain")
     if plain_flops:
         faults.append(f"{plain_flops} flops without scan")
 
@@ -351,6 +462,8 @@ def main():
              f"scan enable {args.scan_enable}, 1 while shifting",
              "Every scan flop inverts from SI to QN. The column inverted tells whether",
              "scan_out carries scan_in inverted after the chain's length in shift cycles.",
+             *(["A spare flop in use takes its chain into D through a multiplexer of spare gates."]
+               if used_spares else []),
              "",
              f"{'chain':>5}  {'scan-in':<12} {'scan-out':<12} {'flops':>5}  {'lockups':>7}  "
              f"{'inverted':<8}  {'clocks in shift order':<28} first flop / last flop"]
@@ -364,8 +477,8 @@ def main():
         for _, name, clock in lockups:
             lines.append(f"{'':>7}lockup {name} on {clock}")
     lines.append("")
-    lines.append(f"{len(chains)} chains, {len(on_chains)} scan flops, {plain_flops} flops without scan, "
-                 f"{spare_flops} spare flops left out")
+    lines.append(f"{len(chains)} chains, {len(on_chains)} flops of which {len(used_spares)} spare flops in use, "
+                 f"{plain_flops} flops without scan, {spare_flops} unused spare flops left out")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
 
@@ -377,11 +490,15 @@ def main():
                 for kind, name, clock in chain.elements:
                     order.write(f"  {kind:<6} {clock:<6} {name}\n")
 
+    if used_spares:
+        print(f"scan description: {len(used_spares)} spare flops in use, expected on the chains: "
+              + " ".join(used_spares))
     if spare_flops:
-        print(f"scan description: {spare_flops} spare flops ({SPARE_PREFIX}*) left out of the chains")
+        print(f"scan description: {spare_flops} unused spare flops ({SPARE_PREFIX}*) left out of the chains")
     for fault in faults:
         print(f"scan description: {fault} FAIL")
-    print(f"scan description: {len(chains)} chains, {len(on_chains)} of {scan_flops} scan flops, "
+    print(f"scan description: {len(chains)} chains, {len(on_chains)} of {expected} flops "
+          f"({scan_flops} scan flops, {len(used_spares)} spare flops in use), "
           f"{len(faults)} faults, {args.out} " + ("PASS" if not faults else "FAIL"))
     return 0 if not faults else 1
 

@@ -9,8 +9,10 @@ scan_out repeats its scan_in. The delay is the chain's length. Stages may
 invert, because the kit's scan flop has only QN, so the pattern is matched
 in either polarity. Exit 1 on a chain that does not shift, when the chains
 do not hold every scan flop of the design, or on a flop without scan.
-Spare flops (instances named spare_*) are unused and tied off, so they are
-counted apart and left out of both checks."""
+Spare flops (instances named spare_*) with D on a tie net are unused, so
+they are counted apart and left out of both checks. A spare flop whose D
+has left the tie nets serves the design and must shift in a chain through
+its multiplexer of spare gates, which the simulation runs as it is."""
 
 import argparse
 import pathlib
@@ -26,6 +28,8 @@ ROOT = sim_files.ROOT
 MODULE = re.compile(r"^\s*module\s+(\w+)\s*\((.*?)\)\s*;(.*?)^\s*endmodule", re.S | re.M)
 PORT = re.compile(r"^\s*(input|output|inout)\s*(?:wire\s+)?(?:\[\s*(\d+)\s*:\s*(\d+)\s*\])?\s*([^;]+);", re.M)
 INSTANCE = re.compile(r"^\s*([A-Za-z_]\w*)\s+(\\\S+|[A-Za-z_][\w$\[\]\.]*)\s*\(", re.S)
+CONNECTION = re.compile(r"\.(\w+)\s*\(\s*([^()]*?)\s*\)")
+TIE = re.compile(r"^TIE(HI|LO)")
 KIT_MASTER = re.compile(r"_ASAP7_75t_(R|L|SL)$|^fakeram")
 SCAN_FLOP = re.compile(r"^SDF")
 FLOP = re.compile(r"^(DFF|SDF)")
@@ -47,37 +51,41 @@ def read_modules(paths):
                     ports.append((direction, port.strip(), width))
             masters = []
             instances = []
+            ties = set()
             for statement in body.split(";"):
                 match = INSTANCE.match(statement)
                 if match and match.group(1) not in ("input", "output", "inout", "wire", "assign", "reg", "supply0",
                                                     "supply1"):
+                    pins = {pin: net.lstrip("\\") for pin, net in CONNECTION.findall(statement[match.end():])}
                     masters.append(match.group(1))
-                    instances.append((match.group(1), match.group(2).lstrip("\\")))
+                    instances.append((match.group(1), match.group(2).lstrip("\\"), pins))
+                    if TIE.match(match.group(1)):
+                        ties.update(net for net in pins.values() if net)
             empty = not masters and "assign" not in body
             # a black box stub of a block must not replace the block's netlist
             if name not in modules or not modules[name]["masters"]:
-                modules[name] = {"ports": ports, "masters": masters, "instances": instances, "path": path,
-                                 "empty": empty}
+                modules[name] = {"ports": ports, "masters": masters, "instances": instances, "ties": ties,
+                                 "path": path, "empty": empty}
     return modules
 
 
 def flop_counts(modules, name, seen=()):
+    """Scan flops, other flops, spare flops in use and unused spare flops."""
     if name in seen:
         raise SystemExit(f"module {name} instantiates itself")
-    scan = plain = spare = 0
-    for master, instance in modules[name]["instances"]:
+    counts = [0, 0, 0, 0]
+    for master, instance, pins in modules[name]["instances"]:
         if master in modules:
-            sub_scan, sub_plain, sub_spare = flop_counts(modules, master, seen + (name,))
-            scan += sub_scan
-            plain += sub_plain
-            spare += sub_spare
+            for index, count in enumerate(flop_counts(modules, master, seen + (name,))):
+                counts[index] += count
         elif FLOP.match(master) and instance.startswith(SPARE_PREFIX):
-            spare += 1
+            used = pins.get("D") and pins["D"] not in modules[name]["ties"]
+            counts[2 if used else 3] += 1
         elif SCAN_FLOP.match(master):
-            scan += 1
+            counts[0] += 1
         elif FLOP.match(master):
-            plain += 1
-    return scan, plain, spare
+            counts[1] += 1
+    return counts
 
 
 def write_bench(path, top, ports, clocks, chains, cycles, seed):
@@ -198,8 +206,9 @@ def main():
     clocks = arguments.clock or ["clk"]
 
     # shift longer than all scan flops of the design could make one chain
-    scan_flops, plain_flops, spare_flops = flop_counts(modules, arguments.top)
-    cycles = scan_flops + 2 * OVERLAP
+    scan_flops, plain_flops, used_spares, spare_flops = flop_counts(modules, arguments.top)
+    chained = scan_flops + used_spares
+    cycles = chained + 2 * OVERLAP
     bench = out / "scan_shift_tb.sv"
     write_bench(bench, arguments.top, ports, clocks, arguments.chains, cycles,
                 random.Random(arguments.seed).getrandbits(31) | 1)
@@ -217,7 +226,8 @@ def main():
         print(f"scan shift: {len(outputs[0])} of {cycles} shift cycles in {log} FAIL")
         return 1
     print(f"scan shift: {arguments.top} from {' '.join(arguments.netlist)}, {arguments.chains} chains, "
-          f"{scan_flops} scan flops, {plain_flops} other flops, {spare_flops} spare flops, "
+          f"{scan_flops} scan flops, {plain_flops} other flops, {used_spares} spare flops in use, "
+          f"{spare_flops} unused spare flops, "
           f"{len(outputs[0])} shift cycles, log {log}")
     faults = 0
     shifting = 0
@@ -236,17 +246,19 @@ def main():
         polarity = "inverted" if inverted else "true"
         expected = "as" if inverted == bool(length % 2) else "not as"
         print(f"  chain {chain}: {length} flops, output {polarity}, {expected} the QN stages give")
-    if total != scan_flops:
+    if total != chained:
+        print(f"  the chains hold {total} flops against {scan_flops} scan flops and {used_spares} spare flops "
+              "in use FAIL")
         faults += 1
     if plain_flops:
         print(f"  {plain_flops} flops are not scan flops, against full scan FAIL")
         faults += 1
     if spare_flops:
-        print(f"  {spare_flops} spare flops ({SPARE_PREFIX}*) are left out of full scan")
+        print(f"  {spare_flops} unused spare flops ({SPARE_PREFIX}*) are left out of full scan")
 
     verdict = "FAIL" if faults else "pass"
     print(f"scan shift check: {shifting} of {arguments.chains} chains shift, holding {total} of "
-          f"{scan_flops} scan flops {verdict}")
+          f"{chained} flops ({scan_flops} scan flops, {used_spares} spare flops in use) {verdict}")
     return 1 if faults else 0
 
 

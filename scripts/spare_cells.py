@@ -2,10 +2,12 @@
 # ======================================================================
 # spare_cells.py : spare-cell list of a level and its tie check
 # ======================================================================
-"""Write the spare-cell list of a level from its final DEF, and check that
-every spare is unused and tied: each input on a net that a tie cell drives,
-and no output on a net that reaches another pin. Exit 1 on a fault, and
-when the DEF holds no spare."""
+"""Write the list of the spare cells left in a level's final DEF, and check
+them. A spare whose output reaches another pin has been taken into use by
+a metal change and leaves the list, but each of its inputs must still be
+driven. Every other spare must be tied: each input on a net that a tie
+cell drives, and no other driver on it. Exit 1 on a fault, and when the
+DEF holds no spare."""
 
 import argparse
 import collections
@@ -181,7 +183,7 @@ def find_spares(components):
         island, kind = (spare or tie).group(1), (spare or tie).group(2)
         spares.append({"name": name, "master": component["master"], "kind": kind, "island": island,
                        "index": int(spare.group(3)) if spare else 0, "location": component["location"],
-                       "orient": component["orient"], "tie": bool(tie), "pins": [], "faults": []})
+                       "orient": component["orient"], "tie": bool(tie), "used": False, "pins": [], "faults": []})
     return spares, faults
 
 
@@ -197,35 +199,43 @@ def check_tie_cell(spare, pins, pin_net):
 def check_spare(spare, pins, layout, directions, pin_net, counts, notes):
     name = spare["name"]
     own = {f"spare_i{spare['island']}_tiehi", f"spare_i{spare['island']}_tielo"}
-    for pin, direction in sorted(pins.items()):
+    others = {}
+    for pin in pins:
         net = pin_net.get((name, pin))
-        others = [connection for connection in layout["nets"].get(net, []) if connection != (name, pin)]
+        others[pin] = [connection for connection in layout["nets"].get(net, []) if connection != (name, pin)]
+    spare["used"] = any(others[pin] for pin, direction in pins.items() if direction != "input")
+    tied = 0
 
-        # outputs open, or on a net of their own
+    for pin, direction in sorted(pins.items()):
         if direction != "input":
-            if others:
-                counts["in_use"] += 1
-                spare["faults"].append(f"output {pin} drives net {net} with {len(others)} other pins, "
-                                       "so the spare is in use")
             continue
-
-        # inputs on a tie net
-        counts["inputs"] += 1
-        spare["pins"].append((pin, net or ""))
+        net = pin_net.get((name, pin))
+        if not spare["used"]:
+            counts["inputs"] += 1
+            spare["pins"].append((pin, net or ""))
         if net is None:
             counts["floating"] += 1
             spare["faults"].append(f"input {pin} is on no net")
             continue
         sources = collections.defaultdict(list)
-        for instance, other_pin in others:
+        for instance, other_pin in others[pin]:
             sources[driver_kind(layout, directions, instance, other_pin)].append((instance, other_pin))
         ties = sources["tie"]
         drivers = sources["driver"] + sources["unknown"]
+
+        # inputs of a spare in use on logic or a tie, of any other on a tie
+        if spare["used"] and not ties and not drivers:
+            counts["floating"] += 1
+            spare["faults"].append(f"input {pin} is on net {net} with no driver, though the spare is in use")
+            continue
+        if spare["used"] and not ties:
+            continue
         if not ties:
             counts["floating"] += 1
             driven = ", driven by " + " ".join(f"{i}/{p}" for i, p in drivers[:3]) if drivers else ""
             spare["faults"].append(f"input {pin} is on net {net} with no tie driver{driven}")
             continue
+        tied += 1
         values = {TIE_VALUE[layout["components"][instance]["master"][:5]] for instance, _ in ties}
         if drivers:
             spare["faults"].append(f"input {pin} is on tie net {net}, which {drivers[0][0]}/{drivers[0][1]} "
@@ -234,6 +244,13 @@ def check_spare(spare, pins, layout, directions, pin_net, counts, notes):
             spare["faults"].append(f"input {pin} is on net {net}, which ties drive high and low")
         if not any(instance in own for instance, _ in ties):
             notes.append(f"{name} input {pin} is tied by {ties[0][0]}, not by its island's tie cell")
+
+    # A spare in use with every input still tied gives a constant, which
+    # a change never asks of a spare, so its inputs were left behind.
+    inputs = [pin for pin, direction in pins.items() if direction == "input"]
+    if spare["used"] and inputs and tied == len(inputs):
+        loads = sum(len(others[pin]) for pin, direction in pins.items() if direction != "input")
+        spare["faults"].append(f"is in use with {loads} pins on its output, but every input is still tied")
 
 
 def check(layout, directions):
@@ -244,7 +261,7 @@ def check(layout, directions):
 
     spares, faults = find_spares(layout["components"])
     notes = []
-    counts = {"inputs": 0, "floating": 0, "in_use": 0}
+    counts = {"inputs": 0, "floating": 0}
     for spare in spares:
         master = spare["master"]
         if not re.match(KIND_MASTER[spare["kind"]], master):
@@ -274,6 +291,8 @@ def write_list(path, spares, units):
         writer = csv.writer(stream, lineterminator="\n")
         writer.writerow(COLUMNS)
         for spare in sorted(spares, key=lambda s: (s["island"], order[s["kind"]], s["index"])):
+            if spare["used"]:
+                continue
             x, y = spare["location"] or ("", "")
             writer.writerow([spare["name"], spare["master"], spare["kind"], spare["island"],
                              micrometres(x, units) if x != "" else "", micrometres(y, units) if y != "" else "",
@@ -323,13 +342,20 @@ def main():
 
     spares, faults, notes, counts = check(layout, directions)
     cells = [spare for spare in spares if not spare["tie"]]
+    left = [spare for spare in cells if not spare["used"]]
+    used = [spare for spare in cells if spare["used"]]
     if not cells:
         faults.append(f"no spare cell (spare_iNN_KIND_K) in {args.layout}")
     write_list(args.out, spares, layout["units"])
 
     islands = sorted({spare["island"] for spare in spares})
-    for line in count_table(spares):
+    print("spare cells left, by island and kind:")
+    for line in count_table([spare for spare in spares if not spare["used"]]):
         print(line)
+    if used:
+        print("spare cells in use, by island and kind:")
+        for line in count_table(used):
+            print(line)
     for note in notes[:20]:
         print(f"spare cells: {note}")
     if len(notes) > 20:
@@ -338,8 +364,8 @@ def main():
         print(f"spare cells: {fault} FAIL")
 
     verdict = "FAIL" if faults else "pass"
-    print(f"spare cell check: {len(cells)} spares in {len(islands)} islands, {counts['inputs']} inputs, "
-          f"{counts['floating']} without a tie, {counts['in_use']} outputs in use, {len(faults)} faults, "
+    print(f"spare cell check: {len(left)} spares left and {len(used)} in use in {len(islands)} islands, "
+          f"{counts['inputs']} inputs of spares left, {counts['floating']} not tied or driven, {len(faults)} faults, "
           f"list {args.out} {verdict}")
     return 1 if faults else 0
 

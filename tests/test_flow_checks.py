@@ -25,8 +25,18 @@ def test_clock_gate_coverage_fails_on_sparse_gating():
 def test_clock_gate_coverage_counts_spare_flops_as_ungated():
     result = run("clock_gate_coverage.py", CASES / "clock_gates_spares.v")
     assert result.returncode == 1
-    assert "without the 2 spare flops (spare_*) 11 of 11 flops, 100.0%" in result.stdout
-    assert "11 of 13 flops, 84.6%, 2 spare flops among the 2 ungated (limit 92%) FAIL" in result.stdout
+    assert "without the 2 unused spare flops (spare_*) 11 of 11 flops, 100.0%" in result.stdout
+    assert "11 of 13 flops, 84.6%, 2 unused spare flops among the 2 ungated (limit 92%) FAIL" in result.stdout
+    assert "in use" not in result.stdout
+
+
+def test_clock_gate_coverage_counts_spare_flops_in_use_as_design_flops():
+    result = run("clock_gate_coverage.py", CASES / "clock_gates_used_spares.v")
+    assert result.returncode == 1
+    assert "2 spare flops in use counted as design flops, 1 of them gated" in result.stdout
+    assert "without the 2 unused spare flops (spare_*) 12 of 13 flops, 92.3%" in result.stdout
+    assert "12 of 15 flops, 80.0%, 2 unused spare flops among the 3 ungated (limit 92%) FAIL" in result.stdout
+    assert run("clock_gate_coverage.py", CASES / "clock_gates_used_spares.v", "--limit", 80).returncode == 0
 
 
 def test_floorplan_check_fails_on_wrong_layout():

@@ -12,6 +12,7 @@ import sys
 ROOT = pathlib.Path(__file__).resolve().parents[1]
 CASES = ROOT / "tests" / "cases"
 CLEAN = CASES / "spare_cells_clean.def"
+USED = CASES / "spare_cells_used.def"
 LIBERTY = pathlib.Path(os.environ.get("FLOW_HOME", "/opt/orfs/flow")) / "platforms/asap7/lib/NLDM"
 
 
@@ -21,8 +22,8 @@ def run(tmp_path, layout, *arguments):
                           capture_output=True, text=True, cwd=ROOT)
 
 
-def variant(tmp_path, *replacements):
-    text = CLEAN.read_text()
+def variant(tmp_path, *replacements, source=CLEAN):
+    text = source.read_text()
     for old, new in replacements:
         assert old in text
         text = text.replace(old, new)
@@ -39,7 +40,9 @@ def rows(tmp_path):
 def test_clean_islands_pass(tmp_path):
     result = run(tmp_path, CLEAN)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "8 spares in 2 islands, 18 inputs, 0 without a tie, 0 outputs in use, 0 faults" in result.stdout
+    assert "8 spares left and 0 in use in 2 islands, 18 inputs of spares left, 0 not tied or driven, 0 faults" \
+        in result.stdout
+    assert "spare cells in use" not in result.stdout
     assert "  all          1      0      1      0      1      0      1      3      1       8     4" in result.stdout
     assert "spare_i01_xor2_0 input B is tied by spare_i00_tiehi" in result.stdout
     listed = rows(tmp_path)
@@ -67,7 +70,7 @@ def test_floating_input_fails(tmp_path):
     result = run(tmp_path, CASES / "spare_cells_floating.def")
     assert result.returncode == 1
     assert "spare_i00_nand2_0 input B is on no net FAIL" in result.stdout
-    assert "1 without a tie" in result.stdout and result.stdout.rstrip().endswith("FAIL")
+    assert "1 not tied or driven" in result.stdout and result.stdout.rstrip().endswith("FAIL")
     assert rows(tmp_path)["spare_i00_nand2_0"]["tie_nets"] == "A=spare_i00_one B="
 
 
@@ -75,7 +78,7 @@ def test_level_without_spares_fails(tmp_path):
     result = run(tmp_path, CASES / "spare_cells_none.def")
     assert result.returncode == 1
     assert "no spare cell (spare_iNN_KIND_K)" in result.stdout
-    assert "0 spares in 0 islands" in result.stdout
+    assert "0 spares left and 0 in use in 0 islands" in result.stdout
 
 
 def test_input_on_a_functional_net_fails(tmp_path):
@@ -86,14 +89,14 @@ def test_input_on_a_functional_net_fails(tmp_path):
     assert "spare_i01_dff_1 input CLK is on net clk with no tie driver, driven by PIN/clk FAIL" in result.stdout
 
 
-def test_spare_in_use_fails(tmp_path):
+def test_spare_in_use_with_every_input_tied_fails(tmp_path):
     layout = variant(tmp_path, ("- q_n ( u_reg QN ) ( u_out A )", "- q_n ( u_reg QN )"),
                      ("( spare_i00_inv_0 Y )", "( spare_i00_inv_0 Y ) ( u_out A )"))
     result = run(tmp_path, layout)
     assert result.returncode == 1
-    assert "spare_i00_inv_0 output Y drives net spare_i00_inv_0_y with 1 other pins, so the spare is in use" \
+    assert "spare_i00_inv_0 is in use with 1 pins on its output, but every input is still tied FAIL" \
         in result.stdout
-    assert "1 outputs in use" in result.stdout
+    assert "7 spares left and 1 in use" in result.stdout
 
 
 def test_names_and_cells_off_the_convention_fail(tmp_path):
@@ -111,3 +114,34 @@ def test_missing_layout_fails(tmp_path):
     result = run(tmp_path, tmp_path / "absent.def")
     assert result.returncode == 1
     assert "cannot read the inputs" in result.stdout
+
+
+def test_spares_in_use_leave_the_list(tmp_path):
+    result = run(tmp_path, USED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "5 spares left and 3 in use in 2 islands, 13 inputs of spares left, 0 not tied or driven, 0 faults" \
+        in result.stdout
+    left, used = result.stdout.split("spare cells in use, by island and kind:")
+    assert "  all          0      0      0      0      1      0      1      2      1       5     4" in left
+    assert "  all          1      0      1      0      0      0      0      1      0       3     0" in used
+    listed = rows(tmp_path)
+    assert sorted(name for name, row in listed.items() if row["kind"] not in ("tiehi", "tielo")) == [
+        "spare_i00_dff_0", "spare_i00_icg_0", "spare_i01_aoi22_0", "spare_i01_dff_1", "spare_i01_xor2_0"]
+
+
+def test_floating_spare_beside_spares_in_use_fails(tmp_path):
+    layout = variant(tmp_path, ("( spare_i01_dff_1 D ) ", ""), source=USED)
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i01_dff_1 input D is on no net FAIL" in result.stdout
+    assert "5 spares left and 3 in use in 2 islands, 13 inputs of spares left, 1 not tied or driven, 1 faults" \
+        in result.stdout
+
+
+def test_spare_in_use_with_an_undriven_input_fails(tmp_path):
+    layout = variant(tmp_path, ("( u_reg D ) ( spare_i00_nand2_0 B )",
+                                "( u_reg D ) ;\n    - eco_open ( spare_i00_nand2_0 B )"), source=USED)
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i00_nand2_0 input B is on net eco_open with no driver, though the spare is in use FAIL" \
+        in result.stdout
