@@ -148,3 +148,52 @@ On the final partition netlist it did, with 194 of its 521 checks failed,
 2 of them in the test started while idle.
 No pytest test covers the script, because a run needs final netlists, which
 are not kept in the repository.
+
+2. Testbench Runs
+=================
+
+The testbench and its runs are described in ``tb/README.rst``, which lists
+every run with its cases and checks. Release 1.3 added the run
+``+test=zero`` for ERROR.zero and the metal revision in ID (Obernai-RQP
+Interface, sections 5.2 and 7.2). It reads the flag 8 ``pclk`` periods after
+the scale of each token has left, for scales of 0 from all-zero, subnormal
+and flushed tokens and for nonzero scales down to the smallest, 0x0080. It
+also checks the clear and its byte strobe, a clear shown to fall in the
+``pclk`` cycle of its event, ``presetn`` alone, and ``rst_n`` alone both
+with the flag set and after one event with the flag cleared. Every other
+run compares ERROR.zero at its end with the expected scales, so the
+zero-scale tokens of the ``special`` run leave it set there.
+
+The twelve runs were made on the RTL in Verilator by the sign-off command
+(``--only design,bench``) and in the project's simulator with the bound
+checkers of section 1.2 (``scripts/run_bench.py``). Every run passes in
+both, with the check counts below. The ``zero`` run differs by one check,
+because its closing comparison is made only for clears whose event the
+reads bracket, and the leads of the sweep differ between the simulators.
+
+==================  ==============  ============================
+Run                 Verilator       Project's simulator
+==================  ==============  ============================
+``workload``        3,107 checks    3,107 checks
+``quarter``         1,055 checks    1,055 checks
+``idle``            616 checks      616 checks
+``random``, seed 1  2,610 checks    2,610 checks
+``special``         2,948 checks    2,948 checks
+``resets``, seed 2  4,695 checks    4,695 checks
+``apb``             1,490 checks    1,490 checks
+``bist``            532 checks      532 checks
+``stall``, seed 3   3,752 checks    3,752 checks
+``single``          232 checks      232 checks
+``order``           1,223 checks    1,223 checks
+``zero``            3,319 checks    3,320 checks
+==================  ==============  ============================
+
+The sign-off coverage and mutant checks were run on the RTL with these
+runs (``--only coverage,mutants``, seed 1). Lines reach 99.5% (1,054 of
+1,059) and branches 99.6% (503 of 505). The points not reached are the
+branch for a shift of 0 or less in ``rqp_quantize.sv`` and one arm of its
+clamp, and none lies in the logic of ERROR.zero. Of the drawn mutants 29 of
+30 are caught, and 18 of 20 in control logic. The survivors are top
+mutants 14, 94 and 102, which ``tb/README.rst`` (section 6) explains. No
+mutant of that draw falls in the new logic, so hand mutants cover it
+(``tb/README.rst``, section 8).

@@ -4,10 +4,24 @@
 include = "signoff/rqp_top.limits.toml"
 design  = "design.json"
 
+# The released layout is the variant eco: the base of release 1.2 with
+# the functional change of release 1.3 made in metal on its spare cells.
+# synth is the synthesis of the new RTL.
 [files]
 synth = "build/rqp_top/results/asap7/rqp_top/base/1_2_yosys.v"
-def   = "build/rqp_top/results/asap7/rqp_top/base/6_final.def"
-gds   = "build/rqp_top/results/asap7/rqp_top/base/6_final.gds"
+def   = "build/rqp_top/results/asap7/rqp_top/eco/6_final.def"
+gds   = "build/rqp_top/results/asap7/rqp_top/eco/6_final.gds"
+
+# Every base layer of release 1.2 stays: cells and their places, taps,
+# decaps, fill and every pin. The change is routed on the signal layers
+# M1 to M7 and V1 to V6 alone, so the layers listed here, the cells'
+# V0 and the M8 and M9 grid with its vias, stay as they were. The clock
+# tree is not kept, because the new flops are sinks of its leaves.
+[frozen]
+start  = "build/base/tree/build/rqp_top/results/asap7/rqp_top/base/6_final.def"
+layers = ["V0", "V7", "M8", "V8", "M9"]
+keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
+reason = "metal-only change of release 1.3 on the spare cells of release 1.2; clock_tree is left out since five spare flops become sinks of its leaves"
 
 # ------------------------------------------------------------------
 # Modes
@@ -142,6 +156,13 @@ from   = ["u_regs.config_req", "u_regs.config_ack", "u_regs.bist_req", "u_regs.b
           "u_regs.special_toggle", "u_regs.status_c"]
 reason = "one-bit handshake levels, a toggle and status levels, each from a flop and into a two-stage synchronizer"
 
+# The zero-scale toggle of the RTL (u_regs.zero_toggle) stands on the
+# spare flop that the metal change gave it (build/rqp_top/eco/place.json).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["spare_i05_dff_0"]
+reason = "u_regs.zero_toggle, the zero-scale event toggle, built on spare flop spare_i05_dff_0 and read by u_regs.u_zero_sync on spares spare_i04_dff_1 and spare_i04_dff_0"
+
 # Data held by the handshakes.
 [[crossing]]
 scheme = "qualified"
@@ -185,4 +206,4 @@ files    = ["tb/rqp_apb_master.sv", "tb/rqp_array_model.sv", "tb/rqp_stream_sour
             "tb/checkers/rqp_rob_macro_checker.sv", "tb/checkers/rqp_quiet_bind.sv"]
 plusargs = ["+test=workload", "+test=quarter", "+test=idle", "+test=random +seed=1", "+test=special",
             "+test=resets +seed=2", "+test=apb", "+test=bist", "+test=stall +seed=3", "+test=single",
-            "+test=order"]
+            "+test=order", "+test=zero"]
