@@ -20,7 +20,13 @@ their own. Runs release-1 to release-3 built both levels from a clean
 clone with ``make signoff`` (records release-1 to release-3). The runs
 tapeout-base-1 to -5 brought in the spares, the decaps and the top's late
 clock branches (record tapeout-base-1); the WNS of runs 2 and 3 is the
-flow's own, against budgets tighter than the constraints'.
+flow's own, against budgets tighter than the constraints'. Runs eco-1 to
+eco-7 made the functional change of release 1.3 in metal on the spares of
+the rebuilt release 1.2 top (record eco-1); no cell was added or moved, so
+their cell area is the base's, and their routing was incremental, with no
+global-route overflow figure. Runs eco-4 to eco-7 were judged by sign-off's
+logic and slack checks alone. Record synth-delta-1 explains the top's
+synthesized cell count between release-2 and release-3.
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -59,4 +65,9 @@ tapeout-base-4  rqp_top    GDS, sign-off     +36.1     0        n/a        0    
 tapeout-base-5  rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
 release-3       rqp_part   GDS, sign-off     +21.9     0        +10.9      0         0      4,139
 release-3       rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
+eco-1           rqp_top    GDS, flow only    +180.1    0        -120.6     n/a       0      1,943
+eco-4           rqp_top    GDS, sign-off     -41.9     -41.9    n/a        n/a       0      1,943
+eco-5           rqp_top    GDS, sign-off     +28.2     0        +12.2      n/a       0      1,943
+eco-6           rqp_top    GDS, sign-off     +28.3     0        +9.6       n/a       0      1,943
+eco-7           rqp_top    GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

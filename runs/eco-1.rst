@@ -57,12 +57,12 @@ takes 44 of the top's 143 spares:
 Island   inv    nand2   nor2    aoi22   oai22   xor2   buf    dff    icg    Total
 =======  =====  ======  ======  ======  ======  =====  =====  =====  =====  ======
 i01      1      2       0       0       0       0      0      0      0      3
-i02      2      2       1       0       0       0      0      0      0      5
-i04      2      1       0       1       0       0      0      2      0      6
-i05      2      2       2       1       0       1      0      1      0      9
+i02      2      2       1       1       0       0      0      0      0      6
+i04      2      0       0       0       0       0      0      0      0      2
+i05      2      2       2       1       0       1      0      2      0      10
 i06      2      2       2       1       0       0      0      1      0      8
-i07      2      1       0       1       0       0      0      0      0      4
-i08      2      2       2       1       0       1      0      1      0      9
+i07      2      2       0       1       0       0      0      0      0      5
+i08      2      2       2       1       0       1      0      2      0      10
 Used     13     12      7       5       0       2      0      5      0      44
 Left     9      10      15      6       11      9      11     17     11     99
 =======  =====  ======  ======  ======  ======  =====  =====  =====  =====  ======
@@ -73,9 +73,9 @@ Islands i00, i03, i09 and i10 are untouched. The new flops are:
 Register                        Spare             Clock leaf
 ==============================  ================  =======================
 ``u_regs.zero_toggle``          spare_i05_dff_0   ``clkbuf_free_0_clk``
-``u_regs.u_zero_sync.meta``     spare_i04_dff_1   ``clknet_leaf_0_pclk``
-``u_regs.u_zero_sync.q``        spare_i04_dff_0   ``clknet_leaf_0_pclk``
-``u_regs.zero_toggle_last``     spare_i08_dff_0   ``clknet_leaf_0_pclk``
+``u_regs.u_zero_sync.meta``     spare_i08_dff_1   ``clknet_leaf_0_pclk``
+``u_regs.u_zero_sync.q``        spare_i08_dff_0   ``clknet_leaf_0_pclk``
+``u_regs.zero_toggle_last``     spare_i05_dff_1   ``clknet_leaf_0_pclk``
 ``u_regs.error_zero``           spare_i06_dff_0   ``clknet_leaf_1_pclk``
 ==============================  ================  =======================
 
@@ -87,22 +87,22 @@ chain ends on a synchronizer's first stage and none is tapped behind one.
 3. Routing
 ==========
 
-The nets whose pins changed (37 of the base's and 44 new ones) were
+The nets whose pins changed (36 of the base's and 44 new ones) were
 routed on M2 to M7 while every other routed net was held as special
 wiring, so no other net moved. The router's check of the whole design
 and its wiring check found no fault. The patch's wire by layer is given
-below (``scripts/eco_report.py``), against the same 37 nets in the base.
+below (``scripts/eco_report.py``), against the same 36 nets in the base.
 
 =====  ==========  =========  =======
 Layer  Base (um)   Eco (um)   Change
 =====  ==========  =========  =======
-M2     94.8        132.3      +37.5
-M3     127.3       530.3      +403.0
-M4     51.8        436.5      +384.7
-M5     53.9        994.8      +940.9
-M6     48.3        269.6      +221.2
-M7     95.5        153.0      +57.5
-All    471.6       2,516.5    +2,044.9
+M2     95.2        159.0      +63.8
+M3     115.0       575.9      +461.0
+M4     50.8        421.5      +370.7
+M5     53.9        1,120.2    +1,066.3
+M6     48.3        178.4      +130.0
+M7     95.5        169.2      +73.7
+All    458.7       2,624.3    +2,165.6
 =====  ==========  =========  =======
 
 4. Runs
@@ -124,6 +124,8 @@ eco-4  every other net held while the change is routed           rerouted nets 5
                                                                  SS into the toggle (below)
 eco-5  the core-clock cone weighted five times in placement      setup +28.2 ps, hold +12.2 ps
 eco-6  no chain tapped behind a synchronizer's first stage       setup +28.3 ps, hold +9.6 ps
+eco-7  the simulation takes cells in the netlist's order         setup +25.1 ps, hold +9.6 ps; the layout
+                                                                 of release-4
 ====== ========================================================= ===========================================
 
 In eco-2 and eco-3 before the fix, the placement script wrote the new D
@@ -152,7 +154,14 @@ islands:
    1.0964 ^ spare_i08_dff_0/CLK                   clkbuf_free_1
    -0.0419 slack (VIOLATED)
 
-Before eco-4 the router had also ripped up 15 neighbouring nets. The
+Up to eco-6 the simulation took the cells in the order of a set of
+names, which Python hashes anew in each process, so equal matches could
+be chosen in another order. The release clone chose ``_04583_`` where the
+working build had chosen ``_04588_`` for one term, both proved, and so
+made another layout from the same inputs. From eco-7 the cells are taken
+in the netlist's order, and two runs with different hash seeds gave the
+same patch. Before eco-4 the router had also ripped up 15 neighbouring
+nets. The
 flow's own final report of the variant did not show the miss of eco-4,
 so each later layout was judged by sign-off.
 

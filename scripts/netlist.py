@@ -351,11 +351,14 @@ class Circuit:
             if direction == "input" and bit not in values:
                 values[bit] = keys_value(("port", bit))
         compiled = {}
-        remaining = set(order)
+        # Cells are taken in the netlist's order, so that every run fills
+        # the table of values in the same order.
+        remaining = list(order)
         progress = True
         while remaining and progress:
             progress = False
-            for name in list(remaining):
+            left = []
+            for name in remaining:
                 cell, pins = self.netlist.instances[name]
                 info = self.library[cell]
                 inputs = {}
@@ -373,6 +376,7 @@ class Circuit:
                             break
                     inputs[pin] = values[bit]
                 if missing:
+                    left.append(name)
                     continue
                 for pin, function in info["outputs"].items():
                     if pin not in pins or function is None:
@@ -381,8 +385,8 @@ class Circuit:
                     if key not in compiled:
                         compiled[key] = eval("lambda v, ZERO: " + compile_function(function))
                     values[self.resolve(pins[pin][0])] = compiled[key](inputs, zero)
-                remaining.discard(name)
                 progress = True
+            remaining = left
         if remaining:
             raise RuntimeError(f"{len(remaining)} cells in a combinational loop, e.g. {sorted(remaining)[:3]}")
         return values

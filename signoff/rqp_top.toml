@@ -161,7 +161,7 @@ reason = "one-bit handshake levels, a toggle and status levels, each from a flop
 [[crossing]]
 scheme = "synchroniser"
 from   = ["spare_i05_dff_0"]
-reason = "u_regs.zero_toggle, the zero-scale event toggle, built on spare flop spare_i05_dff_0 and read by u_regs.u_zero_sync on spares spare_i04_dff_1 and spare_i04_dff_0"
+reason = "u_regs.zero_toggle, the zero-scale event toggle, built on spare flop spare_i05_dff_0 and read by u_regs.u_zero_sync on spares spare_i08_dff_1 and spare_i08_dff_0"
 
 # Data held by the handshakes.
 [[crossing]]
