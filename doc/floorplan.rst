@@ -371,22 +371,26 @@ Level          Islands Spare cells   Share of cells Mean spacing of  Farthest lo
 
 The share counts the spares against the level's placed cells at sign-off
 (run release-3), given below with and without the spares and their tie
-cells.
+cells. The clock-gated share of the top is that of release 1.3 (run
+release-4), where the five spare flops that the metal change uses count
+as design flops on free clocks, and only the 17 unused ones as spares.
 
 ============== =================== ====================== ==========================
 Level          Placed cells        Without spares and     Clock-gated flops, spare
                                    ties                   flops as ungated (without)
 ============== =================== ====================== ==========================
 ``rqp_part``   25,041              24,756                 98.0% (98.8%)
-``rqp_top``    14,179              14,014                 97.2% (98.1%)
+``rqp_top``    14,179              14,014                 97.2% (97.8%)
 ============== =================== ====================== ==========================
 
 The farthest cells of the top are the port buffers at the two mouths of
 the channel, and every island of the top lies in the spine or the
 channel. The spares add 36.8 um2 to the partition, which moves its placed
 utilization from 52.3% to 52.9% of the area free of macros and halos. The hand-off set lists every spare with its
-cell, location and tie nets, and ``scripts/spare_cells.py`` fails on a spare
-with an input that no tie cell drives (``doc/handoff.rst``).
+cell, location and tie nets, and ``scripts/spare_cells.py`` fails on an
+unused spare with an input that no tie cell drives, and on a spare in use
+with an input that nothing drives (``doc/handoff.rst``). The metal change
+of release 1.3 uses 44 spares of the top (``runs/eco-1.rst``).
 
 A change in metal only reaches the logic of its own level. The partition
 is one hardened block, and a change in its metal applies to all four

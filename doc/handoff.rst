@@ -343,30 +343,35 @@ figures equalled those of sign-off, and the partition's differed by at most
 
 The block has full scan in 40 chains. Chains 0 to 31 run through the
 partitions (``u_partp`` holds chains ``8p`` to ``8p + 7``), and chains 32 to
-39 through the top's own flops. Chain 39 carries the 109 ``pclk`` flops
-between two lockup latches. The chains traced through the final netlists
-are listed below.
+39 through the top's own flops. Chain 39 carries the 113 ``pclk`` flops
+between two lockup latches. Release 1.3 added the four ``pclk`` flops of
+its metal change to chain 39 and its core-clock flop to chain 32, each
+behind a scan multiplexer built from spare gates (section 8). The chains
+traced through the final netlists are listed below.
 
 =========  ======  ========  ======================================  ========
 Chains     Flops   Lockups   Clocks in shift order                   Inverted
 =========  ======  ========  ======================================  ========
 8p         617     0         ``clk``                                 yes
 8p+1..7    618     0         ``clk``                                 no
-32 to 38   296     0         ``clk``                                 no
-39         292     2         ``clk`` 91, ``pclk`` 109, ``clk`` 92    no
+32         297     0         ``clk``                                 yes
+33 to 38   296     0         ``clk``                                 no
+39         296     2         ``clk`` 91, ``pclk`` 113, ``clk`` 92    no
 =========  ======  ========  ======================================  ========
 
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
-``scan_out``. The chains hold 22,136 scan flops, and the only flops
-without scan are the 174 spare flops of the block (section 8). The chains
-were traced by ``make handoff`` in run release-3.
+``scan_out``. The chains hold 22,141 flops: 22,136 scan flops and the
+five spare flops that the metal change of release 1.3 put to use. The
+only flops on no chain are the 169 unused spare flops of the block
+(section 8). The chains were traced by ``make handoff`` in run
+release-4.
 
 Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
 gate and holds every SRAM enable low. The longest chain needs 618 shift
 cycles to load. The shift simulation of the project's own checks passed
-through all 40 chains of the final netlists (run release-3). The partition
+through all 40 chains of the final netlists (run release-4). The partition
 alone has chains 0 to 7 of the first row, with its ports ``scan_in[7:0]``
 and ``scan_out[7:0]``.
 
@@ -480,10 +485,20 @@ Name                     Cell                       Use
 =======================  =========================  ================================
 
 ``KIND`` is one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
-``xor2``, ``dff`` and ``icg``. Because their clocks are tied, the spare flops
-and clock gates are unclocked in timing. The spare flops are not scan flops
-and lie on no chain, so the scan description and the shift simulation
-count them apart, and the clock-gate coverage counts them as ungated flops.
+``xor2``, ``dff`` and ``icg``. Because their clocks are tied, the unused
+spare flops and clock gates are unclocked in timing. The spare flops are
+not scan flops. An unused one lies on no chain, so the scan description
+and the shift simulation count it apart, and the clock-gate coverage
+counts it as an ungated flop. A spare that a metal change put to use has
+left the tie nets. It leaves the spare-cell list, and a spare flop in use
+counts as a design flop in every check. It must lie on a chain, which it
+joins through a scan multiplexer of spare gates in front of its D pin.
+
+The metal change of release 1.3 uses 44 of the top's 143 spares, in
+islands i01, i02 and i04 to i08, and leaves 99: 9 ``inv``, 11 ``buf``,
+10 ``nand2``, 15 ``nor2``, 6 ``aoi22``, 11 ``oai22``, 9 ``xor2``, 17
+``dff`` and 11 ``icg`` (``runs/eco-1.rst``). The partition's 247 spares
+are all unused.
 
 Every island holds 13 spares, two each of ``inv``, ``nand2``, ``nor2`` and
 ``dff`` and one each of ``buf``, ``aoi22``, ``oai22``, ``xor2`` and ``icg``.

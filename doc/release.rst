@@ -1,23 +1,23 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.2, 1.1 and 1.0 of Obernai-RQP
+.. Releases 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 1.2
+2. Release 1.2
 ==============
 
-1.1 Release
+2.1 Release
 -----------
 
 Release 1.2 is the base for tape-out. Its layouts were built from a clean
 clone of commit ``06ef251`` by ``make signoff SIGNOFF_FLAGS=--record
 THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-3), which ended
 with every own check passing, the bench checks with the listed miss of
-section 1.5. The commits after ``06ef251`` change documents, run records,
+section 2.5. The commits after ``06ef251`` change documents, run records,
 the pictures and the run names of the hand-off rules only. Release 1.1
 stays buildable from commit ``62afbb7``: ``make all`` from an empty build
 folder at that commit, on the same tools and thread counts, reached GDS at
@@ -37,7 +37,7 @@ limits, so its ``lock`` check had nothing to compare and was not
 applicable. ``signoff lock`` in the working checkout of the same commit
 gave ``LOCK PASS``.
 
-1.2 Changes From 1.1
+2.2 Changes From 1.1
 --------------------
 
 Release 1.2 adds cells but changes no function, and the testbench is as
@@ -62,10 +62,10 @@ Late branches at the top        The registers behind ``u_gate_handshake`` and
 Partition outputs (layout)      The outputs that the top uses without a register leave the
                                 partition faster (``max_valid`` 581 to 408 ps at SS)
 Bench verdicts (own checks)     Each own check that reads a bench run judges its verdict;
-                                the ``order`` run is a listed miss (section 1.5)
+                                the ``order`` run is a listed miss (section 2.5)
 ==============================  ==============================================================
 
-1.3 Figures Against the Targets
+2.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -101,7 +101,7 @@ The power runs count no leakage for the decaps. The estimate of
 ``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
 0.75 uW to the top, which moves no ratio by more than 0.1 point.
 
-1.4 Hand-off Set
+2.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -117,7 +117,7 @@ session (at most 0.34 ps from sign-off), the scan chains traced through
 the final netlists (40 chains, 22,136 flops, the 174 spare flops left
 out), and every spare's inputs tied.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 ``signoff/pending`` holds one row of the project's own, ``bench_order``.
@@ -140,10 +140,10 @@ cells' pins, the
 decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
 the top and in flat timing.
 
-2. Release 1.1
+3. Release 1.1
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
@@ -169,7 +169,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-2.2 Changes From 1.0
+3.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -195,7 +195,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-2.3 Figures Against the Targets
+3.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -225,7 +225,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-2.4 Hand-off Set
+3.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -242,22 +242,22 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
 the ``rst_n`` port path, and the hold slack in flat timing +7.8 ps at FF.
 In the project's simulator the testbench's ``order`` run ends in
 ``BENCH FAIL``, as it did in release 1.0, while the sign-off bench passes
-it. Release 1.2 found the cause in the bench (section 1.5). The estimates of the release are the SRAM's
+it. Release 1.2 found the cause in the bench (section 2.5). The estimates of the release are the SRAM's
 typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-3. Release 1.0
+4. Release 1.0
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
@@ -282,7 +282,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-3.2 Figures Against the Targets
+4.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -312,7 +312,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-3.3 Hand-off Set
+4.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -327,7 +327,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-3.4 Open Items
+4.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's
