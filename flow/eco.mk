@@ -31,10 +31,12 @@ check-base: base-top
 	sha256sum --check --strict $(BASE_SUMS)
 
 # The partition of release 1.3 is built from this tree and must be the
-# base's layout, byte for byte.
+# base's layout, byte for byte. The check reads the DEF as it stands: as
+# a prerequisite, the flow's GDS step would run again and write a GDS with
+# a new date after sign-off had judged the old one.
 PART_SUMS       := flow/rqp_part/release.sha256
 
-check-part-unchanged: final-part
+check-part-unchanged:
 	sha256sum --check --strict $(PART_SUMS)
 
 # ----------------------------------------------------------------------
