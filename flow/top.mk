@@ -136,7 +136,7 @@ runs/rqp_top.png: $(TOP_FINAL)/6_final.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_KIND=layout PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
 
-runs/rqp_top_congestion.png: $(BASE_TOP)/5_1_grt.def $(TOP_FLOW)/image.tcl
+runs/rqp_top_congestion.png: build/base/tree/build/rqp_top/results/asap7/rqp_top/base/5_1_grt.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=560 IMAGE_KIND=congestion PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image_congestion.log; test $${PIPESTATUS[0]} -eq 0
 

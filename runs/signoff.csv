@@ -22,14 +22,14 @@ rqp_top,bench_token_cycles,4096
 rqp_top,cell_area_um2,1943.24
 rqp_top,core_area_um2,66968.3
 rqp_top,die_area_um2,67133.2
-rqp_top,excepted_endpoints,198
+rqp_top,excepted_endpoints,200
 rqp_top,exceptions,12
-rqp_top,hold_slack_ns,0.010502
+rqp_top,hold_slack_ns,0.009629
 rqp_top,max_delays_ns,0.8888
 rqp_top,period_ns,0.8888
-rqp_top,power_mw,175.548
-rqp_top,setup_slack_ns,0.031933
-rqp_top,synth_cells,7273
-rqp_top,timed_endpoints,12748
+rqp_top,power_mw,175.553
+rqp_top,setup_slack_ns,0.025061
+rqp_top,synth_cells,7274
+rqp_top,timed_endpoints,12758
 rqp_top,token_cycles_ratio,1
-rqp_top,wire_length_um,200333
+rqp_top,wire_length_um,202498
