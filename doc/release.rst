@@ -7,6 +7,145 @@
 Obernai-RQP Releases
 ========================
 
+1. Release 1.3
+==============
+
+1.1 Release
+-----------
+
+Release 1.3 is release 1.2 with a functional change made in metal alone:
+ERROR.zero and the metal revision 0x02 in ID (Obernai-RQP Interface,
+sections 5.2 and 7.2). Its layouts were built from a clean clone of
+commit ``4bdb1ba`` by one command, ``make signoff SIGNOFF_FLAGS=--record
+THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-4,
+``runs/release-4.rst``). It rebuilt release 1.2 from commit ``06ef251`` by
+that commit's own flow, held its final DEFs to the recorded checksums,
+made the change on the top's spares as the flow variant ``eco``, ran the
+whole sign-off run of each level and every own check, and ended with
+exit 0. The partition's layout is release 1.2's, byte for byte. Release
+1.2 therefore stays buildable, and its checksums are checked by every
+build of 1.3. The commits after ``4bdb1ba`` change documents, run records,
+pictures and two make rules: ``check-part-unchanged`` reads the DEF without
+running the flow's GDS step first, and the top's congestion picture reads
+the rebuilt base's global route, since the change has none of its own.
+
+The verdicts of both levels are listed below.
+
+============  ==================================  ==================================
+Level         Whole run with ``--record``         ``signoff run --release``
+============  ==================================  ==================================
+``rqp_part``  SIGNOFF PASS, 27 checks passed      SIGNOFF PASS, 28 checks passed
+``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
+============  ==================================  ==================================
+
+The release run's clone stood outside the folder that holds the locked
+limits, so its ``lock`` check was not applicable. ``signoff lock`` in the
+working checkout gives ``LOCK PASS``. The top's first ``--release`` run,
+started before the partition's, failed ``levels`` (no run of the
+partition's own had judged its GDS, which a make rule of the release run
+had written again after the whole runs) and, with the partitions' power
+thereby left out, ``record`` (11.502 mW against the recorded 175.55). The
+partition's ``--release`` run then judged that GDS, and the top's second
+run passed every check. That make rule no longer writes the GDS
+(``check-part-unchanged`` compares the DEF only). Three more DRC draws at
+the top, seeds 1 to 3, passed each (3 of 3 items, 137 of the die's 682
+windows a draw, about 44 minutes each at two threads).
+
+1.2 Changes From 1.2
+--------------------
+
+The changes are listed below. No base layer changed: the ``frozen``
+check of sign-off found no cell added, removed, resized or moved, and V0,
+V7, M8, V8 and M9 as they were.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+ERROR.zero, ID 0x52515002       Five flops and 39 gates on 44 of the top's 143 spares in
+(RTL, metal)                    seven islands; 80 nets routed with 2,624 um of wire on M2
+                                to M7 (2,166 um more than those nets had), every other net
+                                held (``runs/eco-1.rst``)
+Changed layers                  M2 to M7 and V1 to V6 differ from release 1.2's GDS; every
+                                other layer keeps its mask (hand-off note, section 1.4)
+Bench                           The ``zero`` run (twelve runs in all); the ``order`` run's
+                                race fixed, so it passes in both simulators and
+                                ``signoff/pending`` is empty
+Own checks                      Spares in use count as design flops in the scan and clock-gate
+                                checks, leave the spare lists, and the change's registers are
+                                compared with the new synthesis (``scripts/eco_check.py``)
+==============================  ==============================================================
+
+1.3 Figures Against the Targets
+-------------------------------
+
+Each target of the requirements is compared below with the figure of run
+release-4. Section 2.3 gives release 1.2's.
+
+==========================================  ==========================  ==========================================
+Target                                      Limit                       Release 1.3
+==========================================  ==========================  ==========================================
+Timing, both modes, SS and FF               no negative slack           partition +21.9 ps setup, +10.9 ps hold;
+                                                                        top +25.1 ps and +9.6 ps; flat +21.3 ps
+                                                                        and +9.6 ps
+Throughput                                  d/2 cycles a token          4,096 cycles for d = 8,192 with 16 lanes
+Idle over full load, standard cells         at most 15%                 5.5% whole block (partition 5.3%, top's
+                                                                        own cells 11.9%)
+Quarter rate over full load                 at most 40%                 31.1% whole block (partition 30.9%, top's
+                                                                        own cells 35.6%)
+Flops behind clock gates                    at least 92%                98.0% partition, 97.2% top
+SRAM enabled without an access              never                       0 of 870,910 enabled cycles in 12 runs
+SLVT share                                  at most 35% at each level   5.2% partition, 0.9% top
+Static IR drop, per rail                    at most 3% per rail         0.274% partition, 1.126% top
+Scale loop                                  at most 9 cycles            7 cycles over 221 tokens
+Cells                                       about 113,000 placed        114,343, as in release 1.2; 99 spares of
+                                                                        the top left unused
+Scan                                        full scan                   40 chains, 22,141 flops, all shift
+Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
+==========================================  ==========================  ==========================================
+
+1.4 Hand-off Set
+----------------
+
+``make handoff`` gathers the set into ``build/handoff`` from the layouts of
+run release-4 and the reports of its ``--release`` runs, as
+``doc/handoff.rst`` describes. It was made in the release clone at commit
+``4bdb1ba`` (its only local changes are the picture and the sign-off table
+that the run itself wrote), took 14 minutes at two threads, and holds 60
+files with the manifest. The partition's files are release 1.2's layout.
+Besides the files of release 1.2, the top carries the list of its mask
+layers that differ from release 1.2's GDS (``make handoff-masks``, a
+layer-by-layer XOR): M2 to M7 and V1 to V6 differ, and the other 36 layers
+keep their masks. The spare lists name the 44 spares in use and the 99
+left. Every check of the target passed: the top's timing models against
+flat timing at all three corners (at worst 7.9 ps pessimistic in input
+setup and 6.5 ps optimistic in input hold, at SS), the delivered
+constraints of both levels in a plain OpenSTA session (at most 0.34 ps from
+sign-off), the scan chains traced through the final netlists (40 chains,
+22,141 flops, five of them spares in use), and every spare's inputs tied
+or driven.
+
+1.5 Open Items
+--------------
+
+* A core reset alone sets ERROR.special in most cases after an odd number
+  of special-input events, because its crossing lacks the handshake-reset
+  mask that ERROR.zero has. A probe of the testbench showed it at 13 of 16
+  reset offsets in both simulators (``runs/probe-special-1.rst``).
+  Release 1.3 carries the fault, which release 1.2 had too; the one-term
+  fix is left for the next metal revision (ID[7:0] = 0x03).
+* The islands' flops carry no scan input, so each new flop of a metal
+  change needs a scan multiplexer built from spare gates. A next
+  all-layer base would make them scan flops (``doc/floorplan.rst``,
+  section 9).
+* The decaps permit a local droop of up to 45.5% of VDD in the MAC lanes
+  as an upper bound with no refill from the grid; no dynamic drop analysis
+  was run (``doc/floorplan.rst``, section 10).
+* Hold slack at the top fell to +9.6 ps (``u_core_reset``), since the zero
+  toggle adds a load to the free clock leaf.
+* As before: the SRAM has no layout and only a typical view, DRC runs on
+  samples of windows, LVS traces metal only, power counts no glitches, and
+  the decaps' leakage is an estimate.
+
 2. Release 1.2
 ==============
 
