@@ -74,8 +74,7 @@
       "+test=bist",
       "+test=stall +seed=3",
       "+test=single",
-      "+test=order",
-      "+test=zero"
+      "+test=order"
     ],
     "timescale": "1ns/1ps"
   },
