@@ -7,6 +7,9 @@ SHELL          := /bin/bash
 include tools/checks.mk
 
 CHECKS_DIR     ?= build/checks
+# The design description, and with it the RTL and bench, that the bench
+# checks run: the frozen sources, or a revision's copy (flow/eco.mk)
+CHECK_DESIGN   ?= design.json
 CHECK_PATCH    ?=
 CHECK_RUNS     ?=
 PART_LAYOUT    ?= build/rqp_part/place/rqp_part.def
@@ -58,7 +61,7 @@ LISTED_ARGS     = $(addprefix --listed-miss ,$(BENCH_LISTED_MISSES))
 # named in its result line.
 bench-logs: | $(CHECKS_DIR)
 	rm -f $(BENCH_DIR)/*.log
-	python3 scripts/run_bench.py --simulator $(CHECK_SIM) --out $(BENCH_DIR) \
+	python3 scripts/run_bench.py --simulator $(CHECK_SIM) --out $(BENCH_DIR) --design $(CHECK_DESIGN) \
 	  $(PATCH_ARGS) $(if $(CHECK_RUNS),--runs $(CHECK_RUNS)) $(LISTED_ARGS) | tee $(CHECKS_DIR)/$@.rpt
 
 check-bench-runs: bench-logs
@@ -74,7 +77,7 @@ check-scale-loop: bench-logs
 # Control outputs after reset, four states
 # ----------------------------------------------------------------------
 check-reset-x: | $(CHECKS_DIR)
-	python3 scripts/reset_x_check.py --simulator $(CHECK_SIM) --out $(CHECKS_DIR)/reset_x \
+	python3 scripts/reset_x_check.py --simulator $(CHECK_SIM) --out $(CHECKS_DIR)/reset_x --design $(CHECK_DESIGN) \
 	  $(PATCH_ARGS) $(REPORT)
 
 # ----------------------------------------------------------------------
@@ -114,6 +117,8 @@ check-floorplan-top: | $(CHECKS_DIR)
 # ----------------------------------------------------------------------
 POWER_DIR      ?= build/power
 POWER_RUNS      = workload quarter idle
+POWER_CONFIG_part ?= signoff/rqp_part.toml
+POWER_CONFIG_top  ?= signoff/rqp_top_$(TOP_RELEASED).toml
 
 .PHONY: power-part power-top
 
@@ -123,7 +128,7 @@ POWER_RUNS      = workload quarter idle
 power-part power-top: power-%: | $(CHECKS_DIR)
 	for run in $(POWER_RUNS); do \
 	  rm -rf $(POWER_DIR)/$*_$$run; \
-	  signoff run signoff/rqp_$*.toml --only power -D workload=$$run -j $(THREADS) \
+	  signoff run $(POWER_CONFIG_$*) --only power -D workload=$$run -j $(THREADS) \
 	    --out $(POWER_DIR)/$*_$$run || true; \
 	done
 	python3 scripts/power_ratios.py --full $(POWER_DIR)/$*_workload/report.json \
@@ -141,7 +146,7 @@ check-mbist-part: MBIST_NETLISTS = $(FINAL_PART_NETLIST)
 check-mbist-top:  MBIST_NETLISTS = $(FINAL_TOP_NETLIST) $(FINAL_PART_NETLIST)
 
 check-mbist-part check-mbist-top: | $(CHECKS_DIR)
-	python3 scripts/mbist_netlist.py $(MBIST_NETLISTS) --simulator $(CHECK_SIM) \
+	python3 scripts/mbist_netlist.py $(MBIST_NETLISTS) --simulator $(CHECK_SIM) --design $(CHECK_DESIGN) \
 	  --out $(CHECKS_DIR)/$@ $(REPORT)
 
 # ----------------------------------------------------------------------
@@ -150,7 +155,7 @@ check-mbist-part check-mbist-top: | $(CHECKS_DIR)
 # Each parasitics folder holds SS.spef and FF.spef, as the sign-off
 # command extracts them for its own timing.
 FLAT_DIR       ?= build/flat
-FLAT_TOP_SPEF  ?= build/signoff/rqp_top/parasitics
+FLAT_TOP_SPEF  ?= build/signoff/rqp_top-$(TOP_RELEASED)/parasitics
 FLAT_PART_SPEF ?= build/signoff/rqp_part/parasitics
 
 .PHONY: check-flat-timing

@@ -1,5 +1,5 @@
 # ======================================================================
-# eco.mk : release 1.2 base and the metal-only change of release 1.3
+# eco.mk : frozen base and the metal revisions on its spare cells
 # ======================================================================
 
 include tools/eco.mk
@@ -7,112 +7,163 @@ include tools/eco.mk
 # ----------------------------------------------------------------------
 # Base
 # ----------------------------------------------------------------------
-# The tape-out base is the release commit's own tree, built by its own
-# make flow at the pinned thread counts. Its final DEFs must match the
-# recorded checksums before any change starts.
-BASE_COMMIT     := 06ef251f637a0597351bf86ea92d16623dee6c15
-BASE_TREE       := build/base/tree
-BASE_TOP        := $(BASE_TREE)/build/rqp_top/results/asap7/rqp_top/base
+# The base is release 1.2, built from this checkout by the flow of
+# top.mk and flow.mk. Its final DEFs must match the recorded checksums
+# before any revision starts from them.
 BASE_SUMS       := flow/rqp_top/base.sha256
-
-.PHONY: base-top check-base check-part-unchanged eco-top eco-report eco-scan-chains
-
-$(BASE_TREE)/Makefile:
-	rm -rf $(BASE_TREE)
-	mkdir -p $(BASE_TREE)
-	git archive $(BASE_COMMIT) | tar -x -C $(BASE_TREE)
-
-$(BASE_TOP)/6_final.def: $(BASE_TREE)/Makefile
-	$(MAKE) -C $(BASE_TREE) all THREADS=$(THREADS) TOP_THREADS=$(TOP_THREADS)
-
-base-top: $(BASE_TOP)/6_final.def
-
-check-base: base-top
-	sha256sum --check --strict $(BASE_SUMS)
-
-# The partition of release 1.3 is built from this tree and must be the
-# base's layout, byte for byte. The check reads the DEF as it stands: as
-# a prerequisite, the flow's GDS step would run again and write a GDS with
-# a new date after sign-off had judged the old one.
 PART_SUMS       := flow/rqp_part/release.sha256
 
+.PHONY: check-base check-part-unchanged
+
+check-base: $(TOP_RESULTS)/6_final.def
+	sha256sum --check --strict $(BASE_SUMS)
+
+# The check reads the DEF as it stands: as a prerequisite, the flow's GDS
+# step would run again and write a GDS with a new date after sign-off
+# had judged the old one.
 check-part-unchanged:
 	sha256sum --check --strict $(PART_SUMS)
 
 # ----------------------------------------------------------------------
-# Patch
+# Revisions
 # ----------------------------------------------------------------------
-# The new RTL's synthesis is compared with the base's routed netlist.
-# The changed registers' cones are mapped onto the spare library, then
-# placed on spares, and the change is routed as the variant eco.
-ECO_DIR         := $(TOP_DIR)/eco
-ECO_RESULTS     := $(TOP_DIR)/results/asap7/rqp_top/eco
+# Each metal revision starts from the routed database of the one before
+# it. Its sources are the frozen ones with the patches of every revision
+# up to its own, and its new nets carry a prefix of their own. Spare
+# flops that an earlier revision put to use are known to the next by the
+# names of their registers.
+ECO_REVISIONS   := rev02 rev03
+
+ECO_START_rev02 := base
+ECO_START_rev03 := rev02
+
+ECO_PREFIX_rev02 := eco_
+ECO_PREFIX_rev03 := rev03_
+
+ECO_PATCHES_rev02 := $(sort $(wildcard eco/rev02/*.patch))
+ECO_PATCHES_rev03 := $(ECO_PATCHES_rev02) $(sort $(wildcard eco/rev03/*.patch))
+
+ECO_EARLIER_rev02 :=
+ECO_EARLIER_rev03 := rev02
+
+# Sources that every revision's copy is made from, less the own checks'
+# tests, which no revision changes
+ECO_FROZEN      := design.json tests/test_model.py $(shell find rtl tb model tests/cases -type f 2>/dev/null)
+
 ECO_NLDM        := $(FLOW_HOME)/platforms/asap7/lib/NLDM
 ECO_MACRO_LIBS  := $(ECO_NLDM)/fakeram_256x128.lib $(PART_LIB_SS)
 ECO_SPARE_CELLS := INVx2 BUFx2 NAND2x1 NOR2x1 AOI22x1 OAI22x1 XOR2x1
 ECO_SPARE_LIBS  := $(foreach family,INVBUF SIMPLE AO OA,$(wildcard $(ECO_NLDM)/asap7sc7p5t_$(family)_LVT_SS_nldm_*.lib*))
-ECO_LIB_ARGS    := $(foreach lib,$(ECO_MACRO_LIBS),--lib $(lib)) --cache $(ECO_DIR)/cells.pickle
+ECO_SPARE_LIB   := $(TOP_DIR)/spare_ss.lib
+ECO_CACHE       := $(TOP_DIR)/cells.pickle
+ECO_LIB_ARGS    := $(foreach lib,$(ECO_MACRO_LIBS),--lib $(lib)) --cache $(ECO_CACHE)
 
-$(ECO_DIR)/spare_ss.lib: scripts/spare_liberty.py
+$(ECO_SPARE_LIB): scripts/spare_liberty.py
 	@mkdir -p $(@D)
 	python3 scripts/spare_liberty.py $(foreach cell,$(ECO_SPARE_CELLS),--cell $(cell)_ASAP7_75t_L) \
 	  --out $@ $(ECO_SPARE_LIBS)
 
-$(ECO_DIR)/patch.json: $(TOP_RESULTS)/1_2_yosys.v $(BASE_TOP)/6_final.def scripts/eco_cones.py scripts/netlist.py
-	@mkdir -p $(@D)
-	$(MAKE) check-base
-	python3 scripts/eco_cones.py --scan --base $(BASE_TOP)/6_final.v --new $(TOP_RESULTS)/1_2_yosys.v \
-	  $(ECO_LIB_ARGS) --out $@ --rtl $(ECO_DIR)/cones.v | tee $(ECO_DIR)/cones.log; test $${PIPESTATUS[0]} -eq 0
+# Paths of a revision: sources, work folder, results of the variant
+eco_src     = build/eco/$(1)/src
+eco_dir     = $(TOP_DIR)/$(1)
+eco_results = $(TOP_DIR)/results/asap7/rqp_top/$(1)
 
-$(ECO_DIR)/mapped.v: $(ECO_DIR)/patch.json $(ECO_DIR)/spare_ss.lib
-	cd $(ECO_DIR) && $(call eco_map,spare_ss.lib,mapped.v,cones.v) > map.log 2>&1
+# arguments: REVISION
+define ECO_REVISION
 
-$(ECO_DIR)/patch.tcl: $(ECO_DIR)/mapped.v scripts/eco_place.py
-	python3 scripts/eco_place.py --patch $(ECO_DIR)/patch.json --mapped $< --base $(BASE_TOP)/6_final.v \
-	  --def $(BASE_TOP)/6_final.def $(ECO_LIB_ARGS) --tcl $@ --report $(ECO_DIR)/place.json \
-	  | tee $(ECO_DIR)/place.log; test $${PIPESTATUS[0]} -eq 0
+.PHONY: eco-$(1) eco-source-$(1) eco-synth-$(1) check-$(1) eco-report-$(1)
 
-# ----------------------------------------------------------------------
-# Routing, final reports and GDS of the variant eco
-# ----------------------------------------------------------------------
-ECO_MAKE = $(TOP_MAKE) FLOW_VARIANT=eco
+# Sources
+$(call eco_src,$(1))/design.json: $(ECO_PATCHES_$(1)) $(ECO_FROZEN) scripts/eco_source.py
+	python3 scripts/eco_source.py --out $(call eco_src,$(1)) $(addprefix --patch ,$(ECO_PATCHES_$(1)))
 
-$(ECO_RESULTS)/6_1_fill.odb: $(ECO_DIR)/patch.tcl $(TOP_FLOW)/eco.tcl
-	@mkdir -p $(@D)
-	cp $(BASE_TOP)/6_1_fill.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_BASE_DB=$(abspath $(BASE_TOP)/6_1_fill.odb) ECO_PATCH=$(abspath $<) ECO_REPORTS=$(abspath $(ECO_DIR)) \
-	  ECO_DB=$(abspath $@) ECO_DEF=$(abspath $(ECO_DIR)/eco.def) \
-	  $(ECO_ROUTER_RUN) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(ECO_DIR)/eco.log; test $${PIPESTATUS[0]} -eq 0
+eco-source-$(1): $(call eco_src,$(1))/design.json
 
-$(ECO_RESULTS)/6_final.def: $(ECO_RESULTS)/6_1_fill.odb
-	rm -f $(ECO_RESULTS)/6_final.* $(ECO_RESULTS)/6_1_merged.gds
-	$(ECO_MAKE) do-6_report do-gds
+# Synthesis of the revision's RTL, as the base's
+$(call eco_dir,$(1))/synth/rqp_top.v: $(call eco_src,$(1))/design.json $(TOP_SDC) tools/synth_top.tcl $(wildcard $(PART_LIB_SS))
+	@mkdir -p $$(@D)
+	$$(SYNTH_TOP_RUN) $(TOP_SDC) $$(@D) $(TOP_THREADS) '$(wildcard $(PART_LIB_SS))' \
+	  $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$<) \
+	  2>&1 | tee $(call eco_dir,$(1))/synth.log; test $$$${PIPESTATUS[0]} -eq 0
 
-$(ECO_DIR)/eco_report.txt: $(ECO_RESULTS)/6_final.def scripts/eco_report.py
-	python3 scripts/eco_report.py --base $(BASE_TOP)/6_final.def --changed $< \
-	  --json $(ECO_DIR)/eco_report.json > $@; status=$$?; head -12 $@; exit $$status
+eco-synth-$(1): $(call eco_dir,$(1))/synth/rqp_top.v
 
-# Every register of the changed layout against the new synthesis, by
-# simulation, ahead of the equivalence proof of sign-off.
-$(ECO_DIR)/eco_check.txt: $(ECO_RESULTS)/6_final.def scripts/eco_check.py
-	python3 scripts/eco_check.py --changed $(ECO_RESULTS)/6_final.v --new $(TOP_RESULTS)/1_2_yosys.v \
-	  --place $(ECO_DIR)/place.json $(ECO_LIB_ARGS) > $@; status=$$?; tail -1 $@; exit $$status
+# Start: the routed netlist of the layout before, with earlier spares
+# named as their registers
+$(call eco_dir,$(1))/start.v: $(call eco_results,$(ECO_START_$(1)))/6_final.def scripts/eco_alias.py
+	@mkdir -p $$(@D)
+	$(if $(filter base,$(ECO_START_$(1))),$(MAKE) check-base,$(MAKE) check-$(ECO_START_$(1)))
+	python3 scripts/eco_alias.py --netlist $(call eco_results,$(ECO_START_$(1)))/6_final.v \
+	  $(foreach earlier,$(ECO_EARLIER_$(1)),--place $(call eco_dir,$(earlier))/place.json) \
+	  --out $$@ --alias $(call eco_dir,$(1))/alias.json
 
-# ----------------------------------------------------------------------
-# Chain report of the variant eco
-# ----------------------------------------------------------------------
-# The change adds flops to two chains without a new stitch, so the base's
-# report is carried over with the links of the placement. Only finished
-# files are named here, so that the report never starts a layout run.
-$(ECO_RESULTS)/scan_chains.txt: $(ECO_DIR)/place.json $(BASE_TOP)/6_final.v $(BASE_TOP)/scan_chains.txt \
-                                scripts/eco_scan_chains.py scripts/scan_description.py
-	@mkdir -p $(@D)
-	python3 scripts/eco_scan_chains.py --base-netlist $(BASE_TOP)/6_final.v \
-	  --base-report $(BASE_TOP)/scan_chains.txt --place $(ECO_DIR)/place.json --out $@
+# Cones of the changed registers, proved, then mapped onto the spares
+$(call eco_dir,$(1))/patch.json: $(call eco_dir,$(1))/synth/rqp_top.v $(call eco_dir,$(1))/start.v \
+                                 scripts/eco_cones.py scripts/netlist.py
+	python3 scripts/eco_cones.py --scan --base $(call eco_dir,$(1))/start.v --new $$< \
+	  $(ECO_LIB_ARGS) --out $$@ --rtl $(call eco_dir,$(1))/cones.v \
+	  | tee $(call eco_dir,$(1))/cones.log; test $$$${PIPESTATUS[0]} -eq 0
 
-eco-scan-chains: $(ECO_RESULTS)/scan_chains.txt
+$(call eco_dir,$(1))/mapped.v: $(call eco_dir,$(1))/patch.json $(ECO_SPARE_LIB)
+	cd $(call eco_dir,$(1)) && $$(call eco_map,$(abspath $(ECO_SPARE_LIB)),mapped.v,cones.v) > map.log 2>&1
 
-eco-top: $(ECO_DIR)/eco_report.txt $(ECO_DIR)/eco_check.txt $(ECO_RESULTS)/scan_chains.txt
+$(call eco_dir,$(1))/patch.tcl: $(call eco_dir,$(1))/mapped.v scripts/eco_place.py
+	python3 scripts/eco_place.py --patch $(call eco_dir,$(1))/patch.json --mapped $$< \
+	  --base $(call eco_dir,$(1))/start.v --def $(call eco_results,$(ECO_START_$(1)))/6_final.def \
+	  $(ECO_LIB_ARGS) --prefix $(ECO_PREFIX_$(1)) --alias $(call eco_dir,$(1))/alias.json \
+	  $(foreach earlier,$(ECO_EARLIER_$(1)),--used $(call eco_dir,$(earlier))/place.json) \
+	  --tcl $$@ --report $(call eco_dir,$(1))/place.json \
+	  | tee $(call eco_dir,$(1))/place.log; test $$$${PIPESTATUS[0]} -eq 0
 
-eco-report: $(ECO_DIR)/eco_report.txt
-	cat $(ECO_DIR)/place.log $<
+# Routing of the changed nets on the start's database
+$(call eco_results,$(1))/6_1_fill.odb: $(call eco_dir,$(1))/patch.tcl $(TOP_FLOW)/eco.tcl
+	@mkdir -p $$(@D)
+	cp $(call eco_results,$(ECO_START_$(1)))/6_1_fill.sdc $$(@D)/6_1_fill.sdc
+	ECO_BASE_DB=$(abspath $(call eco_results,$(ECO_START_$(1)))/6_1_fill.odb) ECO_PATCH=$(abspath $$<) \
+	  ECO_REPORTS=$(abspath $(call eco_dir,$(1))) ECO_DB=$(abspath $$@) \
+	  ECO_DEF=$(abspath $(call eco_dir,$(1))/eco.def) \
+	  $$(ECO_ROUTER_RUN) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/eco.log; test $$$${PIPESTATUS[0]} -eq 0
+
+# Final reports and GDS of the variant
+$(call eco_results,$(1))/6_final.def: $(call eco_results,$(1))/6_1_fill.odb
+	rm -f $(call eco_results,$(1))/6_final.* $(call eco_results,$(1))/6_1_merged.gds
+	$$(TOP_MAKE) FLOW_VARIANT=$(1) do-6_report do-gds
+
+# Nets and wire that the change touched, against its start
+$(call eco_dir,$(1))/eco_report.txt: $(call eco_results,$(1))/6_final.def scripts/eco_report.py
+	python3 scripts/eco_report.py --base $(call eco_results,$(ECO_START_$(1)))/6_final.def --changed $$< \
+	  --json $(call eco_dir,$(1))/eco_report.json > $$@; status=$$$$?; head -12 $$@; exit $$$$status
+
+# Every register of the changed layout against the revision's synthesis,
+# by simulation, ahead of the equivalence proof of sign-off
+$(call eco_dir,$(1))/eco_check.txt: $(call eco_results,$(1))/6_final.def scripts/eco_check.py
+	python3 scripts/eco_check.py --changed $(call eco_results,$(1))/6_final.v \
+	  --new $(call eco_dir,$(1))/synth/rqp_top.v \
+	  $(foreach revision,$(ECO_EARLIER_$(1)) $(1),--place $(call eco_dir,$(revision))/place.json \
+	    --prefix $(ECO_PREFIX_$(revision))) \
+	  $(ECO_LIB_ARGS) > $$@; status=$$$$?; tail -1 $$@; exit $$$$status
+
+# Chain report: the start's, with the links of the placement. Only
+# finished files are named, so that the report never starts a layout run.
+$(call eco_results,$(1))/scan_chains.txt: $(call eco_dir,$(1))/place.json $(call eco_dir,$(1))/start.v \
+        $(call eco_results,$(ECO_START_$(1)))/scan_chains.txt scripts/eco_scan_chains.py scripts/scan_description.py
+	@mkdir -p $$(@D)
+	python3 scripts/eco_scan_chains.py --base-netlist $(call eco_dir,$(1))/start.v \
+	  --base-report $(call eco_results,$(ECO_START_$(1)))/scan_chains.txt \
+	  --place $(call eco_dir,$(1))/place.json --out $$@
+
+eco-$(1): $(call eco_dir,$(1))/eco_report.txt $(call eco_dir,$(1))/eco_check.txt $(call eco_results,$(1))/scan_chains.txt
+
+check-$(1): $(call eco_results,$(1))/6_final.def
+	sha256sum --check --strict eco/$(1)/final.sha256
+
+eco-report-$(1): $(call eco_dir,$(1))/eco_report.txt
+	cat $(call eco_dir,$(1))/place.log $$<
+
+endef
+
+$(foreach revision,$(ECO_REVISIONS),$(eval $(call ECO_REVISION,$(revision))))
+
+.PHONY: eco-all
+
+eco-all: $(addprefix eco-,$(ECO_REVISIONS))

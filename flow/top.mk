@@ -11,9 +11,10 @@ TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 TOP_THREADS   ?= 4
 
 TOP_RESULTS   := $(TOP_DIR)/results/asap7/rqp_top/base
-# The released layout: the base of release 1.2 with the metal-only change
-# of release 1.3 (flow/eco.mk). TOP_RESULTS holds the new RTL's synthesis.
-TOP_FINAL     := $(TOP_DIR)/results/asap7/rqp_top/eco
+# The released layout: the base of release 1.2 with the metal revisions
+# of flow/eco.mk up to this one
+TOP_RELEASED  := rev03
+TOP_FINAL     := $(TOP_DIR)/results/asap7/rqp_top/$(TOP_RELEASED)
 TOP_LOGS      := $(TOP_DIR)/logs/asap7/rqp_top/base
 TOP_REPORTS   := $(TOP_DIR)/reports/asap7/rqp_top/base
 TOP_VIEWS     := $(TOP_DIR)/views
@@ -136,7 +137,7 @@ runs/rqp_top.png: $(TOP_FINAL)/6_final.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=900 IMAGE_KIND=layout PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image.log; test $${PIPESTATUS[0]} -eq 0
 
-runs/rqp_top_congestion.png: build/base/tree/build/rqp_top/results/asap7/rqp_top/base/5_1_grt.def $(TOP_FLOW)/image.tcl
+runs/rqp_top_congestion.png: $(TOP_RESULTS)/5_1_grt.def $(TOP_FLOW)/image.tcl
 	IMAGE_DEF=$< IMAGE_PNG=$@ IMAGE_WIDTH=560 IMAGE_KIND=congestion PART_LEF=$(PART_LEF) \
 	  $(PICTURE_RUN) $(TOP_FLOW)/image.tcl 2>&1 | tee $(TOP_LOGS)/image_congestion.log; test $${PIPESTATUS[0]} -eq 0
 

@@ -28,7 +28,9 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--changed", required=True, help="netlist of the changed layout")
     parser.add_argument("--new", required=True, help="synthesis of the new RTL")
-    parser.add_argument("--place", required=True, help="placement report of eco_place.py")
+    parser.add_argument("--place", action="append", required=True,
+                        help="placement report of eco_place.py, one for each revision")
+    parser.add_argument("--prefix", action="append", default=[], help="net prefix of a revision's patch")
     parser.add_argument("--lib", action="append", default=[])
     parser.add_argument("--cache")
     parser.add_argument("--hold", action="append", default=["scan_en"])
@@ -36,9 +38,13 @@ def main():
     args = parser.parse_args()
 
     cells = eco_cones.library(args.lib, args.cache)
-    with open(args.place) as handle:
-        place = json.load(handle)
-    spare_of = {entry["spare"]: entry["object"][2:] for entry in place["spares"] if entry["object"].startswith("r:")}
+    spare_of = {}
+    for path in args.place:
+        with open(path) as handle:
+            place = json.load(handle)
+        spare_of.update({entry["spare"]: entry["object"][2:] for entry in place["spares"]
+                         if entry["object"].startswith("r:")})
+    prefixes = tuple(args.prefix or ["eco_"])
     changed = nl.Circuit(nl.Netlist(args.changed), cells)
     new = nl.Circuit(nl.Netlist(args.new), cells)
 
@@ -68,7 +74,7 @@ def main():
             print(f"FAIL {name}: next state differs in {differ} of {eco_cones.WORDS * 64} samples")
             faults += 1
     for net in changed.driver:
-        if net.startswith("eco_") and not changed.loads.get(net):
+        if net.startswith(prefixes) and not changed.loads.get(net):
             print(f"FAIL net {net} of the patch drives nothing")
             faults += 1
     print(f"eco_check: {len(new_registers)} registers, {len(spare_of)} on spares, {faults} faults")

@@ -76,6 +76,9 @@ def main():
     parser.add_argument("--tcl", required=True, help="odb script that makes the change")
     parser.add_argument("--report", required=True)
     parser.add_argument("--prefix", default="eco_")
+    parser.add_argument("--used", action="append", default=[],
+                        help="placement report of an earlier revision, whose spares are taken")
+    parser.add_argument("--alias", help="JSON of register names that an earlier revision's spares stand for")
     parser.add_argument("--fast-clock", default="clk", help="the clock whose cones count more")
     parser.add_argument("--fast-weight", type=float, default=5.0)
     parser.add_argument("--reach", type=float, default=60.0,
@@ -88,9 +91,16 @@ def main():
     base = nl.Circuit(nl.Netlist(args.base), cells)
     mapped = nl.Netlist(args.mapped, top="eco_cones")
     places, pins = read_def(args.def_file)
+    alias = {}
+    if args.alias:
+        with open(args.alias) as handle:
+            alias = json.load(handle)
+
+    def database_name(instance):
+        return alias.get(instance, instance)
 
     def where(instance):
-        entry = places.get(instance)
+        entry = places.get(database_name(instance))
         return None if entry is None else (entry[1], entry[2])
 
     def net_place(net):
@@ -104,10 +114,14 @@ def main():
             return (sum(p[0] for p in loads) / len(loads), sum(p[1] for p in loads) / len(loads))
         return None
 
-    # Spare slots by kind
+    # Spare slots by kind, less those of earlier revisions
+    taken = set()
+    for path in args.used:
+        with open(path) as handle:
+            taken |= {entry["spare"] for entry in json.load(handle)["spares"]}
     slots = defaultdict(list)
     for name, (cell, x, y) in places.items():
-        if name.startswith("spare_") and cell in KINDS and "_tie" not in name:
+        if name.startswith("spare_") and cell in KINDS and "_tie" not in name and name not in taken:
             slots[KINDS[cell]].append((name, (x, y)))
 
     # Objects: mapped gates and new registers
@@ -417,9 +431,9 @@ def main():
         if instance in registers:
             continue
         port = "o_" + eco_cones.identifier(sink)[2:]
-        lines.append(f"eco_pin $block {{{instance}}} D {{{database_net(port)}}}")
+        lines.append(f"eco_pin $block {{{database_name(instance)}}} D {{{database_net(port)}}}")
     for domain, link in sorted(scan.items()):
-        lines.append(f"eco_pin $block {{{link['to']}}} SI {{{database_net(link['tail'])}}}")
+        lines.append(f"eco_pin $block {{{database_name(link['to'])}}} SI {{{database_net(link['tail'])}}}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 

@@ -133,3 +133,89 @@ def test_report_fails_on_a_moved_cell(tmp_path):
 def test_report_fails_on_changed_supply_wiring(tmp_path):
     result = report(tmp_path, DEF_TEXT.replace("( 5000 0 )", "( 6000 0 )"))
     assert result.returncode != 0
+
+
+# ------------------------------------------------------------------------------
+# Revisions: spare names and patched sources
+# ------------------------------------------------------------------------------
+
+CHANGED = """
+module top (clk, a, y);
+  input clk; input a; output y;
+  wire q;
+  DFF spare_i01_dff_0 (.CLK(clk), .D(a), .QN(q));
+  DFF spare_i01_dff_1 (.CLK(clk), .D(1'b0), .QN());
+  assign y = q;
+endmodule
+"""
+
+PLACE = """{"spares": [{"object": "r:u_regs.flag$_DFF_P_", "kind": "dff", "spare": "spare_i01_dff_0"},
+                       {"object": "g:_001_", "kind": "inv", "spare": "spare_i01_inv_0"}]}"""
+
+
+def alias(tmp_path, text):
+    (tmp_path / "changed.v").write_text(text)
+    (tmp_path / "place.json").write_text(PLACE)
+    return subprocess.run([sys.executable, str(ROOT / "scripts/eco_alias.py"),
+                           "--netlist", str(tmp_path / "changed.v"), "--place", str(tmp_path / "place.json"),
+                           "--out", str(tmp_path / "named.v"), "--alias", str(tmp_path / "alias.json")],
+                          capture_output=True, text=True)
+
+
+def test_alias_names_used_spare_flops(tmp_path):
+    result = alias(tmp_path, CHANGED)
+    assert result.returncode == 0, result.stdout + result.stderr
+    named = netlist.Netlist(str(tmp_path / "named.v"))
+    assert "u_regs.flag$_DFF_P_" in named.instances
+    assert "spare_i01_dff_1" in named.instances
+    assert "spare_i01_dff_0" not in named.instances
+    assert '"u_regs.flag$_DFF_P_": "spare_i01_dff_0"' in (tmp_path / "alias.json").read_text()
+
+
+def test_alias_fails_on_a_missing_spare(tmp_path):
+    result = alias(tmp_path, CHANGED.replace("spare_i01_dff_0", "spare_i02_dff_0"))
+    assert result.returncode != 0
+    assert "spare_i01_dff_0 found 0 times" in result.stdout + result.stderr
+
+
+def source(tmp_path, patch_text):
+    project = tmp_path / "project"
+    for name in ("rtl", "tb", "model", "tests/cases"):
+        (project / name).mkdir(parents=True)
+    (project / "rtl/top.sv").write_text("module top;\n  localparam ID = 1;\nendmodule\n")
+    (project / "tb/rqp_tb.sv").write_text('module tb;\n  string prefix = {"tests/cases/", "x"};\nendmodule\n')
+    (project / "model/model.py").write_text("")
+    (project / "design.json").write_text(
+        '{"files": ["rtl/top.sv"], "inc": [], "model": "model/model.py", "spec": "doc/spec.rst",'
+        ' "bench": {"files": ["tb/rqp_tb.sv"], "inc": [], "data": ["tests/cases"]}}')
+    (project / "fix.patch").write_text(patch_text)
+    return project, subprocess.run([sys.executable, str(ROOT / "scripts/eco_source.py"),
+                                    "--out", "build/eco/rev09/src", "--patch", "fix.patch"],
+                                   cwd=project, capture_output=True, text=True)
+
+
+PATCH = """--- a/rtl/top.sv
++++ b/rtl/top.sv
+@@ -1,3 +1,3 @@
+ module top;
+-  localparam ID = 1;
++  localparam ID = 9;
+ endmodule
+"""
+
+
+def test_source_applies_the_patch_to_a_copy(tmp_path):
+    project, result = source(tmp_path, PATCH)
+    assert result.returncode == 0, result.stdout + result.stderr
+    copy = project / "build/eco/rev09/src"
+    assert "ID = 9" in (copy / "rtl/top.sv").read_text()
+    assert "ID = 1" in (project / "rtl/top.sv").read_text()
+    design = (copy / "design.json").read_text()
+    assert '"build/eco/rev09/src/rtl/top.sv"' in design and '"doc/spec.rst"' in design
+    assert '"build/eco/rev09/src/tests/cases/"' in (copy / "tb/rqp_tb.sv").read_text()
+
+
+def test_source_fails_on_a_patch_that_does_not_apply(tmp_path):
+    project, result = source(tmp_path, PATCH.replace("ID = 1;", "ID = 2;"))
+    assert result.returncode != 0
+    assert "does not apply exactly" in result.stdout + result.stderr
