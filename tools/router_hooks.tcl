@@ -27,6 +27,16 @@ proc routed_repair {} {
 }
 
 # ----------------------------------------------------------------------
+# Final timing as sign-off reads it
+# ----------------------------------------------------------------------
+# The router times the inputs of a gate that one net drives as switching
+# together, which the sign-off timer does not: an AO33x2 at SS took
+# 4.7 ps more, and the shift mode's worst path 5.4 ps.
+proc signoff_timing {} {
+    set_joint_inputs 0
+}
+
+# ----------------------------------------------------------------------
 # Wiring
 # ----------------------------------------------------------------------
 # Opens, dead ends and rings by metal alone.

@@ -42,6 +42,14 @@ PICTURE_EXE     = $(shell command -v openroad)
 PICTURE_RUN     = QT_QPA_PLATFORM=offscreen $(PICTURE_EXE) -exit -no_splash -no_init -threads $(THREADS)
 
 # ----------------------------------------------------------------------
+# Extraction for the final report of the change (open tool)
+# ----------------------------------------------------------------------
+# argument: the script. The router's extraction is not the one that
+# sign-off reads (runs/eco-timing-1.rst).
+EXTRACT_EXE     = $(shell command -v openroad)
+EXTRACT_RUN     = $(EXTRACT_EXE) -exit -no_splash -no_init -threads $(THREADS)
+
+# ----------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
 # ----------------------------------------------------------------------
 .PHONY: equiv-part
