@@ -63,6 +63,16 @@ $(ECO_SPARE_LIB): scripts/spare_liberty.py
 	python3 scripts/spare_liberty.py $(foreach cell,$(ECO_SPARE_CELLS),--cell $(cell)_ASAP7_75t_L) \
 	  --out $@ $(ECO_SPARE_LIBS)
 
+# The final report of a revision times the wires as sign-off extracts
+# them, from the DEF that the change wrote beside its database, so that
+# its worst paths are sign-off's (runs/eco-timing-1.rst). Its worst setup
+# and hold path of each mode at SS and FF must be sign-off's, within
+# ECO_TIMING_TOLERANCE ps.
+ECO_RC_LEFS     := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+                     asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
+                     asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef) $(PART_LEF)
+ECO_TIMING_TOLERANCE ?= 3
+
 # Paths of a revision: sources, work folder, results of the variant
 eco_src     = build/eco/$(1)/src
 eco_dir     = $(TOP_DIR)/$(1)
@@ -71,7 +81,7 @@ eco_results = $(TOP_DIR)/results/asap7/rqp_top/$(1)
 # arguments: REVISION
 define ECO_REVISION
 
-.PHONY: eco-$(1) eco-source-$(1) eco-synth-$(1) check-$(1) eco-report-$(1)
+.PHONY: eco-$(1) eco-source-$(1) eco-synth-$(1) check-$(1) eco-report-$(1) check-eco-timing-$(1)
 
 # Sources
 $(call eco_src,$(1))/design.json: $(ECO_PATCHES_$(1)) $(ECO_FROZEN) scripts/eco_source.py
@@ -124,10 +134,22 @@ $(call eco_results,$(1))/6_1_fill.odb: $(call eco_dir,$(1))/patch.tcl $(TOP_FLOW
 	  ECO_DEF=$(abspath $(call eco_dir,$(1))/eco.def) \
 	  $$(ECO_ROUTER_RUN) $(TOP_FLOW)/eco.tcl 2>&1 | tee $(call eco_dir,$(1))/eco.log; test $$$${PIPESTATUS[0]} -eq 0
 
-# Final reports and GDS of the variant
-$(call eco_results,$(1))/6_final.def: $(call eco_results,$(1))/6_1_fill.odb
+# Final reports and GDS of the variant, on wires extracted from the
+# change's DEF
+$(call eco_dir,$(1))/eco_rc.spef: $(call eco_results,$(1))/6_1_fill.odb $(TOP_FLOW)/final_rc.tcl
+	RC_LEFS='$(ECO_RC_LEFS)' RC_DEF=$(call eco_dir,$(1))/eco.def RC_SPEF=$$@ \
+	  RC_RULES=$(FLOW_HOME)/platforms/asap7/rcx_patterns.rules \
+	  $$(EXTRACT_RUN) $(TOP_FLOW)/final_rc.tcl > $(call eco_dir,$(1))/eco_rc.log 2>&1; \
+	  status=$$$$?; tail -2 $(call eco_dir,$(1))/eco_rc.log; exit $$$$status
+
+$(call eco_results,$(1))/6_final.def: $(call eco_results,$(1))/6_1_fill.odb $(call eco_dir,$(1))/eco_rc.spef
 	rm -f $(call eco_results,$(1))/6_final.* $(call eco_results,$(1))/6_1_merged.gds
-	$$(TOP_MAKE) FLOW_VARIANT=$(1) do-6_report do-gds
+	$$(TOP_MAKE) FLOW_VARIANT=$(1) FINAL_SPEF=$(abspath $(call eco_dir,$(1))/eco_rc.spef) do-6_report do-gds
+
+# The final report's worst paths against the revision's sign-off run
+check-eco-timing-$(1):
+	python3 scripts/eco_timing_compare.py --flow $(TOP_DIR)/reports/asap7/rqp_top/$(1)/6_final_timing.txt \
+	  --signoff build/signoff/rqp_top-$(1)/report.json --tolerance $(ECO_TIMING_TOLERANCE)
 
 # Nets and wire that the change touched, against its start
 $(call eco_dir,$(1))/eco_report.txt: $(call eco_results,$(1))/6_final.def scripts/eco_report.py

@@ -26,7 +26,10 @@ the rebuilt release 1.2 top (record eco-1); no cell was added or moved, so
 their cell area is the base's, and their routing was incremental, with no
 global-route overflow figure. Runs eco-4 to eco-7 were judged by sign-off's
 logic and slack checks alone. Record synth-delta-1 explains the top's
-synthesized cell count between release-2 and release-3.
+synthesized cell count between release-2 and release-3. Run eco-timing-1
+is the final report of release-4's variant eco made again after its fix
+(record eco-timing-1). The WNS of eco-1 is the old summary's figure,
+which gave the first path group rather than the worst.
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -70,4 +73,5 @@ eco-4           rqp_top    GDS, sign-off     -41.9     -41.9    n/a        n/a  
 eco-5           rqp_top    GDS, sign-off     +28.2     0        +12.2      n/a       0      1,943
 eco-6           rqp_top    GDS, sign-off     +28.3     0        +9.6       n/a       0      1,943
 eco-7           rqp_top    GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
+eco-timing-1    rqp_top    final report      +25.0     0        +9.6       n/a       0      1,943
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -163,7 +163,8 @@ in the netlist's order, and two runs with different hash seeds gave the
 same patch. Before eco-4 the router had also ripped up 15 neighbouring
 nets. The
 flow's own final report of the variant did not show the miss of eco-4,
-so each later layout was judged by sign-off.
+so each later layout was judged by sign-off. Record eco-timing-1 gives
+the cause and the fix.
 
 5. Not Done
 ===========

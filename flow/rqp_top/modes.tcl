@@ -7,8 +7,10 @@ source [file join [file dirname [file normalize [info script]]] config.tcl]
 # The flow loads the functional constraints alone. The functional mode
 # is read again under its own name, which after the tree takes the port
 # budgets from the built tree, and the shift mode gets a scene at each
-# corner too, so that every repair sees the scan paths.
-proc read_modes {} {
+# corner too, so that every repair sees the scan paths. The final report
+# reads the outputs' budgets as the constraints give them, without the
+# margins for flat timing.
+proc read_modes {{output_margins 1}} {
     read_sdc -mode func $::env(FUNC_SDC)
     read_sdc -mode shift $::env(SHIFT_SDC)
     set scene_names [lmap scene [get_scenes] {get_name $scene}]
@@ -20,8 +22,10 @@ proc read_modes {} {
         }
     }
     set_mode func
-    hold_partition_scan_outputs
-    hold_core_outputs
+    if {$output_margins} {
+        hold_partition_scan_outputs
+        hold_core_outputs
+    }
 }
 
 # Flat timing takes the port budgets from a mean arrival that counts the
@@ -60,25 +64,35 @@ proc set_repair_cells {} {
 proc stage_reports {stage} {
     set reports $::env(REPORTS_DIR)
     set summary [open $reports/${stage}_timing.txt w]
-    foreach scene [get_scenes] {
-        set name [get_name $scene]
-        foreach {side delay} {setup max hold min} {
-            report_checks -scenes $name -path_delay $delay -group_path_count 10 \
-                -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
-                > $reports/${stage}_${side}_$name.rpt
-            with_output_to_variable text {
-                report_checks -scenes $name -path_delay $delay -group_path_count 1 -format end -digits 1
-            }
-            set slack ""
-            foreach line [split $text \n] {
-                if {[regexp {\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> value]} {
-                    set slack $value
-                    break
+    foreach mode [get_modes] {
+        set mode_name [get_name $mode]
+        foreach scene [get_scenes -modes $mode_name] {
+            set name [get_name $scene]
+            regsub "_${mode_name}\$" $name "" corner
+            foreach {side delay} {setup max hold min} {
+                report_checks -scenes $name -path_delay $delay -group_path_count 10 -sort_by_slack \
+                    -format full_clock_expanded -fields {slew cap fanout} -digits 1 \
+                    > $reports/${stage}_${side}_$name.rpt
+
+                # One line a path group, so the worst of them is taken.
+                with_output_to_variable text {
+                    report_checks -scenes $name -path_delay $delay -group_path_count 1 -format end \
+                        -no_line_splits -digits 1
                 }
+                set slack ""
+                set endpoint ""
+                foreach line [split $text \n] {
+                    if {[regexp {^\s*(\S+)\s.*\s(-?[0-9.]+)\s+\((MET|VIOLATED)\)} $line -> pin value]} {
+                        if {$slack eq "" || $value < $slack} {
+                            set slack $value
+                            set endpoint $pin
+                        }
+                    }
+                }
+                set line [format "%-6s %-4s %-6s %10s ps  %s" $mode_name $corner $side $slack $endpoint]
+                puts $summary $line
+                puts $line
             }
-            set line [format "%-10s %-6s %10s ps" $name $side $slack]
-            puts $summary $line
-            puts $line
         }
     }
     close $summary
