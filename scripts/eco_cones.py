@@ -186,29 +186,32 @@ def literal_pool(base_values, new_values, new, new_registers, usable):
     return names, matrix
 
 
-def rectify(new, old, pool):
+def rectify(new, old, pool, care=None):
     """('or'|'and'|'xor', terms) with new = old OP term, or None.
 
     A term is one literal or the AND of two. Each literal is a base net
-    or a new register's output, either polarity.
+    or a new register's output, either polarity. Where care is 0, the
+    result may take either value.
     """
     names, matrix = pool
-    on, off = new & ~old, old & ~new
+    if care is None:
+        care = ~np.zeros_like(new)
+    on, off = new & ~old & care, old & ~new & care
     if not on.any() and not off.any():
         return None
     if on.any() and off.any():
         target, operation = new ^ old, "xor"
-        single = np.flatnonzero(((matrix[:, :SCREEN] ^ target[:SCREEN]) == 0).all(axis=1))
+        single = np.flatnonzero((((matrix[:, :SCREEN] ^ target[:SCREEN]) & care[:SCREEN]) == 0).all(axis=1))
         for index in single:
-            if ((matrix[index] ^ target) == 0).all():
+            if (((matrix[index] ^ target) & care) == 0).all():
                 return operation, [(names[index][0], False, names[index][1])]
         return None
     # new = old | T with T covering 'on' and inside 'new', or
     # new = old & ~T with T covering 'off' and outside 'new'
     if on.any():
-        operation, must, allowed = "or", on, new
+        operation, must, allowed = "or", on, new | ~care
     else:
-        operation, must, allowed = "and", off, ~new
+        operation, must, allowed = "and", off, ~new | ~care
     for inverted in (False, True):
         candidates = ~matrix if inverted else matrix
         covering = np.flatnonzero(((must[:SCREEN] & ~candidates[:, :SCREEN]) == 0).all(axis=1))
@@ -250,6 +253,106 @@ def rectify(new, old, pool):
     return None
 
 
+def rectify_net(base, cells, values, sink_net, new, pool, depth=4):
+    """(net, loads, operation, terms) with a term on a net of the sink's
+    fan-in that gives the new value at the sink, or None.
+
+    The net's loads must reach no other sink, so that all of them can move
+    to the patched net. The sink is simulated with the net forced to 0 and
+    to 1, and the net's new value matters only where the two differ.
+    """
+    functions = {}
+
+    def gate(instance, pin):
+        cell, pins = base.netlist.instances[instance]
+        key = (cell, pin)
+        if key not in functions:
+            functions[key] = eval("lambda v, ZERO: " + nl.compile_function(cells[cell]["outputs"][pin]))
+        return cell, pins, functions[key]
+
+    # Comb cone of the sink, and each net's loads
+    cone, level = {sink_net}, [sink_net]
+    for _ in range(depth):
+        following = []
+        for net in level:
+            driver = base.driver.get(net)
+            if driver is None or cells[base.netlist.instances[driver[0]][0]]["kind"] != "comb":
+                continue
+            cell, pins, _ = gate(*driver)
+            for pin in cells[cell]["inputs"]:
+                if pin in pins:
+                    source = base.resolve(pins[pin][0])
+                    if source not in cone and source not in ("1'b0", "1'b1"):
+                        cone.add(source)
+                        following.append(source)
+        level = following
+    zero = np.zeros_like(new)
+
+    for net in sorted(cone - {sink_net}):
+        loads = base.loads.get(net, [])
+        if not loads or net not in values:
+            continue
+
+        # Nets that depend on this one, each with loads only inside them
+        dependent, order, closed = {net}, [], True
+        frontier = [net]
+        while frontier and closed:
+            current = frontier.pop()
+            if current == sink_net:
+                continue
+            if base.netlist.ports.get(current) == "output":
+                closed = False
+                break
+            for instance, pin in base.loads.get(current, []):
+                cell, pins = base.netlist.instances[instance]
+                if cells[cell]["kind"] != "comb":
+                    closed = False
+                    break
+                for output in cells[cell]["outputs"]:
+                    if output not in pins:
+                        continue
+                    target = base.pin_net(instance, output)
+                    if target not in cone:
+                        closed = False
+                        break
+                    if target not in dependent:
+                        dependent.add(target)
+                        order.append((target, instance, output))
+                        frontier.append(target)
+        if not closed or sink_net not in dependent:
+            continue
+
+        def sink_value(forced):
+            local = {net: forced}
+            pending = list(order)
+            while pending:
+                left = []
+                for target, instance, output in pending:
+                    cell, pins, function = gate(instance, output)
+                    inputs = {pin: base.resolve(pins[pin][0]) for pin in cells[cell]["inputs"] if pin in pins}
+                    if any(source in dependent and source not in local for source in inputs.values()):
+                        left.append((target, instance, output))
+                        continue
+                    local[target] = function({pin: local.get(source, values.get(source))
+                                              for pin, source in inputs.items()}, zero)
+                if len(left) == len(pending):
+                    return None
+                pending = left
+            return local[sink_net]
+
+        low, high = sink_value(zero), sink_value(~zero)
+        if low is None or high is None:
+            continue
+        if ((low ^ new) & (high ^ new)).any():
+            continue
+        care = low ^ high
+        wanted = (high & ~low & new) | (low & ~high & ~new)
+        found = rectify(wanted, values[net], pool, care)
+        if found is not None:
+            return net, [list(load) for load in sorted(loads)], found[0], found[1]
+    return None
+
+
 # ----------------------------------------------------------------------
 # Proofs of the matches
 # ----------------------------------------------------------------------
@@ -265,13 +368,25 @@ def prove(checks, base, new, held, folder):
     lines, leaves = [], set()
     done_new, done_base = {}, {}
     outputs = []
-    for index, (name, expression) in enumerate(checks):
+    for index, check in enumerate(checks):
+        name, expression = check[0], check[1]
         text = expression
-        for kind, net in re.findall(r"\{(new|base):([^}]*)\}", expression):
+        # {cut:NET} is the base's NET with one net of its cone replaced
+        # by the patched expression that the check carries
+        done_cut = {}
+        if len(check) > 2:
+            cut_net, cut_expression = check[2]
+            for kind, net in re.findall(r"\{(new|base):([^}]*)\}", cut_expression):
+                value = nl.cone_verilog(base, net, "b_", held, lines, leaves, done_base)
+                cut_expression = cut_expression.replace("{" + kind + ":" + net + "}", value)
+            done_cut[cut_net] = f"({cut_expression})"
+        for kind, net in re.findall(r"\{(new|base|cut):([^}]*)\}", expression):
             if kind == "new":
                 value = nl.cone_verilog(new, net, "n_", held, lines, leaves, done_new)
-            else:
+            elif kind == "base":
                 value = nl.cone_verilog(base, net, "b_", held, lines, leaves, done_base)
+            else:
+                value = nl.cone_verilog(base, net, f"c{index}_", held, lines, leaves, done_cut)
             text = text.replace("{" + kind + ":" + net + "}", value)
         lines.append(f"  assign ok_{index} = {text};")
         outputs.append(f"ok_{index}")
@@ -409,10 +524,17 @@ def main():
             if args.cones or not sink.endswith("/D") or sink in refuted_sinks:
                 continue
             found = rectify(new_values[new_sinks[sink]], base_values[base_sinks[sink]], literals)
-            if found is None:
-                continue
-            operation, terms = found
-            rectified[sink] = {"old": base_sinks[sink], "operation": operation, "terms": terms}
+            if found is not None:
+                operation, terms = found
+                rectified[sink] = {"old": base_sinks[sink], "operation": operation, "terms": terms}
+            else:
+                # The term may also stand on a net inside the D pin's cone
+                # whose loads reach that pin alone
+                found = rectify_net(base, cells, base_values, base_sinks[sink], new_values[new_sinks[sink]], literals)
+                if found is None:
+                    continue
+                net, loads, operation, terms = found
+                rectified[sink] = {"old": net, "loads": loads, "operation": operation, "terms": terms}
             for net, inverted, register in terms:
                 if register:
                     inputs[net] = {"register": register, "pin": "QN"}
@@ -439,7 +561,11 @@ def main():
             term = " & ".join(factors)
             patched = {"or": f"{{base:{fix['old']}}} | ({term})", "and": f"{{base:{fix['old']}}} & ~({term})",
                        "xor": f"{{base:{fix['old']}}} ^ ({term})"}[fix["operation"]]
-            checks.append((("rectify", sink), f"{{new:{new_sinks[sink]}}} == ({patched})"))
+            if "loads" in fix:
+                checks.append((("rectify", sink), f"{{new:{new_sinks[sink]}}} == {{cut:{base_sinks[sink]}}}",
+                               (fix["old"], patched)))
+            else:
+                checks.append((("rectify", sink), f"{{new:{new_sinks[sink]}}} == ({patched})"))
         failed = prove(checks, base, new, set(args.hold), os.path.join(os.path.dirname(os.path.abspath(args.out)), "proof"))
         print(f"round {attempt + 1}: {len(gates)} cone gates, {len(rectified)} registers patched by a term, "
               f"{len(checks)} matches proved, {len(failed)} refuted")
@@ -477,7 +603,8 @@ def main():
           f"new registers {len(new_registers)}, cone gates {len(gates)}, cone inputs {len(inputs)}")
     for sink in changed:
         how = rectified.get(sink)
-        print(f"  changed {sink}" + (f": {how['operation']} {how['terms']}" if how else ": whole cone"))
+        where = f" on net {how['old']} of its cone" if how and "loads" in how else ""
+        print(f"  changed {sink}" + (f": {how['operation']} {how['terms']}{where}" if how else ": whole cone"))
     for sink in dropped:
         print(f"  dropped {sink}")
 

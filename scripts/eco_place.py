@@ -152,8 +152,10 @@ def main():
         if instance in registers:
             continue
         port = "o_" + eco_cones.identifier(sink)[2:]
-        if where(instance):
-            fixed[port].append(where(instance))
+        loads = patch["rectified"].get(sink, {}).get("loads", [[instance, "D"]])
+        for load, _ in loads:
+            if where(load):
+                fixed[port].append(where(load))
     nets = defaultdict(list)
     for key, item in objects.items():
         for pin, net in item["pins"].items():
@@ -431,7 +433,8 @@ def main():
         if instance in registers:
             continue
         port = "o_" + eco_cones.identifier(sink)[2:]
-        lines.append(f"eco_pin $block {{{database_name(instance)}}} D {{{database_net(port)}}}")
+        for load, pin in patch["rectified"].get(sink, {}).get("loads", [[instance, "D"]]):
+            lines.append(f"eco_pin $block {{{database_name(load)}}} {pin} {{{database_net(port)}}}")
     for domain, link in sorted(scan.items()):
         lines.append(f"eco_pin $block {{{database_name(link['to'])}}} SI {{{database_net(link['tail'])}}}")
     with open(args.tcl, "w") as handle:

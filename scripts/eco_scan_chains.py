@@ -58,6 +58,15 @@ def main():
         print(f"eco scan chains: no chain in {args.base_report} FAIL")
         return 1
 
+    # A change without new flops leaves every chain as it was. Its chains
+    # may pass through an earlier change's scan muxes, which the trace
+    # below does not follow, so the start's report is kept as it stands.
+    if not place.get("scan"):
+        args.out.parent.mkdir(parents=True, exist_ok=True)
+        args.out.write_text(args.base_report.read_text())
+        print(f"eco scan chains: no new flop, {len(rows)} chains of {args.base_report} kept, {args.out} pass")
+        return 0
+
     # Base chains of the report, traced
     faults = []
     chains = {}

@@ -87,6 +87,76 @@ def test_rectify_finds_a_term(tmp_path):
     assert eco_cones.rectify(old, old, pool) is None
 
 
+
+# A sticky flag: an event sets it, a clear drops it. The new design masks
+# the event, which no term in front of D can give, but one on the event's
+# net inside D's cone can.
+STICKY_LIBRARY = dict(LIBRARY, AOI21={"kind": "comb", "inputs": ["A1", "A2", "B"],
+                                     "outputs": {"Y": "!((A1 * A2) + B)"}})
+
+STICKY_BASE = """
+module top (clk, a, b, keep, mask, y);
+  input clk; input a; input b; input keep; input mask; output y;
+  wire event, d_n, d, q, q_n;
+  XOR2 g1 (.A(a), .B(b), .Y(event));
+  AOI21 g2 (.A1(q_n), .A2(keep), .B(event), .Y(d_n));
+  INV g3 (.A(d_n), .Y(d));
+  INV g4 (.A(q), .Y(q_n));
+  DFF \\flag (.CLK(clk), .D(d), .QN(q));
+  assign y = q;
+endmodule
+"""
+
+STICKY_NEW = """
+module top (clk, a, b, keep, mask, y);
+  input clk; input a; input b; input keep; input mask; output y;
+  wire event, masked_n, masked, d_n, d, q, q_n;
+  XOR2 h1 (.A(a), .B(b), .Y(event));
+  NAND2 h2 (.A(event), .B(mask), .Y(masked_n));
+  INV h3 (.A(masked_n), .Y(masked));
+  AOI21 h4 (.A1(q_n), .A2(keep), .B(masked), .Y(d_n));
+  INV h5 (.A(d_n), .Y(d));
+  INV h6 (.A(q), .Y(q_n));
+  DFF \\flag (.CLK(clk), .D(d), .QN(q));
+  assign y = q;
+endmodule
+"""
+
+
+def sticky_circuit(tmp_path, name, text):
+    path = tmp_path / name
+    path.write_text(text)
+    return netlist.Circuit(netlist.Netlist(str(path)), STICKY_LIBRARY)
+
+
+def sticky(tmp_path):
+    base = sticky_circuit(tmp_path, "base.v", STICKY_BASE)
+    new = sticky_circuit(tmp_path, "new.v", STICKY_NEW)
+    values = eco_cones.Values(1)
+    base_values = base.simulate(values, eco_cones.WORDS, eco_cones.register_key)
+    new_values = new.simulate(values, eco_cones.WORDS, eco_cones.register_key)
+    pool = eco_cones.literal_pool(base_values, new_values, new, set(), lambda array: True)
+    return base, base_values, new_values[new.pin_net("flag", "D")], pool
+
+
+def test_rectify_puts_a_term_on_a_net_of_the_cone(tmp_path):
+    base, base_values, wanted, pool = sticky(tmp_path)
+    assert eco_cones.rectify(wanted, base_values["d"], pool) is None
+    found = eco_cones.rectify_net(base, STICKY_LIBRARY, base_values, "d", wanted, pool)
+    assert found == ("event", [["g2", "B"]], "and", [("mask", True, None)])
+
+
+def test_rectify_net_refuses_a_net_with_other_loads(tmp_path):
+    shared = STICKY_BASE.replace("output y;", "output y; output z;").replace(
+        "assign y = q;", "assign y = q;\n  INV g5 (.A(event), .Y(z));")
+    base = sticky_circuit(tmp_path, "shared.v", shared)
+    _, _, wanted, pool = sticky(tmp_path)
+    values = eco_cones.Values(1)
+    base_values = base.simulate(values, eco_cones.WORDS, eco_cones.register_key)
+    found = eco_cones.rectify_net(base, STICKY_LIBRARY, base_values, "d", wanted, pool)
+    assert found is None or found[0] != "event"
+
+
 DEF_TEXT = """VERSION 5.8 ;
 DESIGN top ;
 UNITS DISTANCE MICRONS 1000 ;
