@@ -74,7 +74,7 @@ signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(TOP_FINAL)/6_final.v
 	$(MAKE) -k checks check-part-unchanged check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
-	  $(addprefix check-eco-timing-,$(ECO_REVISIONS)) \
+	  $(addprefix check-eco-timing-,$(ECO_REVISIONS)) $(addprefix check-masks-,$(ECO_REVISIONS)) \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks

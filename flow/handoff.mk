@@ -9,7 +9,7 @@ SHELL                 := /bin/bash
 
 # Layouts, netlists and parasitics of the final stage
 HANDOFF_PART_RESULTS  ?= build/rqp_part/results/asap7/rqp_part/base
-HANDOFF_TOP_RESULTS   ?= build/rqp_top/results/asap7/rqp_top/eco
+HANDOFF_TOP_RESULTS   ?= $(TOP_FINAL)
 HANDOFF_PART_GDS      ?= $(HANDOFF_PART_RESULTS)/6_final.gds
 HANDOFF_PART_NETLIST  ?= $(HANDOFF_PART_RESULTS)/6_final.v
 HANDOFF_PART_SPEF     ?= $(HANDOFF_PART_RESULTS)/6_final.spef
@@ -39,7 +39,7 @@ HANDOFF_TOP_STITCH    ?= $(HANDOFF_TOP_RESULTS)/scan_chains.txt
 
 # Whole sign-off runs, with their drop analysis at full load
 HANDOFF_PART_SIGNOFF  ?= build/signoff/rqp_part
-HANDOFF_TOP_SIGNOFF   ?= build/signoff/rqp_top
+HANDOFF_TOP_SIGNOFF   ?= build/signoff/rqp_top-$(TOP_RELEASED)
 
 # Parasitics that sign-off extracted and timed, one file a corner
 HANDOFF_CORNERS       ?= SS TT FF
@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-4
-HANDOFF_RUN_TOP       ?= release-4
-HANDOFF_RUN_POWER     ?= release-4
-HANDOFF_RUN_POWER_TOP ?= release-4
+HANDOFF_RUN_PART      ?= release-5
+HANDOFF_RUN_TOP       ?= release-5
+HANDOFF_RUN_POWER     ?= release-5
+HANDOFF_RUN_POWER_TOP ?= release-5
 
 # ----------------------------------------------------------------------
 # Outputs and tools
@@ -170,16 +170,20 @@ handoff-spares: | $(HANDOFF_WORK)
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
-# Mask layers changed from the base GDS, for the mask shop
+# Mask layers changed from earlier releases, for the mask shop
 # ----------------------------------------------------------------------
-# A layer-by-layer XOR of the top's GDS against the release 1.2 base. It
-# is a note of which masks change, not a sign-off check.
-HANDOFF_BASE_GDS      ?= $(BASE_TOP)/6_final.gds
+# A layer-by-layer XOR of the top's GDS against the release 1.2 base and
+# against release 1.3 (revision 0x02). It is a note of which masks
+# change, not a sign-off check.
+HANDOFF_MASK_RELEASES ?= 1.2=$(TOP_RESULTS)/6_final.gds 1.3=$(TOP_DIR)/results/asap7/rqp_top/rev02/6_final.gds
 
 handoff-masks: | $(HANDOFF_WORK)
-	python3 scripts/gds_layer_xor.py --base $(HANDOFF_BASE_GDS) --changed $(HANDOFF_TOP_GDS) \
-	  --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(HANDOFF_THREADS) \
-	  --out $(HANDOFF_WORK)/rqp_top_mask_layers.txt $(HANDOFF_REPORT)
+	rm -f $(HANDOFF_WORK)/$@.rpt
+	set -o pipefail; $(foreach release,$(HANDOFF_MASK_RELEASES), \
+	  python3 scripts/gds_layer_xor.py --base $(word 2,$(subst =, ,$(release))) --changed $(HANDOFF_TOP_GDS) \
+	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(HANDOFF_THREADS) \
+	    --out $(HANDOFF_WORK)/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt \
+	    | tee -a $(HANDOFF_WORK)/$@.rpt &&) true
 
 # ----------------------------------------------------------------------
 # Memory test, cut from the hand-off document
@@ -226,7 +230,7 @@ HANDOFF_GENERATED = \
   --file rqp_top/rqp_top_scan_order.txt=$(HANDOFF_WORK)/rqp_top_scan_order.txt@handoff \
   --file rqp_part/rqp_part_spares.csv=$(HANDOFF_WORK)/rqp_part_spares.csv@handoff \
   --file rqp_top/rqp_top_spares.csv=$(HANDOFF_WORK)/rqp_top_spares.csv@handoff \
-  --file rqp_top/rqp_top_mask_layers.txt=$(HANDOFF_WORK)/rqp_top_mask_layers.txt@handoff \
+  $(foreach release,$(HANDOFF_MASK_RELEASES),--file rqp_top/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt=$(HANDOFF_WORK)/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt@handoff) \
   --file rqp_top/memory_test.rst=$(HANDOFF_WORK)/memory_test.rst@commit \
   --file rqp_top/timing_model_check.rpt=$(HANDOFF_WORK)/check-timing-model.rpt@handoff \
   --file sdc_check.rpt=$(HANDOFF_WORK)/check-handoff-sdc.rpt@handoff \

@@ -5,7 +5,9 @@
 """Flattens the top cell of each GDS, takes the XOR of every layer and
 datatype, and lists each with its shape counts and the area of the
 difference. A hand-off note for the mask shop: a layer without
-difference keeps its mask.
+difference keeps its mask. With --unchanged, the run fails when a named
+layer (its drawing datatype, by the layer properties' name) differs or
+is missing.
 """
 
 import argparse
@@ -44,6 +46,8 @@ def main():
     parser.add_argument("--out", required=True)
     parser.add_argument("--lyp", help="the kit's layer properties, for names")
     parser.add_argument("--threads", type=int, default=4)
+    parser.add_argument("--unchanged", action="append", default=[],
+                        help="layer name, such as M1, whose drawing must not differ")
     args = parser.parse_args()
 
     store = kdb.DeepShapeStore()
@@ -72,6 +76,21 @@ def main():
         handle.write(f"layers that differ: {', '.join(differing) if differing else 'none'}\n")
     print(f"gds_layer_xor: {len(differing)} of {len(rows)} layers differ: {', '.join(differing)}")
 
+    # Layers that must keep their masks
+    faults = []
+    for wanted in args.unchanged:
+        keys = [key for key, name, *_ in rows if name == f"{wanted} drawing"]
+        if not keys:
+            faults.append(f"{wanted}: no drawing layer of that name")
+        for key in keys:
+            if f"{key[0]}/{key[1]} {wanted} drawing" in differing:
+                faults.append(f"{wanted} ({key[0]}/{key[1]}) differs")
+    for fault in faults:
+        print(f"gds_layer_xor: {fault} FAIL")
+    if args.unchanged and not faults:
+        print(f"gds_layer_xor: {', '.join(args.unchanged)} unchanged, pass")
+    return 1 if faults else 0
+
 
 if __name__ == "__main__":
-    main()
+    sys.exit(main())
