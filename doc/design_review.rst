@@ -13,8 +13,9 @@ Obernai-RQP Design Review
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R10 come
 from that review, rows S1 to S5 from a second review of the plan, and rows
-T1 to T7 from a review of the top's root clock gates, and rows U1 to U3
-from a review of the metal-only change of release 1.3 (ERROR.zero). Each row gives the
+T1 to T7 from a review of the top's root clock gates, rows U1 to U3
+from a review of the metal-only change of release 1.3 (ERROR.zero), and
+rows from V1 on from the probe and the reset run of release 1.4. Each row gives the
 failing case, its severity, the fix that the plan and the interface now
 carry, and the testbench run, script or layout step that covers it. No
 requirement was eased by any fix. The findings are listed in the table below.
@@ -158,6 +159,11 @@ requirement was eased by any fix. The findings are listed in the table below.
 | U3   | A scale of 0 leaves the loop's register in     | Medium   | The event is taken from the scale register   | ``+test=zero`` (zero token, flushed |
 |      | more than one form: all-zero tokens and        |          | with its valid, whatever made it 0, so both  | token, nonzero tokens)              |
 |      | flushed scales.                                |          | cases set the bit and no nonzero one does.   |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| V1   | ERROR.special crosses as ERROR.zero does but   | High     | Metal revision 0x03 masks the event with the | ``+test=resets`` (each reset alone  |
+|      | lacks U1's mask: a core reset alone sets it at |          | handshake reset (specification, section      | and both, 16 offsets, each toggle   |
+|      | 13 of 16 reset offsets after an odd number of  |          | 7.3). Releases 1.2 and 1.3 carry the fault.  | at 0 and at 1), run probe-special-1 |
+|      | special-input events (run probe-special-1).    |          |                                              |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
 Testbench runs are named by their plusarg (``+test=NAME``). The memory-test

@@ -338,8 +338,8 @@ are not mapped.
 Offset  Register   Bits   Field    Access  Reset       Description
 ======  =========  =====  =======  ======  ==========  ===============================================
 0x000   ID         31:8   id       RO      0x525150    Block identifier
-0x000   ID         7:0    rev      RO      0x02        Metal revision: 0x01 for the base layers alone,
-                                                       0x02 from the metal-only change of release 1.3
+0x000   ID         7:0    rev      RO      0x03        Metal revision: 0x01 for the base layers alone,
+                                                       0x02 from release 1.3, 0x03 from release 1.4
 0x004   CAPS       7:0    lanes    RO      LANES       MAC lanes in each partition (16 or 8)
 0x004   CAPS       11:8   parts    RO      4           Partitions
 0x004   CAPS       15:12  fifo     RO      4           Depth of the scale FIFO
@@ -376,11 +376,14 @@ memory-test start. ERROR.zero is set when the scale loop forms a scale of 0
 whose scale was flushed, and it reads 1 at the latest eight ``pclk`` periods
 after that token's scale leaves the scale port. A token with a nonzero scale
 never sets it. Writing 1 to a bit of ERROR, with ``pstrb[0]`` set, clears
-it. An event in the same cycle as its clear sets the bit.
+it. An event in the same cycle as its clear sets the bit. Neither reset
+alone sets an ERROR bit, and ``rst_n`` alone clears none (section 7.2).
 
-ID reads 0x52515002. Its bits 7:0 count the metal revision: 0x01 for the
-base layers of release 1.2 and 0x02 from the metal-only change that added
-ERROR.zero. A later change in metal alone counts them up.
+ID reads 0x52515003. Its bits 7:0 count the metal revision: 0x01 for the
+base layers of release 1.2, 0x02 from the metal-only change that added
+ERROR.zero (release 1.3), and 0x03 from the one that keeps a core reset
+from setting ERROR.special (release 1.4). A later change in metal alone
+counts them up.
 
 5.3 Configuration Transfer
 --------------------------
@@ -461,8 +464,9 @@ Core state          All cleared (sets, tokens in flight, scale    Kept, and the 
                     result)
 Core configuration  ``enable = 0`` and ``d = 4096`` until the     Receives the register reset values, taken
                     pair is resent                                as in section 5.3
-Registers           Kept. The reset itself sets no ERROR.zero     CTRL, HIDDEN and ERROR (all three bits)
-                    event                                         take their reset values
+Registers           Kept. The reset sets and clears no ERROR      CTRL, HIDDEN and ERROR (all three bits)
+                    bit                                           take their reset values, and no ERROR bit
+                                                                  is set afterwards by the reset
 Transfers           Both sides return to idle, pair resent        Both sides return to idle, pair resent
 STATUS.applied      0 until the resent pair is taken              0 until the resent pair is taken
 Streams             ``act_ready``, ``coef_ready``,                Admission stops at the next token boundary

@@ -363,9 +363,12 @@ event (``special_toggle`` for an infinity or NaN input, ``zero_toggle`` for a
 scale of 0), the flop feeds an ``rqp_sync`` in ``pclk``, and a flop behind
 the synchronizer keeps its last output, so that a change between the two sets
 the ERROR bit. Both sides reset with the handshake resets of section 7.4.
-The ``pclk`` side of ``zero_toggle`` also ignores a change while its
-handshake reset is asserted, so that a core reset alone, which clears the
-toggle, sets no ERROR.zero.
+The ``pclk`` side of each toggle also ignores a change while its handshake
+reset is asserted. A core reset alone clears the toggle about when the
+``pclk`` side sees that reset, and without the mask a toggle left at 1 by
+an odd number of events would set its ERROR bit as it falls. The mask
+stands on ``zero_toggle`` from metal revision 0x02 and on
+``special_toggle`` from revision 0x03.
 
 7.4 Resets
 ----------
@@ -746,5 +749,11 @@ revision 0x02 in ID     on the spare cells of release 1.2 (Obernai-RQP          
 (Interface, section     Interface, sections 5.2 and 7.2): software sees a       base layers, partitions
 5.2; crossing in        token whose scale is 0, and ID tells the metal          and every other register
 section 7.3)            revision                                                unchanged
+ERROR.special masked    Functional change of release 1.4, made in metal alone   One term on the event net
+by the handshake reset  on the spares left by release 1.3: a core reset alone   of ``error_special`` and
+and metal revision      set ERROR.special at 13 of 16 reset offsets after an    one on ``prdata[0]``, on
+0x03 in ID (Interface,  odd number of special-input events (run                 four spare cells; every
+sections 5.2 and 7.2;   probe-special-1), against Interface, section 7.2        other register unchanged
+section 7.3)
 ======================  ======================================================  ===========================
 
