@@ -55,8 +55,8 @@ File                             Content and origin
 ``rqp_top_scan_order.txt``       Flop order of every chain, scan-in first
 ``rqp_top_spares.csv``           Spare cells that are still unused, with their places and tie
                                  nets (section 8)
-``rqp_top_mask_layers.txt``      Mask layers that the metal change of release 1.3 altered
-                                 (section 2.3)
+``rqp_top_mask_layers_1.2.txt``  Mask layers that differ from release 1.2's, and from
+``rqp_top_mask_layers_1.3.txt``  release 1.3's (section 2.3)
 ``memory_test.rst``              Memory-test registers and procedure (section 7)
 ``timing_model_check.rpt``       Model against the flat timing of the routed design
 ``power/``                       Sign-off report, drop reports and power reports (section 6)
@@ -88,12 +88,14 @@ each partition instance. The constraints are those of ``func`` without the
 driving cells, which would otherwise count into every arc. The partition's
 models are made in the same way from its own layout.
 
-2.3 Mask Layers of the Metal Change
------------------------------------
+2.3 Mask Layers of the Metal Changes
+------------------------------------
 
-Release 1.3 changes the top in metal only. ``rqp_top_mask_layers.txt`` is
-a note for the mask shop of the layers that differ between the top's GDS
-of release 1.2 (rebuilt from commit ``06ef251``) and that of release 1.3.
+Releases 1.3 and 1.4 change the top in metal only (metal revisions 0x02
+and 0x03, ``eco/README.rst``). ``rqp_top_mask_layers_1.2.txt`` and
+``rqp_top_mask_layers_1.3.txt`` are notes for the mask shop of the layers
+that differ between the top's GDS of the release and that of release 1.2
+and of release 1.3, each rebuilt from this repository.
 ``scripts/gds_layer_xor.py`` flattens both top cells and takes the XOR of
 every layer and datatype, with the layer names of the kit's layer
 properties. Each row gives the shapes of both files and the count and area
@@ -494,11 +496,25 @@ left the tie nets. It leaves the spare-cell list, and a spare flop in use
 counts as a design flop in every check. It must lie on a chain, which it
 joins through a scan multiplexer of spare gates in front of its D pin.
 
-The metal change of release 1.3 uses 44 of the top's 143 spares, in
-islands i01, i02 and i04 to i08, and leaves 99: 9 ``inv``, 11 ``buf``,
-10 ``nand2``, 15 ``nor2``, 6 ``aoi22``, 11 ``oai22``, 9 ``xor2``, 17
-``dff`` and 11 ``icg`` (``runs/eco-1.rst``). The partition's 247 spares
-are all unused.
+The metal changes use 48 of the top's 143 spares and leave 95, as the
+table below gives by kind. Revision 0x02 (release 1.3) took 44 in islands
+i01, i02 and i04 to i08 (``runs/eco-1.rst``), and revision 0x03 (release
+1.4) took four more: NOR2 spares in islands i02 and i07 and INV spares
+in i01 and i03. The partition's 247 spares are all unused.
+
+========  =====  ==================  ==================  ======
+Kind      Drawn  Used by 0x02        Used by 0x03        Left
+========  =====  ==================  ==================  ======
+inv       22     13                  2                   7
+buf       11     0                   0                   11
+nand2     22     12                  0                   10
+nor2      22     7                   2                   13
+aoi22     11     5                   0                   6
+oai22     11     0                   0                   11
+xor2      11     2                   0                   9
+dff       22     5                   0                   17
+icg       11     0                   0                   11
+========  =====  ==================  ==================  ======
 
 Every island holds 13 spares, two each of ``inv``, ``nand2``, ``nor2`` and
 ``dff`` and one each of ``buf``, ``aoi22``, ``oai22``, ``xor2`` and ``icg``.

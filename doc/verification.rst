@@ -152,9 +152,11 @@ are not kept in the repository.
 2. Testbench Runs
 =================
 
-The testbench and its runs are described in ``tb/README.rst``, which lists
-every run with its cases and checks. Release 1.3 added the run
-``+test=zero`` for ERROR.zero and the metal revision in ID (Obernai-RQP
+The testbench of the frozen design and its eleven runs are described in
+``tb/README.rst``, which lists every run with its cases and checks. Each
+metal revision changes the bench by a patch, as ``eco/README.rst``
+describes, and the released revision's bench is the one below. Release 1.3
+(revision 0x02) added the run ``+test=zero`` for ERROR.zero and the metal revision in ID (Obernai-RQP
 Interface, sections 5.2 and 7.2). It reads the flag 8 ``pclk`` periods after
 the scale of each token has left, for scales of 0 from all-zero, subnormal
 and flushed tokens and for nonzero scales down to the smallest, 0x0080. It
@@ -162,7 +164,13 @@ also checks the clear and its byte strobe, a clear shown to fall in the
 ``pclk`` cycle of its event, ``presetn`` alone, and ``rst_n`` alone both
 with the flag set and after one event with the flag cleared. Every other
 run compares ERROR.zero at its end with the expected scales, so the
-zero-scale tokens of the ``special`` run leave it set there.
+zero-scale tokens of the ``special`` run leave it set there. Release 1.4
+(revision 0x03) extends the ``resets`` run with sweeps of every crossing
+between ``clk`` and ``pclk`` against each reset alone and both, at the
+minimum length, from 16 start points over one ``pclk`` period and in each
+cycle of a transfer, with every register read after each reset
+(``eco/README.rst``, section 4). On revision 0x02's RTL that run fails
+where a core reset alone sets ERROR.special.
 
 The twelve runs were made on the RTL in Verilator by the sign-off command
 (``--only design,bench``) and in the project's simulator with the bound
