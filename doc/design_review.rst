@@ -165,6 +165,20 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | 13 of 16 reset offsets after an odd number of  |          | 7.3). Releases 1.2 and 1.3 carry the fault.  | at 0 and at 1), run probe-special-1 |
 |      | special-input events (run probe-special-1).    |          |                                              |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| V2   | ``rst_n`` alone asserted up to about one       | Low      | None in the design: the event is core state  | ``+test=resets`` (toggle sweeps,    |
+|      | ``pclk`` period after a token's scale left     |          | until it has crossed, and the reset clears   | each outcome printed)               |
+|      | clears the toggle change before ``pclk`` takes |          | it with the rest. Interface section 7.2 now  |                                     |
+|      | it, so ERROR.special or ERROR.zero is not set  |          | states the allowance. Keeping the toggle     |                                     |
+|      | for that token (found by the reset sweeps).    |          | through a core reset would change the        |                                     |
+|      |                                                |          | crossing's reset scheme and is not made in   |                                     |
+|      |                                                |          | metal.                                       |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| V3   | ``rst_n`` alone asserted 3 to 29 ``clk``       | Low      | None in the design: the refusal is the       | ``+test=resets`` (memory-test start |
+|      | cycles after a memory-test request rises       |          | core's answer and is cleared with the core's | sweep)                              |
+|      | clears the core's refusal before it crosses,   |          | state. Interface section 7.2 states the      |                                     |
+|      | so ERROR.refused is not set (found by the      |          | allowance.                                   |                                     |
+|      | reset sweeps).                                 |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
 Testbench runs are named by their plusarg (``+test=NAME``). The memory-test
 fault bench runs the same testbench with a copy of the SRAM model that has one

@@ -482,6 +482,13 @@ ports offer nothing during a core reset, and APB completes no access during
 reset is asserted is lost without an answer. The SRAM contents survive a core reset
 but are never read as valid data afterwards.
 
+An event that is still crossing from the core to the registers is core
+state, and ``rst_n`` alone clears it with the rest. ERROR.special or
+ERROR.zero may therefore stay 0 for a token whose scale left the scale
+port less than one ``pclk`` period before ``rst_n`` is asserted, and
+ERROR.refused for a memory-test start that the core refused less than
+about 30 ``clk`` cycles before. A bit that is already set is kept.
+
 With both resets together the block starts from its reset state. The
 registers hold their reset values, the core is disabled with ``d = 4096``,
 and the pair is sent once both resets have ended.

@@ -206,7 +206,9 @@ least one start and 1 after at least one. The run prints the outcome of
 every start. In both simulators an event is lost by ``rst_n`` alone
 started up to about one ``pclk`` period after the toggle flips, and a
 refusal by ``rst_n`` alone started from 3 to about 30 ``clk`` cycles after
-the request rises, when the core has already refused the start.
+the request rises, when the core has already refused the start. The
+interface states both as allowances (section 7.2; review rows V2 and V3),
+since the event is core state until it has crossed.
 
 The bench also expects ID 0x52515003, and each group prints its own first
 four faults, so that a fault repeated by every step of one sweep does not
