@@ -90,9 +90,13 @@ $(call eco_src,$(1))/design.json: $(ECO_PATCHES_$(1)) $(ECO_FROZEN) scripts/eco_
 eco-source-$(1): $(call eco_src,$(1))/design.json
 
 # Synthesis of the revision's RTL, as the base's
-$(call eco_dir,$(1))/synth/rqp_top.v: $(call eco_src,$(1))/design.json $(TOP_SDC) tools/synth_top.tcl $(wildcard $(PART_LIB_SS))
+# The partition's view is named outright: in a clean build it does not
+# exist yet when make reads this file, and without it the partitions would
+# be synthesized from their RTL.
+$(call eco_dir,$(1))/synth/rqp_top.v: $(call eco_src,$(1))/design.json $(TOP_SDC) tools/synth_top.tcl
 	@mkdir -p $$(@D)
-	$$(SYNTH_TOP_RUN) $(TOP_SDC) $$(@D) $(TOP_THREADS) '$(wildcard $(PART_LIB_SS))' \
+	test -f $(PART_LIB_SS) || { echo "eco: no partition view $(PART_LIB_SS)"; exit 1; }
+	$$(SYNTH_TOP_RUN) $(TOP_SDC) $$(@D) $(TOP_THREADS) '$(PART_LIB_SS)' \
 	  $$$$(python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $$<) \
 	  2>&1 | tee $(call eco_dir,$(1))/synth.log; test $$$${PIPESTATUS[0]} -eq 0
 
