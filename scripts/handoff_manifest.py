@@ -41,10 +41,40 @@ def git(*arguments):
     return result.stdout.strip()
 
 
-def check_report(path, signoff, faults, digests):
-    """Verdict of a sign-off or power report, and its inputs against the files now."""
+def tool_rows(path):
+    """Keys of the pending list whose reason blames the sign-off command."""
+    keys = set()
+    if path.is_file():
+        for line in path.read_text().splitlines():
+            parts = line.split(None, 1)
+            if len(parts) == 2 and parts[1].startswith("tool:"):
+                keys.add(parts[0])
+    return keys
+
+
+def open_items(report):
+    """NAME:CHECK:ITEM of every item that did not pass."""
+    name = report.get("name", "")
+    return [f"{name}:{check}:{item['name']}" for check, body in sorted(report.get("checks", {}).items())
+            if body.get("status") not in ("pass", "n/a") for item in body.get("items", [])
+            if item.get("status") not in ("pass", "n/a")]
+
+
+def check_report(path, signoff, faults, digests, tools, notes):
+    """Verdict of a sign-off or power report, and its inputs against the files now.
+
+    An open verdict is taken only when every item that did not pass stands in
+    the pending list as a fault of the sign-off command ('tool:'), and each
+    such item is named in the manifest."""
     report = json.loads(path.read_text())
-    if signoff and report.get("verdict") != "PASS":
+    if signoff and report.get("verdict") == "OPEN":
+        items = open_items(report)
+        blamed = [item for item in items if item in tools]
+        if not items or len(blamed) != len(items):
+            faults.append(f"{path}: verdict OPEN with items not listed as tool: rows: "
+                          f"{', '.join(sorted(set(items) - set(blamed))) or 'none named'}")
+        notes.extend(f"open by a fault of the sign-off command: {item} ({path})" for item in blamed)
+    elif signoff and report.get("verdict") != "PASS":
         faults.append(f"{path}: verdict {report.get('verdict')}, not PASS")
     if not signoff:
         status = report.get("checks", {}).get("power", {}).get("status")
@@ -70,6 +100,8 @@ def main():
                         help="whole sign-off report, which must pass")
     parser.add_argument("--power", action="append", default=[], metavar="DEST=REPORT@RUN",
                         help="power report, whose power check must pass")
+    parser.add_argument("--pending", type=pathlib.Path, default=ROOT / "signoff" / "pending",
+                        help="pending list, whose tool: rows may leave a sign-off report open")
     args = parser.parse_args()
 
     items = [(parse_item(text), kind) for kind, texts in
@@ -99,10 +131,12 @@ def main():
     # A report's inputs include the sources it judged, so a source that
     # changed since the run shows here as well as a rebuilt layout.
     digests = {}
+    tools = tool_rows(args.pending)
+    notes = []
     for (_, source, _), kind in items:
         if kind in ("signoff", "power"):
             try:
-                check_report(source, kind == "signoff", faults, digests)
+                check_report(source, kind == "signoff", faults, digests, tools, notes)
             except (OSError, ValueError) as error:
                 faults.append(f"{source}: cannot read ({error})")
 
@@ -124,12 +158,14 @@ def main():
         rows.append((sha256(target), target.stat().st_size, destination, run, str(source)))
 
     commit_text = commit + (" with local changes" if state else "")
-    lines = [f"commit {commit_text}", "",
+    lines = [f"commit {commit_text}", ""] + notes + ([""] if notes else []) + [
              f"{'sha256':<64}  {'bytes':>10}  {'file':<44} {'run':<16} source"]
     lines += [f"{digest}  {size:>10}  {destination:<44} {run:<16} {source}"
               for digest, size, destination, run, source in rows]
     (args.out / "MANIFEST.txt").write_text("\n".join(lines) + "\n")
 
+    for note in notes:
+        print(f"handoff: {note}")
     print(f"handoff: {len(rows)} files in {args.out}, commit {commit_text} PASS")
     return 0
 
