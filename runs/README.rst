@@ -29,7 +29,9 @@ logic and slack checks alone. Record synth-delta-1 explains the top's
 synthesized cell count between release-2 and release-3. Run eco-timing-1
 is the final report of release-4's variant eco made again after its fix
 (record eco-timing-1). The WNS of eco-1 is the old summary's figure,
-which gave the first path group rather than the worst.
+which gave the first path group rather than the worst. Run release-5
+built the partition, the base top (``rqp_top``) and metal revisions 0x02
+and 0x03 from a clean clone and signed off each (record release-5).
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -74,4 +76,8 @@ eco-5           rqp_top    GDS, sign-off     +28.2     0        +12.2      n/a  
 eco-6           rqp_top    GDS, sign-off     +28.3     0        +9.6       n/a       0      1,943
 eco-7           rqp_top    GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
 eco-timing-1    rqp_top    final report      +25.0     0        +9.6       n/a       0      1,943
+release-5       rqp_part   GDS, sign-off     +21.9     0        +10.9      0         0      4,139
+release-5       rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
+release-5       top 0x02   GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
+release-5       top 0x03   GDS, sign-off     +25.0     0        +9.6       n/a       0      1,943
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

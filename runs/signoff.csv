@@ -22,14 +22,50 @@ rqp_top,bench_token_cycles,4096
 rqp_top,cell_area_um2,1943.24
 rqp_top,core_area_um2,66968.3
 rqp_top,die_area_um2,67133.2
-rqp_top,excepted_endpoints,200
+rqp_top,excepted_endpoints,198
 rqp_top,exceptions,12
-rqp_top,hold_slack_ns,0.009629
+rqp_top,hold_slack_ns,0.010502
 rqp_top,max_delays_ns,0.8888
 rqp_top,period_ns,0.8888
-rqp_top,power_mw,175.553
-rqp_top,setup_slack_ns,0.025061
-rqp_top,synth_cells,7274
-rqp_top,timed_endpoints,12758
+rqp_top,power_mw,175.548
+rqp_top,setup_slack_ns,0.031933
+rqp_top,synth_cells,7273
+rqp_top,timed_endpoints,12748
 rqp_top,token_cycles_ratio,1
-rqp_top,wire_length_um,202498
+rqp_top,wire_length_um,200333
+rqp_top-rev02,bench_lanes,16
+rqp_top-rev02,bench_power_from_ns,1331.6
+rqp_top-rev02,bench_power_to_ns,22981.9
+rqp_top-rev02,bench_token_cycles,4096
+rqp_top-rev02,cell_area_um2,1943.24
+rqp_top-rev02,core_area_um2,66968.3
+rqp_top-rev02,die_area_um2,67133.2
+rqp_top-rev02,excepted_endpoints,200
+rqp_top-rev02,exceptions,12
+rqp_top-rev02,hold_slack_ns,0.009629
+rqp_top-rev02,max_delays_ns,0.8888
+rqp_top-rev02,period_ns,0.8888
+rqp_top-rev02,power_mw,175.553
+rqp_top-rev02,setup_slack_ns,0.025061
+rqp_top-rev02,synth_cells,7274
+rqp_top-rev02,timed_endpoints,12758
+rqp_top-rev02,token_cycles_ratio,1
+rqp_top-rev02,wire_length_um,202498
+rqp_top-rev03,bench_lanes,16
+rqp_top-rev03,bench_power_from_ns,1331.6
+rqp_top-rev03,bench_power_to_ns,22981.9
+rqp_top-rev03,bench_token_cycles,4096
+rqp_top-rev03,cell_area_um2,1943.24
+rqp_top-rev03,core_area_um2,66968.3
+rqp_top-rev03,die_area_um2,67133.2
+rqp_top-rev03,excepted_endpoints,200
+rqp_top-rev03,exceptions,12
+rqp_top-rev03,hold_slack_ns,0.009629
+rqp_top-rev03,max_delays_ns,0.8888
+rqp_top-rev03,period_ns,0.8888
+rqp_top-rev03,power_mw,175.553
+rqp_top-rev03,setup_slack_ns,0.025022
+rqp_top-rev03,synth_cells,7426
+rqp_top-rev03,timed_endpoints,12758
+rqp_top-rev03,token_cycles_ratio,1
+rqp_top-rev03,wire_length_um,202826
