@@ -63,7 +63,7 @@ File                             Content and origin
 ===============================  ============================================================
 
 ``MANIFEST.txt`` lists the SHA-256 and size of every file, the run that
-made it and the commit of the checkout. The set of run release-3 holds 59
+made it and the commit of the checkout. The set of run release-5 holds 61
 files besides the manifest. ``sdc_check.rpt`` holds the check
 of the delivered constraints of both levels (section 4.4), and
 ``handoff.rst`` is this document.
@@ -569,13 +569,12 @@ target fails, and no set is written, in each of the cases below.
 * A tie cell of an island drives a net other than its own.
 
 An input tied by the tie cell of another island is accepted and named in
-the report. In run release-3 the check ended with the lines below for the
-partition and the top.
+the report. In run release-5 the check ended with the line below for the
+top.
 
 .. code-block:: text
 
-   spare cell check: 247 spares in 19 islands, 532 inputs, 0 without a tie, 0 outputs in use, 0 faults, list build/handoff_work/rqp_part_spares.csv pass
-   spare cell check: 143 spares in 11 islands, 308 inputs, 0 without a tie, 0 outputs in use, 0 faults, list build/handoff_work/rqp_top_spares.csv pass
+   spare cell check: 95 spares left and 48 in use in 11 islands, 217 inputs of spares left, 0 not tied or driven, 0 faults, list build/handoff_work/rqp_top_spares.csv pass
 
 9. Estimates and Limitations
 ============================

@@ -1,16 +1,154 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
+.. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 1.3
+1. Release 1.4
 ==============
 
 1.1 Release
+-----------
+
+Release 1.4 is metal revision 0x03 on release 1.3 (revision 0x02): a core
+reset alone no longer sets ERROR.special, and ID reads 0x52515003
+(Obernai-RQP Interface, sections 5.2 and 7.2). The repository now keeps
+the frozen design of release 1.2 as its sources and each revision as
+patches and a script on the routed database before it
+(``eco/README.rst``). Its layouts were built from a clean clone of commit
+``24ca4fe`` by one command, ``make signoff SIGNOFF_FLAGS=--record
+THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-5,
+``runs/release-5.rst``). It built the partition and the base from the
+clone's own files, held their final DEFs and revision 0x02's to the
+recorded checksums (all ``OK``), built revision 0x03, ran a whole sign-off
+run on each of the four configurations and every own check, and ended
+with exit 0. A first attempt stopped at revision 0x02, whose synthesis a
+make rule had run without the partition's timing view. The later commits
+change documents, run records, pictures and the recorded checksum of
+revision 0x03, and the hand-off manifest's rule for a verdict left open by
+a ``tool:`` row.
+
+The verdicts are listed below.
+
+=================  ==================================  ==================================
+Configuration      Whole run with ``--record``         ``signoff run --release``
+=================  ==================================  ==================================
+``rqp_part``       SIGNOFF PASS, 28 checks passed      SIGNOFF PASS, 29 checks passed
+``rqp_top``        SIGNOFF PASS, 29 checks passed      not run (base)
+``rqp_top-rev02``  SIGNOFF OPEN, 29 passed, frozen     not run (release 1.3)
+``rqp_top-rev03``  SIGNOFF OPEN, 29 passed, frozen     SIGNOFF FAIL, 30 passed, frozen
+=================  ==================================  ==================================
+
+The clone stood beside the folder that holds the locked limits, so every
+run judged ``lock``. Both revisions are open on ``frozen`` ``layer/M1``
+alone, which ``signoff/pending`` lists with a ``tool:`` reason: the check
+counts every M1-M2 via that a change adds at a cell pin as a change of M1,
+while the layer XOR of the GDS finds the M1 mask unchanged (``make
+check-masks-rev02``, ``check-masks-rev03``, both passing). A ``--release`` run admits no open
+item, so the one of revision 0x03 fails on it. Release 1.4 is therefore
+not signed off on that item.
+
+1.2 Changes From 1.3
+--------------------
+
+The changes are listed below.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+ERROR.special masked by the     One term on the event net of ``error_special``'s D cone and one
+handshake reset, ID 0x52515003  in front of ``prdata[0]``'s D: two NOR2 and two INV spares in
+(RTL, metal)                    islands i01, i02, i03 and i07; 8 nets rerouted and 4 new, 421
+                                um of wire on M2 to M7 (327 um more than those nets had), every
+                                other net held
+Changed layers                  M2 to M7 and V1 to V6 differ from release 1.3's GDS, and the same
+                                layers from release 1.2's; every other layer keeps its mask
+Bench                           The ``resets`` run sweeps every crossing between ``clk`` and
+                                ``pclk`` against each reset (``eco/README.rst``, section 4)
+Interface                       A core reset clears an error event still crossing to the
+                                registers (section 7.2); review rows V1 to V3
+Repository                      Release 1.2's sources restored, revisions 0x02 and 0x03 as
+                                patches under ``eco/``, each with its sign-off configuration
+Change flow                     The final report of a revision agrees with sign-off on its
+                                worst paths (``runs/eco-timing-1.rst``)
+==============================  ==============================================================
+
+1.3 Figures Against the Targets
+-------------------------------
+
+Each target of the requirements is compared below with the figure of run
+release-5 on revision 0x03.
+
+==========================================  ==========================  ==========================================
+Target                                      Limit                       Release 1.4
+==========================================  ==========================  ==========================================
+Timing, both modes, SS and FF               no negative slack           partition +21.9 ps setup, +10.9 ps hold;
+                                                                        top +25.0 ps and +9.6 ps; flat +21.3 ps
+                                                                        and +9.6 ps
+Throughput                                  d/2 cycles a token          4,096 cycles for d = 8,192 with 16 lanes
+Idle over full load, standard cells         at most 15%                 5.5% whole block (partition 5.3%, top's
+                                                                        own cells 11.9%)
+Quarter rate over full load                 at most 40%                 31.1% whole block (partition 30.9%, top's
+                                                                        own cells 35.6%)
+Flops behind clock gates                    at least 92%                98.0% partition, 97.2% top
+SRAM enabled without an access              never                       0 of 6,358,316 enabled cycles in 12 runs
+SLVT share                                  at most 35% at each level   5.2% partition, 0.9% top
+Static IR drop, per rail                    at most 3% per rail         0.274% partition, 1.126% top
+Scale loop                                  at most 9 cycles            7 cycles over 681 tokens
+Cells                                       about 113,000 placed        114,343, as in release 1.2; 95 spares of
+                                                                        the top left unused
+Scan                                        full scan                   40 chains, 22,141 flops, all shift
+Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
+==========================================  ==========================  ==========================================
+
+1.4 Hand-off Set
+----------------
+
+``make handoff`` gathered the set into ``build/handoff`` from the layouts
+of run release-5 and the reports of its whole runs, as
+``doc/handoff.rst`` describes. It was made in the release clone at commit
+``9b4af99`` (its only local changes are the picture and the sign-off
+table that the run itself wrote) and holds 61 files with the manifest.
+The first attempt, at commit ``24ca4fe``, wrote nothing, because the
+manifest took only a ``PASS`` verdict. It now takes the ``OPEN`` verdict
+of revision 0x03, whose one open item is the ``tool:`` row of section
+1.1, and names that item in the manifest. The partition's files are
+release 1.2's layout. The top carries two mask lists, against release
+1.2's GDS and against release 1.3's: M2 to M7 and V1 to V6 differ in both,
+and the other 36 layers keep their masks. The spare list names 48 spares
+in use and 95 left, every input of those left tied or driven. Every check
+of the target passed: the top's timing models against flat timing at all
+three corners (at worst 7.9 ps pessimistic in input setup and 6.5 ps
+optimistic in input hold, at SS), the delivered constraints of both
+levels in a plain OpenSTA session (at most 1 ps from sign-off), and the
+scan chains traced through the final netlists (40 chains, 22,141 flops,
+five of them spares in use).
+
+1.5 Open Items
+--------------
+
+* ``frozen`` ``layer/M1`` of both revisions stands open as a fault of the
+  sign-off command (section 1.1); the layer XOR stands in.
+* A core reset alone, asserted up to about one ``pclk`` period after an
+  event, clears that event before it crosses (ERROR.special, ERROR.zero),
+  and 3 to 29 ``clk`` cycles after a memory-test request clears the core's
+  refusal. The interface now states this (section 7.2, review rows V2 and
+  V3); no change in metal was made.
+* Hold slack at the top is +9.6 ps (``u_core_reset``).
+* The decaps permit a local droop of up to 45.5% of VDD in the MAC lanes
+  as an upper bound; no dynamic drop analysis was run
+  (``doc/floorplan.rst``, section 10).
+* As before: the SRAM has no layout and only a typical view, DRC runs on
+  samples of windows, LVS traces metal only, power counts no glitches, and
+  the decaps' leakage is an estimate.
+
+2. Release 1.3
+==============
+
+2.1 Release
 -----------
 
 Release 1.3 is release 1.2 with a functional change made in metal alone:
@@ -51,7 +189,7 @@ run passed every check. That make rule no longer writes the GDS
 the top, seeds 1 to 3, passed each (3 of 3 items, 137 of the die's 682
 windows a draw, about 44 minutes each at two threads).
 
-1.2 Changes From 1.2
+2.2 Changes From 1.2
 --------------------
 
 The changes are listed below. No base layer changed: the ``frozen``
@@ -66,7 +204,7 @@ ERROR.zero, ID 0x52515002       Five flops and 39 gates on 44 of the top's 143 s
                                 to M7 (2,166 um more than those nets had), every other net
                                 held (``runs/eco-1.rst``)
 Changed layers                  M2 to M7 and V1 to V6 differ from release 1.2's GDS; every
-                                other layer keeps its mask (hand-off note, section 1.4)
+                                other layer keeps its mask (hand-off note, section 2.4)
 Bench                           The ``zero`` run (twelve runs in all); the ``order`` run's
                                 race fixed, so it passes in both simulators and
                                 ``signoff/pending`` is empty
@@ -75,11 +213,11 @@ Own checks                      Spares in use count as design flops in the scan 
                                 compared with the new synthesis (``scripts/eco_check.py``)
 ==============================  ==============================================================
 
-1.3 Figures Against the Targets
+2.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
-release-4. Section 2.3 gives release 1.2's.
+release-4. Section 3.3 gives release 1.2's.
 
 ==========================================  ==========================  ==========================================
 Target                                      Limit                       Release 1.3
@@ -103,7 +241,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-1.4 Hand-off Set
+2.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -124,7 +262,7 @@ sign-off), the scan chains traced through the final netlists (40 chains,
 22,141 flops, five of them spares in use), and every spare's inputs tied
 or driven.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 * A core reset alone sets ERROR.special in most cases after an odd number
@@ -146,17 +284,17 @@ or driven.
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-2. Release 1.2
+3. Release 1.2
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.2 is the base for tape-out. Its layouts were built from a clean
 clone of commit ``06ef251`` by ``make signoff SIGNOFF_FLAGS=--record
 THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-3), which ended
 with every own check passing, the bench checks with the listed miss of
-section 2.5. The commits after ``06ef251`` change documents, run records,
+section 3.5. The commits after ``06ef251`` change documents, run records,
 the pictures and the run names of the hand-off rules only. Release 1.1
 stays buildable from commit ``62afbb7``: ``make all`` from an empty build
 folder at that commit, on the same tools and thread counts, reached GDS at
@@ -176,7 +314,7 @@ limits, so its ``lock`` check had nothing to compare and was not
 applicable. ``signoff lock`` in the working checkout of the same commit
 gave ``LOCK PASS``.
 
-2.2 Changes From 1.1
+3.2 Changes From 1.1
 --------------------
 
 Release 1.2 adds cells but changes no function, and the testbench is as
@@ -201,10 +339,10 @@ Late branches at the top        The registers behind ``u_gate_handshake`` and
 Partition outputs (layout)      The outputs that the top uses without a register leave the
                                 partition faster (``max_valid`` 581 to 408 ps at SS)
 Bench verdicts (own checks)     Each own check that reads a bench run judges its verdict;
-                                the ``order`` run is a listed miss (section 2.5)
+                                the ``order`` run is a listed miss (section 3.5)
 ==============================  ==============================================================
 
-2.3 Figures Against the Targets
+3.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -240,7 +378,7 @@ The power runs count no leakage for the decaps. The estimate of
 ``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
 0.75 uW to the top, which moves no ratio by more than 0.1 point.
 
-2.4 Hand-off Set
+3.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -256,7 +394,7 @@ session (at most 0.34 ps from sign-off), the scan chains traced through
 the final netlists (40 chains, 22,136 flops, the 174 spare flops left
 out), and every spare's inputs tied.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 ``signoff/pending`` holds one row of the project's own, ``bench_order``.
@@ -279,10 +417,10 @@ cells' pins, the
 decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
 the top and in flat timing.
 
-3. Release 1.1
+4. Release 1.1
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
@@ -308,7 +446,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-3.2 Changes From 1.0
+4.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -334,7 +472,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-3.3 Figures Against the Targets
+4.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -364,7 +502,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-3.4 Hand-off Set
+4.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -381,22 +519,22 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-3.5 Open Items
+4.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
 the ``rst_n`` port path, and the hold slack in flat timing +7.8 ps at FF.
 In the project's simulator the testbench's ``order`` run ends in
 ``BENCH FAIL``, as it did in release 1.0, while the sign-off bench passes
-it. Release 1.2 found the cause in the bench (section 2.5). The estimates of the release are the SRAM's
+it. Release 1.2 found the cause in the bench (section 3.5). The estimates of the release are the SRAM's
 typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-4. Release 1.0
+5. Release 1.0
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
@@ -421,7 +559,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-4.2 Figures Against the Targets
+5.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -451,7 +589,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-4.3 Hand-off Set
+5.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -466,7 +604,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-4.4 Open Items
+5.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's
