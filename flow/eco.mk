@@ -150,10 +150,11 @@ $(call eco_results,$(1))/6_final.def: $(call eco_results,$(1))/6_1_fill.odb $(ca
 	rm -f $(call eco_results,$(1))/6_final.* $(call eco_results,$(1))/6_1_merged.gds
 	$$(TOP_MAKE) FLOW_VARIANT=$(1) FINAL_SPEF=$(abspath $(call eco_dir,$(1))/eco_rc.spef) do-6_report do-gds
 
-# M1 against the start, mask by mask. Sign-off's frozen check counts
-# every new M1-M2 via of the change as a change of M1, although each lies
-# inside a cell pin's M1 and leaves that mask as it was; this check
-# stands in for that item (signoff/pending).
+# M1 against the start, mask by mask. Sign-off's frozen check counts the
+# vias on a layer as well as its wires, so a V1 via that the change lands
+# on a cell pin's M1 counts there as a change of M1. M1 is therefore left
+# out of the revision's frozen layers and held by this layer XOR, which
+# fails on any change of the M1 mask.
 check-masks-$(1):
 	@mkdir -p $$(CHECKS_DIR)
 	python3 scripts/gds_layer_xor.py --base $(call eco_results,$(ECO_START_$(1)))/6_final.gds \

@@ -14,13 +14,18 @@ synth = "build/rqp_top/rev03/synth/rqp_top.v"
 def   = "build/rqp_top/results/asap7/rqp_top/rev03/6_final.def"
 gds   = "build/rqp_top/results/asap7/rqp_top/rev03/6_final.gds"
 
-# The change is routed on M2 to M7 and V1 to V6. Every other layer
-# keeps its mask against revision 0x02, M1 and the cells' V0 included,
-# as does the M8 and M9 grid. Cells, their places, taps, decaps, fill
-# and pins stay, so the base layers are still those of release 1.2.
+# The change is routed on M2 to M7 and V1 to V6. The frozen check counts
+# wires, vias and fill on a layer, so each V1 via that the change lands
+# on a cell pin's M1 counts as a change of M1, and no change that wires a
+# spare cell can keep M1 in that sense: M1 is left out of the list. The
+# M1 mask is held instead by make check-masks-rev03 (a layer XOR of the
+# two GDS files), which make signoff runs and which fails on any change
+# of M1. V0, V7 and the M8 and M9 grid keep their masks against revision
+# 0x02. Cells, their places, taps, decaps, fill and pins stay, so the
+# base layers are still those of release 1.2.
 [frozen]
 start  = "build/rqp_top/results/asap7/rqp_top/rev02/6_final.def"
-layers = ["M1", "V0", "V7", "M8", "V8", "M9"]
+layers = ["V0", "V7", "M8", "V8", "M9"]
 keep   = ["base_layers", "placement", "ports", "pins", "pin_order", "outline"]
 reason = "metal-only change of revision 0x03 on the spare cells left by revision 0x02; clock_tree is left out since spare flops may become sinks of its leaves"
 
