@@ -12,7 +12,7 @@ sys.path.insert(0, str(ROOT / "scripts"))
 
 import handoff_manifest  # noqa: E402
 
-PENDING = "top-rev9:frozen:layer/M1  tool: counts a via inside a pin as a change of the layer\n" \
+PENDING = "top-rev9:frozen:layer/M1  tool: the check stops on a layer that it cannot read\n" \
           "top-rev9:slack:hold  0.5 ps short, repair next\n"
 
 
