@@ -11,7 +11,9 @@ those paths in full; --report then reads their reports.
 
 A path is put in the first class whose rule it meets, in this order:
   memory test and resets  starts or ends at a register of the memory test
-                          (u_mbist, test_*, compare_*)
+                          (u_mbist, test_*, compare_*) or at a reset
+                          register (reset_n of the partition, rst_* of the
+                          top)
   coefficient SRAM read   starts at a coefficient macro of the partition
   reorder-buffer SRAMs    starts or ends at a reorder-buffer macro of the top
   top ports               starts or ends at a port of the top
@@ -32,8 +34,6 @@ Classes that the study was not asked about, so that no path is dropped:
   reorder-buffer logic    u_rob's registers
   top input stages        u_act_in, u_coef_in
   partition control       u_ctrl
-  memory test and resets  u_mbist, and the reset registers (reset_n of the
-                          partition, rst_* of the top)
   other                   anything else, named by its modules
 """
 
@@ -62,7 +62,7 @@ MODULES = {
     "u_mbist": "memory test and resets",
 }
 # The memory test's own registers, at either level
-TEST = re.compile(r"(^|[./])(test_\w+|compare_\w+)\$|(^|/)u_mbist\.")
+TEST = re.compile(r"(^|[./])(test_\w+|compare_\w+)\$|(^|/)u_mbist\.|(^|/)(rst_\w+|reset_n)\$")
 LATER = ("MAC lanes", "BF16 to BFP", "maximum and quantizer", "coefficient store", "reorder-buffer logic",
          "top input stages", "partition control", "memory test and resets")
 
@@ -165,7 +165,7 @@ def excerpt(block, stages=3):
             break
         if not inside and (f" {start}/" in line or f" {start} (in)" in line):
             inside = True
-        if inside:
+        if inside and not re.search(r"/(clk|CLK) ", line):
             numbers = [field for field in line.split() if re.fullmatch(r"-?\d+(\.\d+)?", field)]
             if len(numbers) >= 2:
                 data.append((float(numbers[-2]), line.rstrip()))
