@@ -65,6 +65,21 @@ takes the revision's name:
 ``make check-rev02`` holds revision 0x02 to ``eco/rev02/final.sha256``
 (the DEF of run release-4) before revision 0x03 starts.
 
+Each revision's sign-off configuration compares its layout with the
+start in a ``[frozen]`` table. It keeps the base layers, the placement,
+ports, pins, pin order and outline, and names the layers that the change
+leaves untouched: V0, V7, M8, V8 and M9. The check counts the wires, vias
+and fill on a layer (``signoff help logic``, section frozen), so each V1
+via that a change lands on a cell pin's M1 counts as a change of M1, and
+no change that wires a spare cell can keep M1 in that sense. M1 is
+therefore not in the list. Its mask is held instead by ``make
+check-masks-rev02`` and ``check-masks-rev03``: ``scripts/gds_layer_xor.py
+--unchanged M1`` takes the XOR of M1 between the revision's GDS and its
+start's, and fails on any difference. ``make signoff`` runs both. Release
+1.4 had listed M1 among the frozen layers, and its two revisions were
+left ``SIGNOFF OPEN`` on that item by their configurations, not by the
+command (``doc/release.rst``, section 2).
+
 3. Revision 0x02
 ================
 
