@@ -28,8 +28,8 @@ threads::
 the clone, which gives the sources that revision 0x03's build assembles,
 and replaces the core period of 888.8 ps by the given one. The period
 changes in ``create_clock`` of both levels' functional constraints, in the
-top's ``set_max_delay`` bounds of one core period (the crossings and
-``rst_n``), and in the design descriptions. Everything else stays as
+top's ``set_max_delay`` bounds of one core period (the crossings in both
+modes and ``rst_n``), and in the design descriptions. Everything else stays as
 released:
 
 * the floorplan, partition outline, macros and reserved M6 bands;
@@ -214,9 +214,10 @@ The ten failing endpoints are the outputs ``max_valid`` (-66.2),
 Cause: the port registers sit behind the module clock gates. The launch
 of ``max_valid`` arrives at 315.0 ps, behind ``u_absmax``'s gate and three
 buffers, against a capture reference at 256 ps. The data path is only
-172 ps. In the flat design the same ports pass (+23.4 ps), so the fault
-lies in the partition's own budget, which stays at 150 ps while the
-period shrinks. Fix: placement and the clock tree, not RTL:
+172 ps. In the flat design the same ports pass: the worst path across a
+partition's edge has +23.4 ps, those from ``max_valid`` +452.0 ps and
+those to ``scan_out`` +39.8 ps. The fault lies in the partition's own
+budget, which stays at 150 ps while the period shrinks. Fix: placement and the clock tree, not RTL:
 
 * clock the port registers from the ungated trunk, or balance their
   gated leaves about 60 ps earlier;
