@@ -63,7 +63,7 @@ File                             Content and origin
 ===============================  ============================================================
 
 ``MANIFEST.txt`` lists the SHA-256 and size of every file, the run that
-made it and the commit of the checkout. The set of run release-5 holds 61
+made it and the commit of the checkout. The set of run release-6 holds 61
 files besides the manifest. ``sdc_check.rpt`` holds the check
 of the delivered constraints of both levels (section 4.4), and
 ``handoff.rst`` is this document.
@@ -79,8 +79,11 @@ and timing views that reach the hand-off are therefore the ones that the
 sign-off runs judged. The netlist and SPEF are written by the same final
 stage as the judged DEF. The target runs ``check-timing-model`` and
 ``check-handoff-sdc`` and traces the scan chains first, and a failure of
-any of them stops it. A set that fails
-is not written.
+any of them stops it. A sign-off report is taken with a ``PASS`` verdict.
+An ``OPEN`` verdict is taken only when every item left open stands in
+``signoff/pending`` as a fault of the sign-off command (a ``tool:`` row),
+and the manifest then names each such item. A set that fails is not
+written.
 
 The timing models are written by the router from the routed top, one
 corner a session, with the partition's own timing model of that corner in
@@ -569,8 +572,8 @@ target fails, and no set is written, in each of the cases below.
 * A tie cell of an island drives a net other than its own.
 
 An input tied by the tie cell of another island is accepted and named in
-the report. In run release-5 the check ended with the line below for the
-top.
+the report. In runs release-5 and release-6 the check ended with the
+line below for the top.
 
 .. code-block:: text
 

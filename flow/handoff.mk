@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-5
-HANDOFF_RUN_TOP       ?= release-5
-HANDOFF_RUN_POWER     ?= release-5
-HANDOFF_RUN_POWER_TOP ?= release-5
+HANDOFF_RUN_PART      ?= release-6
+HANDOFF_RUN_TOP       ?= release-6
+HANDOFF_RUN_POWER     ?= release-6
+HANDOFF_RUN_POWER_TOP ?= release-6
 
 # ----------------------------------------------------------------------
 # Outputs and tools
