@@ -1,16 +1,128 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
+.. Releases 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 1.4
-==============
+1. Release 1.4.1
+================
 
 1.1 Release
+-----------
+
+Release 1.4.1 is release 1.4's layout, metal revision 0x03 on revision
+0x02, signed off. Only the sign-off configurations of the two revisions
+changed: ``[frozen].layers`` of ``signoff/rqp_top_rev02.toml`` and
+``rqp_top_rev03.toml`` names V0, V7, M8, V8 and M9, as release 1.3's did,
+and ``keep`` is as it was. The frozen check counts the wires, vias and
+fill on a layer. Every pin of an ASAP7 cell is on M1, so each V1 via that
+a change lands on a spare cell's pin counts as a change of M1, and no
+change that wires a spare cell can keep M1 in that sense. The M1 mask is
+held instead by ``make check-masks-rev02`` and ``check-masks-rev03``, the
+layer XOR of the GDS files, which ``make signoff`` runs and which fails
+on any change of M1. ``signoff/pending`` is empty. No layout, RTL, bench
+or script of the base or of either revision changed.
+
+The layouts were built from a clean clone of commit ``a572c2c`` by one
+command, ``make signoff SIGNOFF_FLAGS=--record THREADS=5 TOP_THREADS=4
+SIGNOFF_CORES=8`` (run release-6, ``runs/release-6.rst``). It took 142
+minutes and ended with exit 0. The final DEFs of the base and the
+partition matched ``flow/rqp_top/base.sha256`` and
+``flow/rqp_part/release.sha256``, revision 0x02's matched
+``eco/rev02/final.sha256``, and revision 0x03's matched
+``eco/rev03/final.sha256``, all ``OK``. ``make signoff-release`` and
+``make handoff`` then ran in the same clone. The later commits change
+documents and run records.
+
+The verdicts are listed below.
+
+=================  ==================================  ==================================
+Configuration      Whole run with ``--record``         ``signoff run --release``
+=================  ==================================  ==================================
+``rqp_part``       SIGNOFF PASS, 28 checks passed      SIGNOFF PASS, 29 checks passed
+``rqp_top``        SIGNOFF PASS, 29 checks passed      not run (base)
+``rqp_top-rev02``  SIGNOFF PASS, 30 checks passed      not run (release 1.3)
+``rqp_top-rev03``  SIGNOFF PASS, 30 checks passed      SIGNOFF PASS, 31 checks passed
+=================  ==================================  ==================================
+
+The clone stood beside the folder that holds the locked limits, so every
+run judged ``lock``. ``frozen`` passed 11 of 11 items on each revision,
+and the layer XOR found M1 unchanged in both.
+
+1.2 Changes From 1.4
+--------------------
+
+The changes are listed below.
+
+==============================  ==============================================================
+Change                          Effect
+==============================  ==============================================================
+Frozen layers of both           V0, V7, M8, V8 and M9; M1 held by the layer XOR of
+revisions                       ``make check-masks-rev02`` and ``check-masks-rev03``
+Pending list                    Empty: release 1.4's two ``tool:`` rows went, since the
+                                open item came from the configuration
+Documents                       The README, these notes, ``eco/README.rst`` and the hand-off
+                                notes say what the check counts and why M1 is held by the XOR
+Study                           ``scripts/speed_study.sh`` and ``speed_timing.sh``, and run
+                                speed-1 (``runs/speed-1.rst``): the released function at
+                                833.3 ps to global route; nothing released reads them
+==============================  ==============================================================
+
+1.3 Figures Against the Targets
+-------------------------------
+
+Every figure of the four sign-off reports of release-6 equals that of
+release-5 but the RTL simulation's run time, and every own check's
+result lines equal release-5's but their run times. The figures of
+section 2.3 therefore stand for release 1.4.1 as measured by run
+release-6 (commit ``a572c2c``): setup +21.9 ps and hold +10.9 ps in the
+partition, +25.0 ps and +9.6 ps at the top, and +21.3 ps and +9.6 ps flat.
+
+1.4 Hand-off Set
+----------------
+
+``make handoff`` gathered the set into ``build/handoff`` from the
+layouts of run release-6 and the reports of its whole runs, as
+``doc/handoff.rst`` describes, and took every sign-off report with a
+``PASS`` verdict: the manifest names no open item. The first pass, in
+the release clone at ``a572c2c``, passed with 61 files, but its manifest
+gave release-5 as the run of each file, since the run names were the
+make file's defaults. The defaults now name release-6, and the set was
+made again in the same clone at commit HANDOFF_COMMIT, with 61 files and
+the verdict ``PASS``. Its checks gave the figures of release 1.4:
+
+* the top's timing models within 7.9 ps pessimistic and 6.5 ps optimistic
+  of flat timing (input setup and hold, SS);
+* the delivered constraints of both levels within 1 ps of sign-off;
+* the scan chains traced through the final netlists: 40 chains and
+  22,141 flops at the top, five of them spares in use;
+* 48 spares in use and 95 left, every input of those left tied or driven;
+* M2 to M7 and V1 to V6 redrawn against releases 1.2 and 1.3, and the
+  other 36 layers unchanged.
+
+1.5 Open Items
+--------------
+
+* A core reset alone, asserted up to about one ``pclk`` period after an
+  event, clears that event before it crosses (ERROR.special, ERROR.zero),
+  and 3 to 29 ``clk`` cycles after a memory-test request clears the core's
+  refusal. The interface states this (section 7.2, review rows V2 and
+  V3); no change in metal was made.
+* Hold slack at the top is +9.6 ps (``u_core_reset``).
+* The decaps permit a local droop of up to 45.5% of VDD in the MAC lanes
+  as an upper bound; no dynamic drop analysis was run
+  (``doc/floorplan.rst``, section 10).
+* As before: the SRAM has no layout and only a typical view, DRC runs on
+  samples of windows, LVS traces metal only, power counts no glitches, and
+  the decaps' leakage is an estimate.
+
+2. Release 1.4
+==============
+
+2.1 Release
 -----------
 
 Release 1.4 is metal revision 0x03 on release 1.3 (revision 0x02): a core
@@ -43,15 +155,20 @@ Configuration      Whole run with ``--record``         ``signoff run --release``
 =================  ==================================  ==================================
 
 The clone stood beside the folder that holds the locked limits, so every
-run judged ``lock``. Both revisions are open on ``frozen`` ``layer/M1``
-alone, which ``signoff/pending`` lists with a ``tool:`` reason: the check
-counts every M1-M2 via that a change adds at a cell pin as a change of M1,
-while the layer XOR of the GDS finds the M1 mask unchanged (``make
-check-masks-rev02``, ``check-masks-rev03``, both passing). A ``--release`` run admits no open
-item, so the one of revision 0x03 fails on it. Release 1.4 is therefore
-not signed off on that item.
+run judged ``lock``. Both revisions were open on ``frozen`` ``layer/M1``
+alone: 78 items in revision 0x02 and 12 in 0x03, each a V1 via that the
+change had landed on a cell pin's M1. Their configurations listed M1
+among the frozen layers, and the check counts the vias on a layer as well
+as its wires, so a change that wires a spare cell cannot keep M1 in that
+sense. The ``OPEN`` verdicts therefore came from the configurations, not
+from the command, although ``signoff/pending`` then listed the two items
+with ``tool:`` reasons. The layer XOR of the GDS files found the M1 mask
+unchanged (``make check-masks-rev02``, ``check-masks-rev03``, both
+passing). A ``--release`` run admits no open item, so the one of revision
+0x03 failed on it, and release 1.4 was not signed off. Release 1.4.1
+corrects the configurations (section 1).
 
-1.2 Changes From 1.3
+2.2 Changes From 1.3
 --------------------
 
 The changes are listed below.
@@ -76,7 +193,7 @@ Change flow                     The final report of a revision agrees with sign-
                                 worst paths (``runs/eco-timing-1.rst``)
 ==============================  ==============================================================
 
-1.3 Figures Against the Targets
+2.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -104,7 +221,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-1.4 Hand-off Set
+2.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathered the set into ``build/handoff`` from the layouts
@@ -113,9 +230,9 @@ of run release-5 and the reports of its whole runs, as
 ``9b4af99`` (its only local changes are the picture and the sign-off
 table that the run itself wrote) and holds 61 files with the manifest.
 The first attempt, at commit ``24ca4fe``, wrote nothing, because the
-manifest took only a ``PASS`` verdict. It now takes the ``OPEN`` verdict
-of revision 0x03, whose one open item is the ``tool:`` row of section
-1.1, and names that item in the manifest. The partition's files are
+manifest took only a ``PASS`` verdict. The manifest then took the
+``OPEN`` verdict of revision 0x03, whose one open item was listed as a
+``tool:`` row (section 2.1), and named that item. The partition's files are
 release 1.2's layout. The top carries two mask lists, against release
 1.2's GDS and against release 1.3's: M2 to M7 and V1 to V6 differ in both,
 and the other 36 layers keep their masks. The spare list names 48 spares
@@ -127,11 +244,12 @@ levels in a plain OpenSTA session (at most 1 ps from sign-off), and the
 scan chains traced through the final netlists (40 chains, 22,141 flops,
 five of them spares in use).
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
-* ``frozen`` ``layer/M1`` of both revisions stands open as a fault of the
-  sign-off command (section 1.1); the layer XOR stands in.
+* ``frozen`` ``layer/M1`` of both revisions stood open, because their
+  configurations listed M1 among the frozen layers (section 2.1); the
+  layer XOR held the M1 mask. Release 1.4.1 closes the item.
 * A core reset alone, asserted up to about one ``pclk`` period after an
   event, clears that event before it crosses (ERROR.special, ERROR.zero),
   and 3 to 29 ``clk`` cycles after a memory-test request clears the core's
@@ -145,10 +263,10 @@ five of them spares in use).
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-2. Release 1.3
+3. Release 1.3
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.3 is release 1.2 with a functional change made in metal alone:
@@ -189,7 +307,7 @@ run passed every check. That make rule no longer writes the GDS
 the top, seeds 1 to 3, passed each (3 of 3 items, 137 of the die's 682
 windows a draw, about 44 minutes each at two threads).
 
-2.2 Changes From 1.2
+3.2 Changes From 1.2
 --------------------
 
 The changes are listed below. No base layer changed: the ``frozen``
@@ -204,7 +322,7 @@ ERROR.zero, ID 0x52515002       Five flops and 39 gates on 44 of the top's 143 s
                                 to M7 (2,166 um more than those nets had), every other net
                                 held (``runs/eco-1.rst``)
 Changed layers                  M2 to M7 and V1 to V6 differ from release 1.2's GDS; every
-                                other layer keeps its mask (hand-off note, section 2.4)
+                                other layer keeps its mask (hand-off note, section 3.4)
 Bench                           The ``zero`` run (twelve runs in all); the ``order`` run's
                                 race fixed, so it passes in both simulators and
                                 ``signoff/pending`` is empty
@@ -213,7 +331,7 @@ Own checks                      Spares in use count as design flops in the scan 
                                 compared with the new synthesis (``scripts/eco_check.py``)
 ==============================  ==============================================================
 
-2.3 Figures Against the Targets
+3.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -241,7 +359,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-2.4 Hand-off Set
+3.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -262,7 +380,7 @@ sign-off), the scan chains traced through the final netlists (40 chains,
 22,141 flops, five of them spares in use), and every spare's inputs tied
 or driven.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 * A core reset alone sets ERROR.special in most cases after an odd number
@@ -284,17 +402,17 @@ or driven.
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-3. Release 1.2
+4. Release 1.2
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.2 is the base for tape-out. Its layouts were built from a clean
 clone of commit ``06ef251`` by ``make signoff SIGNOFF_FLAGS=--record
 THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-3), which ended
 with every own check passing, the bench checks with the listed miss of
-section 3.5. The commits after ``06ef251`` change documents, run records,
+section 4.5. The commits after ``06ef251`` change documents, run records,
 the pictures and the run names of the hand-off rules only. Release 1.1
 stays buildable from commit ``62afbb7``: ``make all`` from an empty build
 folder at that commit, on the same tools and thread counts, reached GDS at
@@ -314,7 +432,7 @@ limits, so its ``lock`` check had nothing to compare and was not
 applicable. ``signoff lock`` in the working checkout of the same commit
 gave ``LOCK PASS``.
 
-3.2 Changes From 1.1
+4.2 Changes From 1.1
 --------------------
 
 Release 1.2 adds cells but changes no function, and the testbench is as
@@ -339,10 +457,10 @@ Late branches at the top        The registers behind ``u_gate_handshake`` and
 Partition outputs (layout)      The outputs that the top uses without a register leave the
                                 partition faster (``max_valid`` 581 to 408 ps at SS)
 Bench verdicts (own checks)     Each own check that reads a bench run judges its verdict;
-                                the ``order`` run is a listed miss (section 3.5)
+                                the ``order`` run is a listed miss (section 4.5)
 ==============================  ==============================================================
 
-3.3 Figures Against the Targets
+4.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -378,7 +496,7 @@ The power runs count no leakage for the decaps. The estimate of
 ``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
 0.75 uW to the top, which moves no ratio by more than 0.1 point.
 
-3.4 Hand-off Set
+4.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -394,7 +512,7 @@ session (at most 0.34 ps from sign-off), the scan chains traced through
 the final netlists (40 chains, 22,136 flops, the 174 spare flops left
 out), and every spare's inputs tied.
 
-3.5 Open Items
+4.5 Open Items
 --------------
 
 ``signoff/pending`` holds one row of the project's own, ``bench_order``.
@@ -417,10 +535,10 @@ cells' pins, the
 decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
 the top and in flat timing.
 
-4. Release 1.1
+5. Release 1.1
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
@@ -446,7 +564,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-4.2 Changes From 1.0
+5.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -472,7 +590,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-4.3 Figures Against the Targets
+5.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -502,7 +620,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-4.4 Hand-off Set
+5.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -519,22 +637,22 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-4.5 Open Items
+5.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
 the ``rst_n`` port path, and the hold slack in flat timing +7.8 ps at FF.
 In the project's simulator the testbench's ``order`` run ends in
 ``BENCH FAIL``, as it did in release 1.0, while the sign-off bench passes
-it. Release 1.2 found the cause in the bench (section 3.5). The estimates of the release are the SRAM's
+it. Release 1.2 found the cause in the bench (section 4.5). The estimates of the release are the SRAM's
 typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-5. Release 1.0
+6. Release 1.0
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
@@ -559,7 +677,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-5.2 Figures Against the Targets
+6.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -589,7 +707,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-5.3 Hand-off Set
+6.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -604,7 +722,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-5.4 Open Items
+6.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's

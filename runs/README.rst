@@ -32,6 +32,8 @@ is the final report of release-4's variant eco made again after its fix
 which gave the first path group rather than the worst. Run release-5
 built the partition, the base top (``rqp_top``) and metal revisions 0x02
 and 0x03 from a clean clone and signed off each (record release-5). Run
+release-6 did the same for release 1.4.1, with the revisions' frozen
+tables corrected, to the same DEFs (record release-6). Run
 speed-1 is a study of the released function at a core period of 833.3
 ps, taken to global route, with a control at the released 888.8 ps; its
 figures are on wires estimated from the global routes (record speed-1).
@@ -83,6 +85,10 @@ release-5       rqp_part   GDS, sign-off     +21.9     0        +10.9      0    
 release-5       rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
 release-5       top 0x02   GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
 release-5       top 0x03   GDS, sign-off     +25.0     0        +9.6       n/a       0      1,943
+release-6       rqp_part   GDS, sign-off     +21.9     0        +10.9      0         0      4,139
+release-6       rqp_top    GDS, sign-off     +31.9     0        +10.5      0         0      1,943
+release-6       top 0x02   GDS, sign-off     +25.1     0        +9.6       n/a       0      1,943
+release-6       top 0x03   GDS, sign-off     +25.0     0        +9.6       n/a       0      1,943
 speed-1         rqp_part   GRT, 833.3 ps     -66.2     -308.2   +4.7       0         n/a    n/a
 speed-1         rqp_top    GRT, 833.3 ps     -43.0     -56.4    +11.1      0         n/a    n/a
 speed-1         rqp_part   GRT, 888.8 ps     -23.6     -23.6    +15.0      0         n/a    n/a
