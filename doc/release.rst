@@ -35,7 +35,8 @@ partition matched ``flow/rqp_top/base.sha256`` and
 ``eco/rev02/final.sha256``, and revision 0x03's matched
 ``eco/rev03/final.sha256``, all ``OK``. ``make signoff-release`` and
 ``make handoff`` then ran in the same clone. The later commits change
-documents and run records.
+documents, run records and the hand-off manifest's run names, and add the
+speed study's scripts, which no release target reads.
 
 The verdicts are listed below.
 
@@ -91,7 +92,7 @@ layouts of run release-6 and the reports of its whole runs, as
 the release clone at ``a572c2c``, passed with 61 files, but its manifest
 gave release-5 as the run of each file, since the run names were the
 make file's defaults. The defaults now name release-6, and the set was
-made again in the same clone at commit HANDOFF_COMMIT, with 61 files and
+made again in the same clone at commit ``ba1d0aa``, with 61 files and
 the verdict ``PASS``. Its checks gave the figures of release 1.4:
 
 * the top's timing models within 7.9 ps pessimistic and 6.5 ps optimistic

@@ -125,12 +125,13 @@ are equal (``func SS setup WNS 21.3``, ``func FF hold WNS 9.6``).
 Every sign-off report had a ``PASS`` verdict, so the manifest names no
 open item. The manifest gave release-5 as the run of each file, because
 the run names were the make file's defaults. The defaults now name
-release-6. The set was made again at commit HANDOFF_COMMIT, in the same
-clone and on the same build:
+release-6. The set was made again at commit ``ba1d0aa``, in the same
+clone and on the same build, in 19 minutes, and its manifest names
+release-6 for every file that a run made:
 
 .. code-block:: text
 
-   HANDOFF_LINE
+   handoff: 61 files in build/handoff, commit ba1d0aa599dc7d2b70c623a841a1e55714612d8e PASS
 
 The top's timing models are within 7.9 ps pessimistic and 6.5 ps
 optimistic of flat timing at SS (``scan_in[24]``), as in release-5.
