@@ -5,10 +5,10 @@ SHELL := /bin/bash
 BUILD := build
 
 .PHONY: all ci test vectors bench signoff signoff-part signoff-top signoff-checks early-part early-top handoff
-.PHONY: bench-released signoff-base signoff-rev02 signoff-rev03 signoff-release
+.PHONY: signoff-release
 
-# The frozen base of release 1.2 at both levels, then each metal revision
-all: final-part views-part final-top eco-all
+# Both levels to GDS, with the partition's views for the top
+all: final-part views-part final-top
 
 # ------------------------------------------------------------------
 # Partition flow, top flow, tools
@@ -35,15 +35,11 @@ test:
 bench:
 	signoff run signoff/rqp_top.toml --only lock,design,bench --out $(BUILD)/signoff/bench_top
 
-bench-released: eco-source-$(TOP_RELEASED)
-	signoff run signoff/rqp_top_$(TOP_RELEASED).toml --only lock,design,bench --out $(BUILD)/signoff/bench_$(TOP_RELEASED)
-
-# Both levels from a clean checkout to GDS: the partition, the base top
-# and each metal revision, with a whole sign-off run on each, then the
-# project's own checks on the released layouts.
+# Both levels from a clean checkout to GDS, with a whole sign-off run on
+# each, then the project's own checks on the final layouts.
 FINAL_CHECK_VARS = PART_NETLIST=$(BUILD)/rqp_part/final/rqp_part.v PART_LAYOUT=$(BUILD)/rqp_part/final/rqp_part.def \
                    TOP_NETLIST=$(TOP_FINAL)/6_final.v TOP_LAYOUT=$(TOP_FINAL)/6_final_bands.def \
-                   CHECK_DESIGN=build/eco/$(TOP_RELEASED)/src/design.json
+                   CHECK_DESIGN=design.json
 
 # A release run adds --record, so that each level's figures reach
 # runs/signoff.csv, and pins the cores of each whole run.
@@ -53,37 +49,23 @@ SIGNOFF_CORES ?= 8
 signoff-part: final-part views-part
 	signoff run signoff/rqp_part.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
 
-# Each revision is built and judged after the one it starts from. The
-# base and revision 0x02 are first held to their recorded checksums.
-signoff-base: signoff-part final-top
-	$(MAKE) check-base
+signoff-top: signoff-part final-top
 	signoff run signoff/rqp_top.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-rev02: signoff-base eco-rev02
-	$(MAKE) check-rev02
-	signoff run signoff/rqp_top_rev02.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-rev03: signoff-rev02 eco-rev03
-	signoff run signoff/rqp_top_rev03.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS)
-
-signoff-top: signoff-$(TOP_RELEASED)
 
 # Every own check runs even when one fails, so that a release run shows
 # all of them; the target still fails on any.
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(TOP_FINAL)/6_final.v
-	$(MAKE) -k checks check-part-unchanged check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
-	  $(addprefix check-eco-timing-,$(ECO_REVISIONS)) $(addprefix check-masks-,$(ECO_REVISIONS)) \
+	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
 	  power-part power-top power-block $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks
 
-# The release bars on the partition and the released revision, after a
-# whole run of make signoff
+# The release bars on both levels, after a whole run of make signoff
 signoff-release:
 	signoff run signoff/rqp_part.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_part
-	signoff run signoff/rqp_top_$(TOP_RELEASED).toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_$(TOP_RELEASED)
+	signoff run signoff/rqp_top.toml --release -j $(SIGNOFF_CORES) --out $(BUILD)/signoff/release_top
 
 early-part: place-part
 	signoff run signoff/rqp_part.toml --early $(BUILD)/rqp_part/place/rqp_part.def --out $(BUILD)/signoff/early_part

@@ -74,7 +74,8 @@
       "+test=bist",
       "+test=stall +seed=3",
       "+test=single",
-      "+test=order"
+      "+test=order",
+      "+test=zero"
     ],
     "timescale": "1ns/1ps"
   },

@@ -1,6 +1,6 @@
 .. ============================================================================
 .. README.rst
-.. Metal revisions of the frozen design
+.. Metal revisions and the functions folded from them
 .. ============================================================================
 
 ===================
@@ -10,25 +10,24 @@ Obernai-RQP Changes
 1. Design
 =========
 
-The frozen design is release 1.2: the RTL, testbench, model and test
-cases in this repository, and the scripts and settings that build them.
-Every later change is a metal revision, made on the top's spare cells of
-release 1.2 with the base layers kept. A revision is a set of patches in
-its own folder here and a script run on the routed database of the
-revision before it. Its patches touch the RTL, the model, the bench and
-the test cases; the flow's scripts are shared by all revisions.
+The base of release 2.0 is this repository: the RTL, testbench, model and
+test cases, and the scripts and settings that build them. A later change
+to release 2.0 can be made as a metal revision, on the spare cells of the
+top with the base layers kept. A revision is a set of patches in a folder
+of its own here (``eco/REV/*.patch``) and a script run on the routed
+database of the layout before it. Its patches touch the RTL, the model,
+the bench and the test cases, and the flow's scripts are shared by all
+revisions.
 
-The revisions are listed in the table below. ID[7:0] reads the revision
-number (Obernai-RQP Interface, section 5.2).
-
-========  =======  ============  ===========  =================================  ==============================
-Revision  Release  Starts from   Net prefix   Change                             Sign-off configuration
-========  =======  ============  ===========  =================================  ==============================
-0x01      1.2      (base)        --           frozen design                      ``signoff/rqp_top.toml``
-0x02      1.3      base          ``eco_``     ERROR.zero, ID 0x02                ``signoff/rqp_top_rev02.toml``
-0x03      1.4      revision      ``rev03_``   ERROR.special masked by the        ``signoff/rqp_top_rev03.toml``
-                   0x02                       handshake reset, ID 0x03
-========  =======  ============  ===========  =================================  ==============================
+Releases 1.3 and 1.4 were metal revisions 0x02 and 0x03 of release 1.2,
+built this way. Release 2.0 has every layer open, so both were folded into
+the sources: ERROR.zero and the masked special-input toggle are now part
+of the RTL, and the bench and test cases carry their runs. Sections 3 and
+4 describe them. No revision of release 2.0 exists yet, so
+``ECO_REVISIONS`` in ``flow/eco.mk`` is empty, and the flow's scripts,
+template and tests are kept for the first one. ID[7:0] of release 2.0
+reads 0x03 (Obernai-RQP Interface, section 5.2), and a revision of it
+would take the next number.
 
 2. Build
 ========
@@ -61,9 +60,9 @@ takes the revision's name:
    the flow writes the GDS (``runs/eco-timing-1.rst``).
 
 ``make check-base`` holds the base's final DEFs to
-``flow/rqp_top/base.sha256`` before revision 0x02 starts, and
-``make check-rev02`` holds revision 0x02 to ``eco/rev02/final.sha256``
-(the DEF of run release-4) before revision 0x03 starts.
+``flow/rqp_top/base.sha256`` before the first revision starts, and
+``make check-REV`` holds a revision to ``eco/REV/final.sha256`` before
+the next one starts.
 
 Each revision's sign-off configuration compares its layout with the
 start in a ``[frozen]`` table. It keeps the base layers, the placement,
@@ -73,17 +72,14 @@ and fill on a layer (``signoff help logic``, section frozen), so each V1
 via that a change lands on a cell pin's M1 counts as a change of M1, and
 no change that wires a spare cell can keep M1 in that sense. M1 is
 therefore not in the list. Its mask is held instead by ``make
-check-masks-rev02`` and ``check-masks-rev03``: ``scripts/gds_layer_xor.py
---unchanged M1`` takes the XOR of M1 between the revision's GDS and its
-start's, and fails on any difference. ``make signoff`` runs both. Release
-1.4 had listed M1 among the frozen layers, and its two revisions were
-left ``SIGNOFF OPEN`` on that item by their configurations, not by the
-command (``doc/release.rst``, section 2).
+check-masks-REV``: ``scripts/gds_layer_xor.py --unchanged M1`` takes the
+XOR of M1 between the revision's GDS and its start's, and fails on any
+difference.
 
 3. Revision 0x02
 ================
 
-Revision 0x02 adds ERROR.zero (``rqp_scale.sv``, ``rqp_apb_regs.sv``) and
+Revision 0x02 added ERROR.zero (``rqp_scale.sv``, ``rqp_apb_regs.sv``) and
 sets ID[7:0] to 0x02. Its bench adds the run ``+test=zero``. It reads ID
 and its metal revision, then sends thirteen tokens one at a time, with
 ERROR.zero read 8 ``pclk`` periods after each scale left: scales of 0 from

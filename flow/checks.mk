@@ -118,7 +118,7 @@ check-floorplan-top: | $(CHECKS_DIR)
 POWER_DIR      ?= build/power
 POWER_RUNS      = workload quarter idle
 POWER_CONFIG_part ?= signoff/rqp_part.toml
-POWER_CONFIG_top  ?= signoff/rqp_top_$(TOP_RELEASED).toml
+POWER_CONFIG_top  ?= signoff/rqp_top.toml
 
 .PHONY: power-part power-top
 
@@ -155,7 +155,7 @@ check-mbist-part check-mbist-top: | $(CHECKS_DIR)
 # Each parasitics folder holds SS.spef and FF.spef, as the sign-off
 # command extracts them for its own timing.
 FLAT_DIR       ?= build/flat
-FLAT_TOP_SPEF  ?= build/signoff/rqp_top-$(TOP_RELEASED)/parasitics
+FLAT_TOP_SPEF  ?= build/signoff/rqp_top/parasitics
 FLAT_PART_SPEF ?= build/signoff/rqp_part/parasitics
 
 .PHONY: check-flat-timing

@@ -7,44 +7,33 @@ include tools/eco.mk
 # ----------------------------------------------------------------------
 # Base
 # ----------------------------------------------------------------------
-# The base is release 1.2, built from this checkout by the flow of
-# top.mk and flow.mk. Its final DEFs must match the recorded checksums
-# before any revision starts from them.
+# The base of a metal revision is the release 2.0 layout, built from this
+# checkout by the flow of top.mk and flow.mk. Its final DEFs at both
+# levels must match the recorded checksums before a revision starts.
 BASE_SUMS       := flow/rqp_top/base.sha256
-PART_SUMS       := flow/rqp_part/release.sha256
 
-.PHONY: check-base check-part-unchanged
+.PHONY: check-base
 
 check-base: $(TOP_RESULTS)/6_final.def
 	sha256sum --check --strict $(BASE_SUMS)
-
-# The check reads the DEF as it stands: as a prerequisite, the flow's GDS
-# step would run again and write a GDS with a new date after sign-off
-# had judged the old one.
-check-part-unchanged:
-	sha256sum --check --strict $(PART_SUMS)
 
 # ----------------------------------------------------------------------
 # Revisions
 # ----------------------------------------------------------------------
 # Each metal revision starts from the routed database of the one before
-# it. Its sources are the frozen ones with the patches of every revision
-# up to its own, and its new nets carry a prefix of their own. Spare
-# flops that an earlier revision put to use are known to the next by the
-# names of their registers.
-ECO_REVISIONS   := rev02 rev03
-
-ECO_START_rev02 := base
-ECO_START_rev03 := rev02
-
-ECO_PREFIX_rev02 := eco_
-ECO_PREFIX_rev03 := rev03_
-
-ECO_PATCHES_rev02 := $(sort $(wildcard eco/rev02/*.patch))
-ECO_PATCHES_rev03 := $(ECO_PATCHES_rev02) $(sort $(wildcard eco/rev03/*.patch))
-
-ECO_EARLIER_rev02 :=
-ECO_EARLIER_rev03 := rev02
+# it. Its sources are the base's with the patches of every revision up
+# to its own (eco/<revision>/*.patch), and its new nets carry a prefix of
+# their own. Spare flops that an earlier revision put to use are known to
+# the next by the names of their registers. A revision is added by naming
+# it here with its start, prefix, patches and earlier revisions, for
+# example:
+#
+#   ECO_REVISIONS     := rev01
+#   ECO_START_rev01   := base
+#   ECO_PREFIX_rev01  := eco_
+#   ECO_PATCHES_rev01 := $(sort $(wildcard eco/rev01/*.patch))
+#   ECO_EARLIER_rev01 :=
+ECO_REVISIONS   :=
 
 # Sources that every revision's copy is made from, less the own checks'
 # tests, which no revision changes

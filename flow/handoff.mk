@@ -39,7 +39,7 @@ HANDOFF_TOP_STITCH    ?= $(HANDOFF_TOP_RESULTS)/scan_chains.txt
 
 # Whole sign-off runs, with their drop analysis at full load
 HANDOFF_PART_SIGNOFF  ?= build/signoff/rqp_part
-HANDOFF_TOP_SIGNOFF   ?= build/signoff/rqp_top-$(TOP_RELEASED)
+HANDOFF_TOP_SIGNOFF   ?= build/signoff/rqp_top
 
 # Parasitics that sign-off extracted and timed, one file a corner
 HANDOFF_CORNERS       ?= SS TT FF
@@ -91,7 +91,7 @@ HANDOFF_SDC_DIR        = $(HANDOFF_WORK)/sdc
 
 HANDOFF_REPORT         = | tee $(HANDOFF_WORK)/$@.rpt; test $${PIPESTATUS[0]} -eq 0
 
-.PHONY: handoff check-timing-model handoff-scan handoff-spares handoff-masks handoff-memory-test handoff-sdc check-handoff-sdc
+.PHONY: handoff check-timing-model handoff-scan handoff-spares handoff-memory-test handoff-sdc check-handoff-sdc
 
 $(HANDOFF_WORK):
 	mkdir -p $@
@@ -170,22 +170,6 @@ handoff-spares: | $(HANDOFF_WORK)
 	  test $${PIPESTATUS[0]} -eq 0
 
 # ----------------------------------------------------------------------
-# Mask layers changed from earlier releases, for the mask shop
-# ----------------------------------------------------------------------
-# A layer-by-layer XOR of the top's GDS against the release 1.2 base and
-# against release 1.3 (revision 0x02). It is a note of which masks
-# change, not a sign-off check.
-HANDOFF_MASK_RELEASES ?= 1.2=$(TOP_RESULTS)/6_final.gds 1.3=$(TOP_DIR)/results/asap7/rqp_top/rev02/6_final.gds
-
-handoff-masks: | $(HANDOFF_WORK)
-	rm -f $(HANDOFF_WORK)/$@.rpt
-	set -o pipefail; $(foreach release,$(HANDOFF_MASK_RELEASES), \
-	  python3 scripts/gds_layer_xor.py --base $(word 2,$(subst =, ,$(release))) --changed $(HANDOFF_TOP_GDS) \
-	    --lyp $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyp --threads $(HANDOFF_THREADS) \
-	    --out $(HANDOFF_WORK)/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt \
-	    | tee -a $(HANDOFF_WORK)/$@.rpt &&) true
-
-# ----------------------------------------------------------------------
 # Memory test, cut from the hand-off document
 # ----------------------------------------------------------------------
 handoff-memory-test: | $(HANDOFF_WORK)
@@ -230,7 +214,6 @@ HANDOFF_GENERATED = \
   --file rqp_top/rqp_top_scan_order.txt=$(HANDOFF_WORK)/rqp_top_scan_order.txt@handoff \
   --file rqp_part/rqp_part_spares.csv=$(HANDOFF_WORK)/rqp_part_spares.csv@handoff \
   --file rqp_top/rqp_top_spares.csv=$(HANDOFF_WORK)/rqp_top_spares.csv@handoff \
-  $(foreach release,$(HANDOFF_MASK_RELEASES),--file rqp_top/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt=$(HANDOFF_WORK)/rqp_top_mask_layers_$(word 1,$(subst =, ,$(release))).txt@handoff) \
   --file rqp_top/memory_test.rst=$(HANDOFF_WORK)/memory_test.rst@commit \
   --file rqp_top/timing_model_check.rpt=$(HANDOFF_WORK)/check-timing-model.rpt@handoff \
   --file sdc_check.rpt=$(HANDOFF_WORK)/check-handoff-sdc.rpt@handoff \
@@ -255,6 +238,6 @@ HANDOFF_POWER = \
   --file rqp_top/power/ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-top.rpt@$(HANDOFF_RUN_POWER_TOP) \
   --file rqp_top/power/block_ratios.rpt=$(HANDOFF_CHECKS_DIR)/power-block.rpt@$(HANDOFF_RUN_POWER_TOP)
 
-handoff: check-timing-model check-handoff-sdc handoff-scan handoff-spares handoff-masks handoff-memory-test
+handoff: check-timing-model check-handoff-sdc handoff-scan handoff-spares handoff-memory-test
 	python3 scripts/handoff_manifest.py --out $(HANDOFF) $(HANDOFF_LEVEL_FILES) $(HANDOFF_GENERATED) \
 	  $(HANDOFF_POWER) $(HANDOFF_REPORT)

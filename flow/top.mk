@@ -11,10 +11,7 @@ TOP_RTL       := $(shell python3 -c 'import json; print(" ".join(json.load(open(
 TOP_THREADS   ?= 4
 
 TOP_RESULTS   := $(TOP_DIR)/results/asap7/rqp_top/base
-# The released layout: the base of release 1.2 with the metal revisions
-# of flow/eco.mk up to this one
-TOP_RELEASED  := rev03
-TOP_FINAL     := $(TOP_DIR)/results/asap7/rqp_top/$(TOP_RELEASED)
+TOP_FINAL     := $(TOP_RESULTS)
 TOP_LOGS      := $(TOP_DIR)/logs/asap7/rqp_top/base
 TOP_REPORTS   := $(TOP_DIR)/reports/asap7/rqp_top/base
 TOP_VIEWS     := $(TOP_DIR)/views

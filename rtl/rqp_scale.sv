@@ -21,6 +21,7 @@ module rqp_scale (
   input  logic            scale_ready,
 
   output logic            special_event,
+  output logic            zero_event,
   output logic            gate_enable,
   output logic            branch_enable
 );
@@ -153,6 +154,10 @@ module rqp_scale (
   end
 
   // Scale, reciprocal and broadcast registers
+  // A scale of 0 (all-zero token or flushed scale) is reported in the cycle
+  // after it is formed, once, from the scale register and its valid.
+  assign zero_event = scale_q_valid & (scale_q == 16'h0000);
+
   always_ff @(posedge gclk) begin
     if (absmax_valid) begin
       scale_q <= scale_value;

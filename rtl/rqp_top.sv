@@ -207,6 +207,7 @@ module rqp_top (
   logic        loader_empty;
   logic        rob_empty;
   logic        special_event;
+  logic        zero_event;
   logic        scale_accept;
   logic        out_token_done;
   logic [3:0]  tokens_in_flight;
@@ -377,6 +378,7 @@ module rqp_top (
     .scale_valid   (scale_valid),
     .scale_ready   (scale_ready),
     .special_event (special_event),
+    .zero_event    (zero_event),
     .gate_enable   (scale_gate_enable),
     .branch_enable (scale_branch_enable)
   );
@@ -474,6 +476,7 @@ module rqp_top (
     .bist_answer       (bist_answer),
     .bist_refused      (bist_refused),
     .special_event     (special_event),
+    .zero_event        (zero_event),
     .status_idle       (~enable & drained),
     .status_set_active (set_available),
     .status_bist_busy  (test_active),

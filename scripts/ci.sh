@@ -34,11 +34,6 @@ step lock           signoff lock
 step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_part
 step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
 
-# Released metal revision: its patched sources, model tests and bench
-step revision       make eco-source-rev03
-step revision-model python3 -m pytest -q build/eco/rev03/src/tests/test_model.py
-step signoff-rev03  signoff run signoff/rqp_top_rev03.toml --only lock,design,bench -j 4 --out build/ci/signoff_rev03
-
 # Partition through placement, with its floorplan and scan check
 step place-part     make place-part THREADS=8
 step equiv-part     make equiv-part

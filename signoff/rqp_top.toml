@@ -1,10 +1,9 @@
 # ------------------------------------------------------------------
-# rqp_top.toml  Sign-off configuration of the base top
+# rqp_top.toml  Sign-off configuration of the top
 # ------------------------------------------------------------------
 include = ["signoff/rqp_top.limits.toml", "signoff/rqp_top_common.toml"]
 design  = "design.json"
 
-# The frozen design of release 1.2, built from this checkout
 [files]
 synth = "build/rqp_top/results/asap7/rqp_top/base/1_2_yosys.v"
 def   = "build/rqp_top/results/asap7/rqp_top/base/6_final.def"
@@ -37,4 +36,4 @@ files    = ["tb/rqp_apb_master.sv", "tb/rqp_array_model.sv", "tb/rqp_stream_sour
             "tb/checkers/rqp_rob_macro_checker.sv", "tb/checkers/rqp_quiet_bind.sv"]
 plusargs = ["+test=workload", "+test=quarter", "+test=idle", "+test=random +seed=1", "+test=special",
             "+test=resets +seed=2", "+test=apb", "+test=bist", "+test=stall +seed=3", "+test=single",
-            "+test=order"]
+            "+test=order", "+test=zero"]

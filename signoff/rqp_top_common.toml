@@ -1,7 +1,7 @@
 # ------------------------------------------------------------------
 # rqp_top_common.toml  Top-level settings shared by every layout
 # ------------------------------------------------------------------
-# The base top and each metal revision include these settings. Each
+# The top and each later metal revision include these settings. Each
 # configuration names its own design description, layout and benches.
 # ------------------------------------------------------------------
 # Modes
@@ -128,13 +128,13 @@ from   = ["u_regs.prst_n", "rst_core_n"]
 reason = "each domain's synchronized reset, seen by the other domain to reset its side of the handshakes"
 
 # Request and acknowledge of the configuration and memory-test
-# handshakes, the sticky special-input toggle, and the core status bits,
-# each from a flop of its own domain.
+# handshakes, the sticky special-input and zero-scale toggles, and the
+# core status bits, each from a flop of its own domain.
 [[crossing]]
 scheme = "synchroniser"
 from   = ["u_regs.config_req", "u_regs.config_ack", "u_regs.bist_req", "u_regs.bist_ack",
-          "u_regs.special_toggle", "u_regs.status_c"]
-reason = "one-bit handshake levels, a toggle and status levels, each from a flop and into a two-stage synchronizer"
+          "u_regs.special_toggle", "u_regs.zero_toggle", "u_regs.status_c"]
+reason = "one-bit handshake levels, two event toggles and status levels, each from a flop and into a two-stage synchronizer"
 
 # Data held by the handshakes.
 [[crossing]]

@@ -435,6 +435,45 @@ def test_zero_token_rejects_nonzero_input():
 
 
 # ------------------------------------------------------------------------------
+# Scale of zero and ERROR.zero
+# ------------------------------------------------------------------------------
+
+def one_value_token(value):
+    token = [0x0000] * 1024
+    token[37] = value
+    return token
+
+
+def check_zero_scales(zero_of):
+    # Under the halving set an input of 0x025F leaves absmax 0x01DF, the largest that flushes
+    results = [model.process_token(token, permutation_set(0))
+               for token in ([0x8000] * 1024, one_value_token(0x025F), one_value_token(0x0260))]
+    assert [result.scale for result in results] == [0x0000, 0x0000, 0x0080]
+    assert [zero_of(result) for result in results] == [True, True, False]
+    for exponent in (1, 2, 4, 8, 16, 32, 64, 128):
+        result = model.process_token(one_value_token(model.bf16_pack(0, exponent + 3, 0x60)), permutation_set(0))
+        assert result.scale == model.bf16_pack(0, exponent, 0)
+        assert not zero_of(result)
+
+
+def test_zero_scales():
+    check_zero_scales(lambda result: result.zero)
+    assert model.error_zero([0x0080, 0x4000]) is False
+    assert model.error_zero([0x3F80, 0x0000, 0x4000]) is True
+    assert model.error_zero([0x3F80], flag=True) is True
+
+
+def test_zero_scales_reject_absmax_test():
+    with pytest.raises(AssertionError):
+        check_zero_scales(lambda result: result.absmax == 0)
+
+
+def test_zero_scales_reject_ignored_exponent_bit():
+    with pytest.raises(AssertionError):
+        check_zero_scales(lambda result: result.scale & 0x7F7F == 0)
+
+
+# ------------------------------------------------------------------------------
 # Beat layouts
 # ------------------------------------------------------------------------------
 
@@ -565,6 +604,14 @@ def test_edge_case_files():
 def test_special_case_files_reject_wrong_scale():
     with pytest.raises(AssertionError):
         check_case_files("special", [0x0000, 0x3F80])
+
+
+def test_zero_case_files():
+    expected = [0x0000, 0x0080, 0x0000, 0x0100, 0x0000, 0x0200, 0x0000, 0x0400, 0x0800, 0x1000, 0x2000, 0x4000]
+    assert check_case_files("zero", expected) == 1
+    scales = read_hex("zero_scale_s0.hex")
+    assert [model.scale_is_zero(scale) for scale in scales] == [True, False] * 3 + [True] + [False] * 6
+    assert read_hex("zero_info.hex") == [1024, 13, 1, 0]
 
 
 def test_shared_coefficient_set():

@@ -374,6 +374,66 @@ def inert_tokens(generator, hidden):
 
 
 # ------------------------------------------------------------------------------
+# Zero case
+# ------------------------------------------------------------------------------
+
+# Every block halves its inputs, so a token's largest input fixes absmax at
+# half its value. Absmax 0x01DF is the largest that flushes to s = 0, and
+# 0x01E0 (7 x 2^-126) gives the smallest scale, 0x0080. An absmax of
+# 1.75 x 2^(es - 125) gives s = 2^(es - 127), so the exponents es of 1 to 128
+# each set one bit of the exponent field of s alone. Absmax values are given
+# as (exponent, fraction).
+ZERO_HIDDEN = 1024
+ZERO_FLUSHED_ABSMAX = (3, 0x5F)
+ZERO_SMALL_ABSMAX = (1, 0x40)
+POWER_EXPONENTS = (1, 2, 4, 8, 16, 32, 64, 128)
+POWER_FRACTION = 0x60
+
+
+def zero_set(generator):
+    return [permutation_block(generator) for _ in range(model.SET_BLOCKS)]
+
+
+def token_below(generator, hidden, exponent, fraction):
+    # Random inputs below twice the wanted absmax, which one channel holds
+    token = []
+    for _ in range(hidden):
+        if generator.random() < 0.1 or exponent <= 2:
+            token.append(generator.choice((0x0000, 0x8000)))
+        else:
+            low = generator.randint(max(1, exponent - 10), exponent - 1)
+            token.append(model.bf16_pack(generator.getrandbits(1), low + 1, generator.getrandbits(7)))
+    token[generator.randrange(hidden)] = model.bf16_pack(generator.getrandbits(1), exponent + 1, fraction)
+    return token
+
+
+def zero_tokens(generator, hidden):
+    powers = [token_below(generator, hidden, exponent + 2, POWER_FRACTION) for exponent in POWER_EXPONENTS]
+    return [
+        [generator.choice((0x0000, 0x8000)) for _ in range(hidden)],
+        powers[0],
+        token_below(generator, hidden, *ZERO_FLUSHED_ABSMAX),
+        powers[1],
+        [model.bf16_pack(generator.getrandbits(1), 0, generator.randint(1, 127)) for _ in range(hidden)],
+        powers[2],
+        token_below(generator, hidden, *ZERO_SMALL_ABSMAX),
+    ] + powers[3:] + random_tokens(generator, hidden, 1)
+
+
+def zero_scales():
+    powers = [model.bf16_pack(0, exponent, 0) for exponent in POWER_EXPONENTS]
+    return [0x0000, powers[0], 0x0000, powers[1], 0x0000, powers[2], 0x0000] + powers[3:]
+
+
+def zero_mask(results):
+    mask = 0
+    for index, result in enumerate(results[:32]):
+        if result.zero:
+            mask |= 1 << index
+    return mask
+
+
+# ------------------------------------------------------------------------------
 # Case table
 # ------------------------------------------------------------------------------
 
@@ -397,6 +457,7 @@ CASES = [
     ("resets", 1024, 6, 2, 111),
     ("bist", 1024, 4, 2, 112),
     ("stall", 1024, 10, 1, 113),
+    ("zero", ZERO_HIDDEN, 13, 1, 117),
 ]
 
 # Both hidden-size cases take one set, because the testbench changes d without a reload
@@ -412,6 +473,8 @@ def case_inputs(name, hidden, token_count, set_count, seed):
         return edge_tokens(generator, hidden), [edge_set()]
     if name == "inert":
         return inert_tokens(generator, hidden), [inert_set()]
+    if name == "zero":
+        return zero_tokens(generator, hidden), [zero_set(generator)]
     if name == "position":
         special_generator = random.Random(SPECIAL_SEED)
         special_tokens(special_generator, hidden)
@@ -477,15 +540,25 @@ def main():
         total += size
 
         scales = " ".join(format(result.scale, "04x") for result in results_by_set[0][:4])
-        print("{:<8} d={:<5} tokens={:<3} sets={} special=0x{:x} bytes={:<7} scales(s0)={}{}".format(
-            name, hidden, token_count, set_count, special_mask(tokens), size, scales,
-            " ..." if token_count > 4 else ""))
+        print("{:<8} d={:<5} tokens={:<3} sets={} special=0x{:x} zero=0x{:x} bytes={:<7} scales(s0)={}{}".format(
+            name, hidden, token_count, set_count, special_mask(tokens), zero_mask(results_by_set[0]), size,
+            scales, " ..." if token_count > 4 else ""))
+        assert len(tokens) == token_count
         if name == "special":
             tie_results = results_by_set[0][-len(TIE_SCALES):]
             assert [result.scale for result in tie_results] == [exact_bf16(scale) for _, scale in TIE_SCALES]
             quotient_ties, exact_ties = count_ties(results_by_set[0])
             print("special  quantizer ties {} (exact in the product {}, decided by the reciprocal {})".format(
                 quotient_ties, exact_ties, quotient_ties - exact_ties))
+        if name == "zero":
+            results = results_by_set[0]
+            wanted = zero_scales()
+            assert [result.scale for result in results[:len(wanted)]] == wanted
+            assert not any(result.zero for result in results[len(wanted):])
+            # Tokens 0 and 4 have no value left after conversion, 2 and 6 are flushed
+            assert [result.absmax for result in results[0:7:2]] == [0x0000, 0x01DF, 0x0000, 0x00C0]
+            print("zero     absmax of the zero-scale tokens {}".format(
+                " ".join(format(result.absmax, "04x") for result in results if result.zero)))
     print("total bytes {}".format(total))
 
 
