@@ -6,7 +6,7 @@
 # ----------------------------------------------------------------------
 # Core clock
 # ----------------------------------------------------------------------
-create_clock -name clk -period 888.8 [get_ports clk]
+create_clock -name clk -period 833.3 [get_ports clk]
 set_clock_uncertainty -setup 27 [get_clocks clk]
 set_clock_uncertainty -hold  10 [get_clocks clk]
 

@@ -6,7 +6,7 @@
 # ----------------------------------------------------------------------
 # Clocks
 # ----------------------------------------------------------------------
-create_clock -name clk  -period 888.8 [get_ports clk]
+create_clock -name clk  -period 833.3 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 set_clock_uncertainty -setup 27 [get_clocks {clk pclk}]
 set_clock_uncertainty -hold  10 [get_clocks {clk pclk}]
@@ -22,9 +22,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # request and acknowledge handshake whose data is held while the request
 # is up, so the path is bounded to one core period for the synchronizer
 # to see settled data, and hold is not checked across the boundary.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 # The same bound from the APB side into the core.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # Hold between asynchronous clocks has no meaning.
@@ -62,7 +62,7 @@ set_load 5  [get_ports {out_data[*] out_valid out_last scale_data[*] scale_valid
 # rst_n is asynchronous to clk at the pin and enters through a two-stage
 # synchronizer, so it keeps a bound of one core period from its port
 # delay and its hold is not checked.
-set_max_delay 888.8 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay 833.3 -ignore_clock_latency -from [get_ports rst_n]
 # Hold on an asynchronous input has no meaning.
 set_false_path -hold -from [get_ports rst_n]
 

@@ -21,9 +21,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # The two clocks stay asynchronous in shift. Each chain holds flops of
 # one clock only, so no scan path crosses, and the functional crossings
 # keep the bound of one core period that they have in functional mode.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 # The same bound from the APB side into the core.
-set_max_delay 888.8 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 # Hold between asynchronous clocks has no meaning.
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 # Hold between asynchronous clocks has no meaning.

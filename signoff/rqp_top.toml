@@ -37,3 +37,13 @@ files    = ["tb/rqp_apb_master.sv", "tb/rqp_array_model.sv", "tb/rqp_stream_sour
 plusargs = ["+test=workload", "+test=quarter", "+test=idle", "+test=random +seed=1", "+test=special",
             "+test=resets +seed=2", "+test=apb", "+test=bist", "+test=stall +seed=3", "+test=single",
             "+test=order", "+test=zero"]
+
+# ------------------------------------------------------------------
+# Speed grade
+# ------------------------------------------------------------------
+# The 1.2 GHz grade: the core clock of the functional mode is 833.3 ps.
+# The locked limits allow up to 888.8 ps (1.125 GHz), so the same run
+# signs off the specification's clock and the grade.
+[[goal]]
+figure = "period_ns"
+max    = 0.8334
