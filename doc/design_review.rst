@@ -12,12 +12,16 @@ Obernai-RQP Design Review
 
 The plan was reviewed against the requirements before design work, by working
 concrete cases through it and recomputing its budgets. Rows R1 to R10 come
-from that review, rows S1 to S5 from a second review of the plan, and rows
-T1 to T7 from a review of the top's root clock gates, rows U1 to U3
-from a review of the metal-only change of release 1.3 (ERROR.zero), and
-rows from V1 on from the probe and the reset run of release 1.4. Each row gives the
-failing case, its severity, the fix that the plan and the interface now
-carry, and the testbench run, script or layout step that covers it. No
+from that review, rows S1 to S5 from a second review of the plan, rows T1 to
+T7 from a review of the top's root clock gates, rows U1 to U3 from a review of
+the metal-only change of release 1.3 (ERROR.zero), and rows V1 to V3 from the
+probe and the reset run of release 1.4. Rows G1 to G20 come from a review of
+the plan for the 1.2 GHz grade of release 2.0 (the enable change at the top,
+the partition's port registers, spare flops in the scan chains and the lanes'
+decoupling), held before the RTL change by a reviewer who had no part in that
+plan and read only the requirements, the specification and the plan. Each row
+gives the failing case, its severity, the fix that the plan and the interface
+now carry, and the testbench run, script or layout step that covers it. No
 requirement was eased by any fix. The findings are listed in the table below.
 
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
@@ -178,6 +182,95 @@ requirement was eased by any fix. The findings are listed in the table below.
 |      | clears the core's refusal before it crosses,   |          | state. Interface section 7.2 states the      |                                     |
 |      | so ERROR.refused is not set (found by the      |          | allowance.                                   |                                     |
 |      | reset sweeps).                                 |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G1   | The plan called the port budgets of 400, 480   | Medium   | The constraints keep them as external        | ``constraints/rqp_top.func.sdc``,   |
+|      | and 360 ps the internal share of the period.   |          | delays, as released, so the fabric keeps its | the sign-off slack check            |
+|      | They are external delays, so at 833.3 ps the   |          | share at the grade and at 1.125 GHz alike.   |                                     |
+|      | logic inside has 433.3, 353.3 and 473.3 ps.    |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G2   | A leaf gate on an input's accept does not get  | High     | The gate is placed among its flops by the    | Sign-off slack (gating) at the top, |
+|      | a flop's budget: its clock pin leads its flops |          | placer, and the enable path is timed as a    | flat timing                         |
+|      | by its own delay and the buffers below it, and |          | gating check in both modes. Smaller gates at |                                     |
+|      | its latch has its own setup.                   |          | the flops are the fallback.                  |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G3   | The reset term of the new gate must be the     | High     | Each ``u_gate_port`` is enabled by           | ``+test=resets``, ``+test=bist``,   |
+|      | reset that its flops take, or a reset in the   |          | ``~rst_core_n``, the synchronous reset of    | gate-level simulation               |
+|      | middle of a set leaves a stale beat count.     |          | the beat count and of the port's handshake   |                                     |
+|      |                                                |          | flops, and by ``discard`` at the coefficient |                                     |
+|      |                                                |          | port.                                        |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G4   | Any flop left behind a root gate whose next    | High     | Every such flop was moved to the free-       | The twelve bench runs with the      |
+|      | state takes the accept or ``set_taken`` in the |          | running clock or the port gate: the port's   | bound checkers, cycle counts        |
+|      | same cycle would lose its update after idle.   |          | valid, credit count, ready and its copy,     | unchanged (``token_cycles`` 4,096)  |
+|      |                                                |          | ``token_seen``, ``set_pending``,             |                                     |
+|      |                                                |          | ``set_available``, the port register and the |                                     |
+|      |                                                |          | beat count (specification, section 9.1).     |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G5   | The 13 flops and two gates moved to the free-  | Medium   | Measured, not assumed: the idle and quarter- | Power runs of the release run       |
+|      | running clock add idle power at the level with |          | rate ratios of the top's own cells are taken |                                     |
+|      | the least margin.                              |          | again at 833.3 ps.                           |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G6   | The new gates need their test enable on        | Low      | Both gates are ``rqp_clock_gate`` instances  | Scan shift simulation through every |
+|      | ``scan_en``, and the documents that list root  |          | with ``scan_en``, and the specification's    | chain                               |
+|      | gates and free-running flops must follow.      |          | section 9.1 lists them.                      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G7   | Moving a port register earlier on the tree may | High     | The 150 ps budget is met at sign-off with    | Partition sign-off slack and clocks |
+|      | gain nothing against a budget counted from the |          | wide margin. The tighter target is the       | checks, flat timing                 |
+|      | mean arrival, or may break the skew limit of   |          | flow's own, for the top's use of these       |                                     |
+|      | port registers.                                |          | outputs without a register, and it is held   |                                     |
+|      |                                                |          | by placement and the tree within the skew    |                                     |
+|      |                                                |          | limit.                                       |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G8   | A register clocked early loses setup on the    | Medium   | Any port register moved on the tree keeps    | Partition sign-off slack, both      |
+|      | paths into it and hold on the paths out of it, |          | its paths timed in both modes at SS and FF.  | modes                               |
+|      | scan included.                                 |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G9   | Taking a gated register onto the ungated trunk | High     | No register changes its gate. Only its place | Equivalence of the placed partition |
+|      | without an RTL change would clock it while its |          | and its tap on the gated branch may change.  |                                     |
+|      | gate is off.                                   |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G10  | ``scan_out`` has no receiver in functional     | Low      | No change: the limits time every port in     | Partition sign-off slack            |
+|      | mode.                                          |          | both modes.                                  |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G11  | A spare scan flop shifts only with its clock   | High     | Spare flops are clocked from their island's  | Scan shift simulation, idle power   |
+|      | pin on the tree, and on the free-running clock |          | spare clock gate, whose enable is tied low   |                                     |
+|      | it would toggle in idle.                       |          | and whose test enable is ``scan_en``, so     |                                     |
+|      |                                                |          | they clock only in shift.                    |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G12  | Spare flops stitched in lengthen some chains   | Low      | The scan description is written from the     | Scan shift simulation through all   |
+|      | and flip their inversion parity.               |          | final netlist, and the shift check takes     | chains, shift hold at FF            |
+|      |                                                |          | each chain's length and parity from it.      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G13  | Spare flops have no reset, so a chain that     | Medium   | No chain ends on a spare flop.               | Scan check of the final netlists    |
+|      | ends on one drives ``scan_out`` unknown after  |          |                                              |                                     |
+|      | reset.                                         |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G14  | A mean charge per cycle understates the droop, | High     | The estimate takes the worst cycle's charge  | ``doc/floorplan.rst``, section 10   |
+|      | which is set by the charge drawn soon after    |          | in a window after the edge, and credits no   |                                     |
+|      | the edge of the worst cycle.                   |          | resupply that is not bounded.                |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G15  | The 10% target is not derived from timing, and | Medium   | The target and its relation to the lanes'    | ``doc/floorplan.rst``, section 10   |
+|      | SS already stands 10% below nominal.           |          | setup slack are derived with the estimate.   |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G16  | Added decap must count as physical-only, or    | Low      | Decap is counted with fill and tap cells.    | The floorplan check                 |
+|      | the utilization check reads above 52%.         |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G17  | Clocking input port registers later to remove  | Medium   | Hold buffers at the ports are cut only where | Top sign-off slack, both modes      |
+|      | hold buffers takes the same time from the      |          | setup keeps its margin.                      |                                     |
+|      | inputs' setup budget.                          |          |                                              |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G18  | Figures that carry the period must follow      | Medium   | Every period-bound SDC value follows 833.3   | SDC review, the ir check            |
+|      | 833.3 ps. The macro's 4.5 mW for an access in  |          | ps. The requirements give 4.5 mW without a   |                                     |
+|      | every cycle would be 4.8 mW at 1.2 GHz if it   |          | clock, so the drop analysis keeps that       |                                     |
+|      | were an energy per access.                     |          | figure as given.                             |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G19  | Folding revisions 0x02 and 0x03 into the       | Note     | The release notes record the reason and that | ``doc/release.rst``                 |
+|      | sources changes the RTL after its freeze, and  |          | software cannot tell release 2.0 from 1.4.1  |                                     |
+|      | ID stays 0x52515003.                           |          | by its ID, as intended.                      |                                     |
++------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
+| G20  | The macros have a typical view only, so paths  | Note     | No change.                                   | Sign-off's note on those paths      |
+|      | through them are estimates at 833.3 ps as      |          |                                              |                                     |
+|      | before.                                        |          |                                              |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 
 Testbench runs are named by their plusarg (``+test=NAME``). The memory-test
