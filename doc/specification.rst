@@ -464,11 +464,9 @@ behind each are listed below.
 ================  ==============  ================================================================
 Root gate         Branch clock    Behind the gate
 ================  ==============  ================================================================
-``u_root_act``    ``clk_act``     ``u_act_in`` (port register, west skid buffers, admission count,
-                                  distributor), ``tokens_in_flight``, ``part_enable`` and the
-                                  gate ``u_gate_act``
-``u_root_coef``   ``clk_coef``    ``u_coef_in`` (port register, set state, loader) and the gate
-                                  ``u_gate_coef``
+``u_root_act``    ``clk_act``     ``u_act_in`` (west skid buffers, admission count, distributor),
+                                  ``tokens_in_flight``, ``part_enable`` and the gate ``u_gate_act``
+``u_root_coef``   ``clk_coef``    ``u_coef_in`` (skid buffer, loader) and the gate ``u_gate_coef``
 ``u_root_scale``  ``clk_scale``   ``u_scale`` (capture, four-way maximum, tables, broadcast, scale
                                   FIFO), ``scale_accept`` and the gate ``u_gate_scale``
 ``u_root_rob``    ``clk_rob``     ``u_rob`` (gather, arbiter, read side, output skid buffer),
@@ -486,16 +484,12 @@ and ``scan_en`` opens every gate through the wrapper.
 ================  ==========================================================================
 Root gate         Enabled while
 ================  ==========================================================================
-``u_root_act``    a beat is accepted at the activation port (``act_valid`` with the ready
-                  copy high), the port register or a west skid buffer holds a beat, a
-                  partition's input valid is up (``part_valid``), ``token_seen``,
-                  ``scale_accept`` or ``out_token_done`` is set, the ready copy differs from
-                  the ready that admission gives an empty port (``enable_after_idle``), or
-                  the block is drained and ``part_enable`` differs from ``enable``
-``u_root_coef``   a beat is accepted at the coefficient port, the port register or its skid
-                  buffer holds a beat, a partition's coefficient valid is up, a token takes
-                  the pending set (``set_taken``), a memory test starts (``discard``), or the
-                  ready copy differs from ``load_allowed & ~set_pending``
+``u_root_act``    the port register or a west skid buffer holds a beat (``port_busy``,
+                  ``west_busy``), a partition's input valid is up (``part_valid``),
+                  ``token_seen``, ``scale_accept`` or ``out_token_done`` is set, or the
+                  block is drained and ``part_enable`` differs from ``enable``
+``u_root_coef``   the port register or its skid buffer holds a beat, a partition's
+                  coefficient valid is up, or a memory test starts (``discard``)
 ``u_root_scale``  a partition's ``max_valid`` is up, the four-way maximum fires
                   (``capture_fire``), any loop stage holds a valid (``pair_valid``,
                   ``absmax_valid``, ``scale_q_valid``, ``result_valid``, ``recip_valid``),
@@ -510,13 +504,28 @@ Root gate         Enabled while
 Each root enable contains the enables of the gates below it. In a cycle in
 which a root enable is low, the next state of every flop behind the gate
 equals its present state and no SRAM behind ``u_root_rob`` is enabled. The
-ready copy can differ from its next value in an empty port only when
-admission, a set or the reset changes, so that term opens the branch for
-configuration and memory-test updates from the registers. The scale FIFO
-holds entries only behind a full output register, so ``scale_valid`` covers
-its count. The root enables take ``scale_valid`` and ``out_valid`` rather than
-the pops, to keep the late ``scale_ready`` and ``out_ready`` off the root
-gates, whose clock pins see the clock earlier than the leaf flops do.
+scale FIFO holds entries only behind a full output register, so
+``scale_valid`` covers its count.
+
+Every term of a root enable comes from a register, because a root gate's
+clock pin sees the clock about 250 ps before the leaf flops, which leaves
+an input port too little of its budget. The two input ports therefore keep
+their handshake and port register outside the roots. Each of
+``u_act_in`` and ``u_coef_in`` has a leaf gate of its own, ``u_gate_port``,
+on the free-running clock, enabled by the port's accept and by the core
+reset (and by ``discard`` at the coefficient port). It clocks the port
+register and the beat count. The flops whose next state takes the accept in
+the same cycle run on the free-running clock: the valid of the port
+register, the credit count, ``act_ready`` or ``coef_ready`` and its copy at
+each port, ``token_seen``, ``set_pending`` and ``set_available``, 13 flops
+in all. A beat accepted in cycle n is in the port register at the end of n,
+and the branch moves it on in cycle n + 1, when its root is open by the
+port register's valid. That is the cycle in which the branch took it before
+release 2.0, so every count and latency at the ports is unchanged. The
+output side takes ``scale_valid`` and ``out_valid`` rather than the pops, to
+keep the late ``scale_ready`` and ``out_ready`` off the root gates.
+``out_ready`` reaches the branch gate ``u_gate_rob_read`` (through
+``out_pop``), which sits below ``u_root_rob`` near its leaves.
 
 The core side of ``u_regs`` stands behind its own gate, ``u_gate_handshake``.
 Its flops (``enable``, ``hidden``, ``config_seen``, ``config_ack``,
@@ -527,9 +536,10 @@ held (``config_ack``, ``bist_ack``), or on ``special_event``, so the gate is
 enabled in exactly those cycles. A take or a hold needs ``config_req_c``, and
 a memory-test answer needs ``bist_req_c``. The reset synchronizer and
 pipeline (``rst_core_n``, ``rst_core_late_n``, ``rst_part_n``), the core-side
-synchronizers, ``status_c``, and the clock pins of the root gates,
-``u_gate_mbist``, ``u_gate_handshake`` and the four partitions stay on the
-free-running clock. The partitions' clock pins are not gated. In idle
+synchronizers, ``status_c``, the input ports' handshake flops, and the clock
+pins of the root gates, both ``u_gate_port``, ``u_gate_mbist``,
+``u_gate_handshake`` and the four partitions stay on the free-running
+clock. The partitions' clock pins are not gated. In idle
 they take about 46 uW of the top's clock power, and their coarse gates
 already stop the partition datapaths. A top gate in front of a partition
 would need an enable that covers the partition's own state, such as a token

@@ -4,9 +4,11 @@
 // ---------------------------------------------------------------------------
 
 module rqp_act_in (
+  input  logic            core_clk,
   input  logic            clk,
   input  logic            gclk,
   input  logic            rst_n,
+  input  logic            scan_en,
 
   input  logic [63:0]     act_data,
   input  logic            act_valid,
@@ -54,7 +56,19 @@ module rqp_act_in (
   assign set_taken    = token_accept & set_pending;
   assign beat_idle    = first_beat;
 
-  always_ff @(posedge gclk) begin
+  // The accept reaches only this leaf gate and free-running flops, never
+  // the branch's root gate, whose clock arrives too early for an input
+  // port's budget.
+  logic port_clk;
+
+  rqp_clock_gate u_gate_port (
+    .clk     (core_clk),
+    .enable  (~rst_n | port_accept),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       beat_count <= '0;
     end else if (port_accept) begin
@@ -64,12 +78,18 @@ module rqp_act_in (
 
   // Both events reach the open count through a register, so token_seen is
   // added back for admission.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       token_seen <= 1'b0;
-      open_count <= '0;
     end else begin
       token_seen <= token_accept;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      open_count <= '0;
+    end else begin
       open_count <= open_count + {2'b00, token_seen} - {2'b00, scale_accept};
     end
   end
@@ -97,6 +117,8 @@ module rqp_act_in (
   rqp_port_in #(
     .WIDTH               (66)
   ) u_port (
+    .core_clk            (core_clk),
+    .hold_clk            (port_clk),
     .clk                 (clk),
     .gclk                (gclk),
     .rst_n               (rst_n),
@@ -172,12 +194,10 @@ module rqp_act_in (
 
   // ---- Clock gate enables --------------------------------------------------
 
-  // With both stages empty the port's count is zero, so its ready next takes
-  // enable_after_idle, and the branch clock runs only when that differs.
-  logic ready_change;
-
-  assign ready_change  = ~port_quiet ^ enable_after_idle;
-  assign gate_enable   = ~rst_n | port_accept | port_busy | west_busy | (|part_valid);
-  assign branch_enable = gate_enable | token_seen | scale_accept | ready_change;
+  // Registered terms only. The branch acts on a beat one cycle after its
+  // accept, when the port register already holds it, and the open count
+  // follows token_seen and scale_accept.
+  assign gate_enable   = ~rst_n | port_busy | west_busy | (|part_valid);
+  assign branch_enable = gate_enable | token_seen | scale_accept;
 
 endmodule

@@ -4,9 +4,11 @@
 // ---------------------------------------------------------------------------
 
 module rqp_coef_in (
+  input  logic         core_clk,
   input  logic         clk,
   input  logic         gclk,
   input  logic         rst_n,
+  input  logic         scan_en,
 
   input  logic [127:0] coef_data,
   input  logic         coef_valid,
@@ -38,7 +40,19 @@ module rqp_coef_in (
   assign last_beat = beat_count == 10'd1023;
   assign set_done  = port_accept & last_beat;
 
-  always_ff @(posedge gclk) begin
+  // The accept reaches only this leaf gate and free-running flops, never
+  // the branch's root gate, whose clock arrives too early for an input
+  // port's budget.
+  logic port_clk;
+
+  rqp_clock_gate u_gate_port (
+    .clk     (core_clk),
+    .enable  (~rst_n | discard | port_accept),
+    .scan_en (scan_en),
+    .gclk    (port_clk)
+  );
+
+  always_ff @(posedge port_clk) begin
     if (!rst_n || discard) begin
       beat_count <= '0;
     end else if (port_accept) begin
@@ -46,7 +60,7 @@ module rqp_coef_in (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n || discard) begin
       set_pending   <= 1'b0;
       set_available <= 1'b0;
@@ -70,6 +84,8 @@ module rqp_coef_in (
   rqp_port_in #(
     .WIDTH               (138)
   ) u_port (
+    .core_clk            (core_clk),
+    .hold_clk            (port_clk),
     .clk                 (clk),
     .gclk                (gclk),
     .rst_n               (rst_n),
@@ -119,11 +135,9 @@ module rqp_coef_in (
 
   // ---- Clock gate enables --------------------------------------------------
 
-  // An empty port has a count of zero, so its ready next is the idle term.
-  logic ready_change;
-
-  assign ready_change  = ~port_quiet ^ (load_allowed & ~set_pending);
-  assign gate_enable   = ~rst_n | discard | port_accept | port_busy | (|part_coef_valid);
-  assign branch_enable = gate_enable | set_taken | ready_change;
+  // Registered terms only. The branch acts on a beat one cycle after its
+  // accept, when the port register already holds it.
+  assign gate_enable   = ~rst_n | discard | port_busy | (|part_coef_valid);
+  assign branch_enable = gate_enable;
 
 endmodule

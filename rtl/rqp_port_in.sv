@@ -6,6 +6,8 @@
 module rqp_port_in #(
   parameter int WIDTH = 64
 ) (
+  input  logic             core_clk,
+  input  logic             hold_clk,
   input  logic             clk,
   input  logic             gclk,
   input  logic             rst_n,
@@ -41,13 +43,16 @@ module rqp_port_in #(
 
   // ---- Port register -------------------------------------------------------
 
-  always_ff @(posedge gclk) begin
+  // The port register and the handshake flops are clocked outside the
+  // branch's root gate, so that no input port reaches a root gate's
+  // enable. hold_clk comes from a leaf gate enabled by the accept.
+  always_ff @(posedge hold_clk) begin
     if (accept) begin
       hold_data <= in_data;
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       hold_valid <= 1'b0;
     end else begin
@@ -59,7 +64,7 @@ module rqp_port_in #(
 
   // A copy of the ready flop feeds the internal logic, so the port flop
   // drives only its pin.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge core_clk) begin
     if (!rst_n) begin
       count      <= '0;
       in_ready   <= 1'b0;

@@ -284,6 +284,8 @@ module rqp_top (
   // The admission count and part_enable run on the distributor's clock,
   // scale_accept on the scale path's and out_token_done on the reorder
   // buffer's, so each root also opens for the flops that it adds here.
+  // Every term is registered: the input ports' handshakes and port
+  // registers sit outside the roots (rqp_port_in).
   assign act_root_enable   = branch_reset | act_branch_enable | out_token_done
                            | (drained & (part_enable != enable));
   assign coef_root_enable  = branch_reset | coef_branch_enable;
@@ -300,9 +302,11 @@ module rqp_top (
   logic [6:0]  part_in_blocks;
 
   rqp_act_in u_act_in (
+    .core_clk      (clk),
     .clk           (clk_act),
     .gclk          (gclk_act),
     .rst_n         (rst_core_n),
+    .scan_en       (scan_en),
     .act_data      (act_data),
     .act_valid     (act_valid),
     .act_ready     (act_ready),
@@ -334,9 +338,11 @@ module rqp_top (
   logic [3:0]   part_coef_ready;
 
   rqp_coef_in u_coef_in (
+    .core_clk        (clk),
     .clk             (clk_coef),
     .gclk            (gclk_coef),
     .rst_n           (rst_core_n),
+    .scan_en         (scan_en),
     .coef_data       (coef_data),
     .coef_valid      (coef_valid),
     .coef_ready      (coef_ready),
