@@ -222,10 +222,15 @@ module rqp_scale (
 
   // The FIFO holds entries only behind a full output register, so
   // scale_valid covers store_count. The registered valid stands in for
-  // scale_pop to keep the late scale_ready off the root gate.
-  assign gate_enable   = ~rst_n | (|max_valid) | capture_fire | pair_valid | absmax_valid
-                       | scale_q_valid | result_valid | recip_valid | scale_pop;
-  assign branch_enable = gate_enable | scale_valid;
+  // scale_pop in the root's enable, which is written without scale_pop so
+  // that the late scale_ready does not reach the root gate even as logic
+  // that cancels.
+  logic loop_busy;
+
+  assign loop_busy     = ~rst_n | (|max_valid) | capture_fire | pair_valid | absmax_valid
+                       | scale_q_valid | result_valid | recip_valid;
+  assign gate_enable   = loop_busy | scale_pop;
+  assign branch_enable = loop_busy | scale_valid;
 
   // ---- Assertions ----------------------------------------------------------
 
