@@ -111,6 +111,12 @@ array set ::env {
     GATE_CELL           ICGx4_ASAP7_75t_SL
 }
 
+# Free-running sinks left on the tree builder's chain, at the registers'
+# insertion delay: the input ports' handshake flops and port gates, which
+# stand on port paths and so must stay near the mean arrival, and whose
+# gates take their enables from the ports.
+set ::env(TREE_SINKS) {u_act_in.* u_coef_in.*}
+
 # Gates on the early leaves whose registers are clocked late again by a
 # chain of at most LATE_GATE_STAGES buffers on their outputs.
 set ::env(LATE_GATES) {u_regs.u_gate_handshake.u_icg u_gate_mbist.u_icg}

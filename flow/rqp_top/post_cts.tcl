@@ -92,6 +92,16 @@ proc clock_buffer {name master net} {
 # FREE_TAP_GATE so that the root gates' own net takes no more load, and
 # the chain that is left without loads is removed. Their paths into the later registers get
 # hold buffers instead, on nets that are static while the block is idle.
+# The sinks of TREE_SINKS stay on the chain.
+proc tree_sink {name} {
+    foreach pattern $::env(TREE_SINKS) {
+        if {[string match $pattern $name]} {
+            return 1
+        }
+    }
+    return 0
+}
+
 proc free_sinks {net} {
     set sinks {}
     foreach iterm [$net getITerms] {
@@ -104,7 +114,7 @@ proc free_sinks {net} {
         if {[is_tree_cell $inst]} {
             lappend sinks {*}[free_sinks [[$inst findITerm Y] getNet]]
         } elseif {$master ne "rqp_part" && ![string match fakeram* $master] &&
-                  ![regexp {^u_root_\w+\.u_icg$} $name]} {
+                  ![regexp {^u_root_\w+\.u_icg$} $name] && ![tree_sink $name]} {
             lappend sinks $iterm
         }
     }
