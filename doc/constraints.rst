@@ -30,6 +30,12 @@ rqp_top  shift  ``constraints/rqp_top.shift.sdc``
 2. Clocks and Modes
 ===================
 
+The core clock of release 2.0 is 833.3 ps (1.2 GHz), the speed grade.
+The specification's limit is 888.8 ps (1.125 GHz), and every port budget
+below is an outside delay that stays as it was at that clock, so the logic
+inside has 55.5 ps less of each path and a layout that meets 833.3 ps also
+meets 888.8 ps.
+
 The clocks of each mode are given below. In ``func`` the scan enable is
 held at 0 by case analysis, and in ``shift`` at 1, so that every clock
 gate passes the clock and every SRAM enable is low.
@@ -37,7 +43,7 @@ gate passes the clock and every SRAM enable is low.
 ====== ====== =========== =========== ============================
 Clock  Port   func (ps)   shift (ps)  Relation
 ====== ====== =========== =========== ============================
-clk    clk    888.8       10,000      core clock, both levels
+clk    clk    833.3       10,000      core clock, both levels
 pclk   pclk   10,000      10,000      top only, asynchronous to clk
 ====== ====== =========== =========== ============================
 
@@ -78,9 +84,9 @@ The minimum input and output delays are 0 ps.
 through two-stage synchronizers. In ``func``, ``rst_n`` has an input
 delay of 400 ps (minimum 0 ps) on ``clk`` counted from the clock edge at
 the pin, and its paths are bounded by ``set_max_delay
--ignore_clock_latency`` of 888.8 ps with the hold check removed. The
+-ignore_clock_latency`` of 833.3 ps with the hold check removed. The
 bound ignores the clock tree, so the budget ignores it as well and the
-synchronizer keeps 488.8 ps. Counted from the registers' mean arrival,
+synchronizer keeps 433.3 ps. Counted from the registers' mean arrival,
 as the other core ports are, the budget would take the tree's latency
 of about 400 ps out of the bound.
 
@@ -92,13 +98,46 @@ the mean arrival.
 
 Every path between ``clk`` and ``pclk`` passes a request and acknowledge
 handshake whose data is stable while the request is up. Each direction
-is bounded by ``set_max_delay -ignore_clock_latency`` of 888.8 ps, with
+is bounded by ``set_max_delay -ignore_clock_latency`` of 833.3 ps, with
 ``set_false_path -hold``. No clock groups are declared, because they
 would remove the bound. The same exceptions stand in ``shift``, where no
 chain mixes the two clocks.
 
 Inside the partition ``rst_n`` comes from a top register and is timed as
 a synchronous input, and the partition has no crossing.
+
+4.1 Clock Gate Enables at the Top
+---------------------------------
+
+A root gate's clock pin sees the clock about 150 ps before the mean
+arrival at the registers, so its enable must come from a register. No
+input port reaches a root gate's enable (specification, section 9.1).
+The inputs reach only the two port gates and the branch gates near the
+leaves. Each gate's worst setup slack in ``func`` at SS and the
+startpoint of that path are listed below, from the sign-off run on the
+top of commit ``ddb71a2`` (run top-b).
+
+========================== ================================ ==============
+Gate                       Worst startpoint                 Slack (ps)
+========================== ================================ ==============
+``u_root_act``             ``u_act_in.beat_count``          +169.9
+``u_root_coef``            ``u_act_in.beat_count``          +155.7
+``u_root_scale``           ``rst_core_n``                   +165.6
+``u_root_rob``             ``u_rob.quant_ready``            +153.0
+``u_act_in.u_gate_port``   ``act_valid`` (port)             +42.7
+``u_coef_in.u_gate_port``  ``coef_valid`` (port)            +25.5
+``u_gate_act``             ``rst_core_n``                   +296.9
+``u_gate_coef``            ``u_act_in.beat_count``          +122.6
+``u_gate_scale``           ``scale_ready`` (port)           +90.3
+``u_gate_rob_write``       ``rst_core_n``                   +209.9
+``u_gate_rob_read``        ``out_ready`` (port)             +52.7
+========================== ================================ ==============
+
+``act_valid`` and ``coef_valid`` reach their port gates through the
+accept, ``scale_ready`` reaches ``u_gate_scale`` through the FIFO's pop,
+and ``out_ready`` reaches ``u_gate_rob_read`` through the output skid
+buffer's pop. ``scale_ready`` and ``out_ready`` reach the root gates only
+through the registers ``scale_accept`` and ``out_token_done``.
 
 5. Partition Port Budgets
 =========================
@@ -133,8 +172,8 @@ which took the clock-to-output arc of ``max_valid`` in the SS view from
 constraints themselves keep the 150 ps budget.
 
 Input and output delays of 150 ps are set on every partition port in
-both modes, which leaves the top 150 ps of each 888.8 ps period for its
-side of the path and the partition 738.8 ps less its setup time. The
+both modes, which leaves the top 150 ps of each 833.3 ps period for its
+side of the path and the partition 683.3 ps less its setup time. The
 minimum delays are 0 ps, because the arrival spread can cancel the clock
 to Q time of the far register. Outputs are loaded with 12 fF, the 60 um
 of M4 and the input of a buffer.
