@@ -5,9 +5,7 @@
 set -u
 cd "$(dirname "$0")/.."
 
-passed=0
-failed=0
-failures=()
+rm -rf build/ci
 mkdir -p build/ci
 
 step() {
@@ -16,39 +14,71 @@ step() {
     local log=build/ci/${name}.log
     local start=$SECONDS
     if "$@" >"$log" 2>&1; then
-        passed=$((passed + 1))
-        echo "PASS  ${name}  ($((SECONDS - start)) s)"
+        echo "PASS  ${name}  ($((SECONDS - start)) s)" >build/ci/${name}.result
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
-        tail -n 25 "$log" | sed 's/^/      /'
+        {
+            echo "FAIL  ${name}  ($((SECONDS - start)) s), last lines of ${log}:"
+            tail -n 25 "$log" | sed 's/^/      /'
+        } >build/ci/${name}.result
     fi
 }
 
-# Sources and own tests
-step unit-tests     python3 -m pytest -q tests
-step lock           signoff lock
+# ------------------------------------------------------------------
+# Steps
+# ------------------------------------------------------------------
+# Three independent groups run side by side, 4 + 4 + 8 threads: the
+# function at each level, and the layout steps, which run in order
+# because each starts from the one before.
+order=(unit-tests lock signoff-part signoff-top place-part equiv-part early-part early-top
+       place-top floorplan-top own-checks)
 
-# Function at both levels
-step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_part
-step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
+start=$SECONDS
 
-# Partition through placement, with its floorplan and scan check
-step place-part     make place-part THREADS=8
-step equiv-part     make equiv-part
-step early-part     make early-part
-step early-top      make early-top
+(
+    step unit-tests     python3 -m pytest -q tests
+    step lock           signoff lock
+    step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_part
+) &
 
-# Top placed on the routed partition, with its floorplan check
-step place-top      make views-part place-top THREADS=8
-step floorplan-top  make check-floorplan-top
+(
+    step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
+) &
 
-# Own checks on the RTL and the placed partition
-step own-checks     make check-slvt-part check-scan-part check-sram-enable check-scale-loop check-reset-x
+(
+    step place-part     make place-part THREADS=8
+    step equiv-part     make equiv-part
+    step early-part     make early-part
+    step early-top      make early-top
+    step place-top      make views-part place-top THREADS=8
+    step floorplan-top  make check-floorplan-top
+    step own-checks     make check-slvt-part check-scan-part check-sram-enable check-scale-loop check-reset-x
+) &
+
+wait
+
+# ------------------------------------------------------------------
+# Verdict
+# ------------------------------------------------------------------
+# A step without a result line did not run to its end, and fails.
+passed=0
+failed=0
+failures=()
+for name in "${order[@]}"; do
+    if [ -f build/ci/${name}.result ]; then
+        cat build/ci/${name}.result
+    else
+        echo "FAIL  ${name}  (no result)"
+    fi
+    if grep -q "^PASS" build/ci/${name}.result 2>/dev/null; then
+        passed=$((passed + 1))
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+    fi
+done
 
 echo
-echo "ci: ${passed} passed, ${failed} failed"
+echo "ci: ${passed} passed, ${failed} failed in $((SECONDS - start)) s"
 if [ "$failed" -ne 0 ]; then
     echo "failed steps: ${failures[*]}"
     exit 1
