@@ -465,6 +465,9 @@ fixed.
 10. Decoupling Cells
 ====================
 
+10.1 Sizing and Placement
+-------------------------
+
 Decap cells stand in the white space beside the three regions whose
 current comes in bursts at the clock edge: the clock buffers and gates,
 the MAC lanes (partition only) and the SRAMs' pin edges. Each region gets
@@ -503,38 +506,148 @@ fills the free sites that lie nearest the region's cells first, within
 switching (12.2 mW in the four SRAMs of a partition) is drawn inside the
 macros, whose views model no supply network, and is not covered.
 
-Sized to one cycle's charge, the decaps hold the local droop only together
-with the cells' own capacitance. If a region's whole charge per cycle Q
-is drawn from the local capacitance before the grid refills it, the
-supply sags by Q / (C_decap + C_own), where C_own is the capacitance of
-the cells that do not switch in that cycle. C_own was estimated on the
-layouts of release-3, rebuilt from commit ``06ef251`` (25,041 and 14,179
-placed cells, as in run release-3). It is the input capacitance at TT,
-from the kit's Liberty, of every pin but clock pins on the cells near the
-region, within 3 um of a clock driver or lane cell and within 5 um of an
-SRAM signal pin. The switched capacitance of the logic regions that lie
-there is taken off, because pins that switch give no support. The clock
-region covers 23,798 of the partition's cells (45.4 pF of pins) and 9,870
-of the top's (14.2 pF), with both logic regions inside it. The droop at
-0.7 V (TT) is given below.
+Decap cells are physical-only, like fill and taps. The floorplan check
+of the placed partition and the sign-off utilization leave them out, so
+they never count against the 52% utilization. The charge per cycle does
+not change with the 833.3 ps clock of the
+1.2 GHz grade, because the activity per cycle stays the same.
 
-========  ==========  =====================  ==========  ===============  ==========  ============
-Level     Region      Charge per cycle (pC)  Decap (pF)  Cells' own (pF)  Droop (mV)  Share of VDD
-========  ==========  =====================  ==========  ===============  ==========  ============
-rqp_part  Clock tree  5.15                   7.36        36.3             118         16.9%
-rqp_part  MAC lanes   5.35                   7.66        9.1              319         45.5%
-rqp_part  SRAM pins   1.01                   1.44        6.9              121         17.3%
-rqp_top   Clock tree  0.55                   0.86        14.1             37          5.3%
-rqp_top   SRAM pins   0.08                   0.10        1.3              54          7.7%
-========  ==========  =====================  ==========  ===============  ==========  ============
+10.2 Droop of the MAC Lanes
+---------------------------
 
-These are upper bounds. The grid refills the local capacitance through
-its own resistance within the cycle, and the lanes draw their charge over
-the cycle rather than at the edge. No dynamic drop analysis was run. To
-bring the lanes' bound to 10% of VDD would take about 60 pF more decap,
-some 3,000 um2 of ``DECAPx10`` cells, where the partition has about
-2,400 um2 of rows left free. Nothing is placed now, because the base
-layers are fixed.
+All 16 lanes load their product and accumulator registers on the same
+edge, and at the last cycle of a pass their hold registers too, so the
+lanes are the partition's largest burst. Their droop is estimated at TT
+(0.7 V), the corner of the power run. The droop as a share of VDD hardly
+depends on the corner, since both the charge and the holding charge
+scale with the supply. The estimate is made by ``scripts/lane_droop.py``
+from the routed DEF, netlist and SPEF, the kit's TT Liberty, and the
+sign-off static drop run of the full-load workload, which writes each
+instance's power and each cell's supply pin voltages.
+``make check-lane-droop`` runs both and fails above the target.
+
+The lane region holds every cell within 3 um of a lane cell, where the
+lane cells are the lane registers (``u_lane*``) and the logic in front of
+their D pins, back to the previous registers. The region's charge in the
+worst cycle is counted as follows.
+
+* The lane cells draw their mean charge per cycle from the power run
+  (internal and switching power over VDD and f), scaled by the ratio of
+  the worst cycle to the mean. That ratio comes from a zero-delay
+  simulation of the lane logic in the netlist over 8,192 pairs of random
+  register states. Each rising output draws its net's capacitance (pins
+  from Liberty, wire from SPEF) from VDD. The mean counts the hold
+  registers in one cycle of 32, and the worst cycle takes them all.
+* The other cells of the region (clock buffers and gates, coefficient
+  registers) draw their mean charge per cycle.
+* The whole worst-cycle charge is taken as one pulse of 100 ps after the
+  edge, the short end of the time in which the lanes switch together.
+
+The charge is held up by the decap cells of the region and by the cells
+that do not switch (below 1 nW of dynamic power). A cell that does not
+switch holds its inputs at one rail, so only the gate capacitance of
+the opposite device couples the rails through the driver. It is counted
+at half the input capacitance from Liberty. Output diffusion and well
+capacitance have no Liberty figure and are left out.
+
+Grid resupply within the cycle is credited through a single-pole model.
+The region's capacitance C is refilled from the partition's M6 supply
+pins through a resistance R, so a pulse of current I over the window W
+gives a droop of I R (1 - exp(-W / RC)). R is the worst static drop of
+the region's VDD and VSS pins, added, over the region's own mean current.
+This charges the drop from the neighbouring cells and the SRAMs to the
+region, so R is overstated, and the droop is that of every current of
+the partition scaling with the lanes' peak. RC comes to a few
+picoseconds, so the grid, not the decaps, supplies nearly all of the
+pulse. Without the grid, the droop would be the charge over C, which is
+given as a bound. The supply pins are ideal, so the drop in the top's
+grid, the bumps and the package is not in this figure and belongs to the
+top's share.
+
+The figures of the released layout, rebuilt at 833.3 ps, are given
+below. They are estimates, because the power leaves out glitches, the
+SRAM views are abstract and typical only, and random operands stand in
+for the worst data.
+
+==========================================  ==============================
+Quantity                                    Value
+==========================================  ==============================
+Lane registers, lane cells                  1,088, 6,674
+Cells in the region                         9,551
+Mean lane charge per cycle                  5.24 pC
+Worst cycle over mean, lane logic           1.26
+Other cells of the region per cycle         4.16 pC
+Worst-cycle charge of the region            10.75 pC
+Decap in the region                         9.30 pF in 2,470 cells
+Cells that do not switch                    0.29 pF of 488 cells
+Static drop in the region, VDD and VSS      1.46 mV and 1.71 mV at 11.28 mA
+Grid resistance of the region, R            0.281 ohm
+Peak current over 100 ps                    107.5 mA
+Time constant RC                            2.7 ps
+Droop without the grid (bound)              1,121 mV, 160.2% of VDD
+Droop with the grid (estimate)              30.2 mV, 4.3% of VDD
+==========================================  ==============================
+
+The estimate meets the 10% target of section 10.3, and the bound does
+not. The droop scales with 1/W, because RC is far below the window. A
+window of 50 ps gives 60.4 mV (8.6%) and one of 200 ps gives 15.1 mV
+(2.2%).
+
+The bound without the grid cannot be brought to 10% of VDD in the
+partition. It would need about 144 pF more decap in the region, where
+the free sites within 3 um of the lanes take about 7 pF more. A trial
+build filled them (14.7 pF for the lanes, seeded from the lane logic as
+well as the registers), with the results below. It lowered the bound
+but not the estimate, and cost 2.3 ps of setup slack on the lanes'
+critical path through the changed routing, so it was not kept.
+
+==================================  =============  =============
+Figure                              Released       Trial
+==================================  =============  =============
+Decap in the region                 9.30 pF        14.98 pF
+Droop without the grid (bound)      160.2%         100.3%
+Droop with the grid (estimate)      4.32%          4.20%
+Setup slack, SS, functional         +21.1 ps       +18.8 ps
+Hold slack, worst corner            +3.6 ps        +3.7 ps
+Routing and DRC checks              pass, pass     pass, pass
+==================================  =============  =============
+
+The runs were the partition flow (``make final-part views-part``) at
+commit ``a416864``, then ``signoff run signoff/rqp_part.toml`` with
+``--only ir`` for power and drop and ``--only timing,routing,drc`` on each
+layout. DRC ran on 36 of the 143 windows that the sign-off command draws.
+The earlier bound of 45.5% of VDD took the mean charge against the
+whole pin capacitance of the region's cells that do not switch, and left
+the grid out. The clock and SRAM
+regions and the top were not estimated again.
+
+10.3 Droop Target
+-----------------
+
+The target is 10% of VDD (70 mV), the usual budget for dynamic drop. It
+is a ceiling rather than a share, because setup is timed at SS with
+0.63 V, which is already 10% below the nominal 0.7 V. The cells reach
+0.63 V at a 10% droop only with no static drop and an exact regulator.
+The static limits allow 2.4% per rail at full load over both levels, so
+up to 4.8% between the rails, which leaves 5.2% for the dynamic drop of
+both levels. The lane region measures 0.45% static and an estimated 4.3%
+dynamic. With the top at its static limit (3.6% between the rails), the
+top's grid, the bumps and the package then keep 1.6% of VDD for their
+dynamic drop. Both partition figures are overstated, but this share must
+be checked in the top's own analysis.
+
+Any drop below 0.63 V must be covered by setup slack. The lanes hold the
+partition's worst setup path at SS (``u_coef_store.weight[121]`` to
+``u_lane[15].u_mac.product[18]``, +21.1 ps), with 716 ps from the launch
+clock pin to the D pin. A chain of fan-out-of-four inverters, simulated
+with the kit's SS transistor models at 100 C, is 5.6% slower at 0.60 V
+and 13.2% slower at 0.567 V than at 0.63 V, so delay grows by about 1.2%
+for each 1% of supply. If the whole path saw the low supply, the slack
+would cover about 2.5% below 0.63 V. The droop lasts about one window,
+so the estimated 4.3% costs the path at most about 5 ps.
+
+10.4 Leakage
+------------
 
 The kit gives decap cells no Liberty view, so the power runs count no
 leakage for them. It is estimated from ``INVx1`` at TT (0.5 nW for each

@@ -180,3 +180,27 @@ power-block: | $(CHECKS_DIR)
 	  --blocks 4 --block-full $(POWER_DIR)/part_workload/report.json \
 	  --block-quarter $(POWER_DIR)/part_quarter/report.json \
 	  --block-idle $(POWER_DIR)/part_idle/report.json $(REPORT)
+
+# ----------------------------------------------------------------------
+# Supply droop of the MAC lanes
+# ----------------------------------------------------------------------
+DROOP_DIR      ?= build/droop
+DROOP_LAYOUT   ?= build/rqp_part/final
+DROOP_PERIOD   := $(shell python3 -c 'import json; print(json.load(open("designs/rqp_part.json"))["clocks"][0]["period_ns"])')
+ASAP7_DIR       = $(FLOW_HOME)/platforms/asap7
+
+.PHONY: check-lane-droop
+
+# The static drop run also writes each instance's full-load power. Its exit
+# status is not taken here, because the droop script fails on any file
+# that the run did not write.
+check-lane-droop: | $(CHECKS_DIR)
+	rm -rf $(DROOP_DIR)
+	signoff run signoff/rqp_part.toml --only ir -j $(THREADS) --out $(DROOP_DIR) || true
+	python3 scripts/lane_droop.py --def $(DROOP_LAYOUT)/rqp_part.def --netlist $(DROOP_LAYOUT)/rqp_part.v \
+	  --spef $(DROOP_LAYOUT)/rqp_part.spef --power $(DROOP_DIR)/power/instances.tsv \
+	  --vdd-voltage $(DROOP_DIR)/ir/VDD.voltage.csv --vss-voltage $(DROOP_DIR)/ir/VSS.voltage.csv \
+	  --liberty '$(ASAP7_DIR)/lib/NLDM/asap7sc7p5t_*_[LRS]*VT_TT_nldm_2*.lib*' \
+	    $(ASAP7_DIR)/lib/NLDM/fakeram_256x128.lib \
+	  --lef '$(ASAP7_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef' $(ASAP7_DIR)/lef/fakeram_256x128.lef \
+	  --period-ns $(DROOP_PERIOD) $(REPORT)
