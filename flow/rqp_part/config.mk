@@ -146,8 +146,15 @@ export HOLD_MARGIN      = 15
 export SETUP_SLACK_MARGIN = $(SETUP_MARGIN)
 export HOLD_SLACK_MARGIN = $(HOLD_MARGIN)
 # Outside delay, in ps, that the flow gives the outputs which the top
-# times without a register (modes.tcl).
+# times without a register (modes.tcl). The registers of the first three
+# are placed at their pins, PORT_REGISTER_INSET um inside the core, and
+# clocked the number of buffers in PORT_CLOCK_LEVELS earlier on their
+# branch.
 export FAST_OUTPUT_DELAY = 650
+export FAST_OUTPUT_PORTS = max_valid quant_valid coef_ready
+export PORT_REGISTER_INSET = 1.0
+export PORT_CLOCK_LEVELS = max_valid 2 quant_valid 1 coef_ready 2
+export PORT_CLOCK_BUFFER = BUFx8_ASAP7_75t_L
 # Percent of each slew and capacitance limit kept in hand.
 export SLEW_MARGIN      = 15
 export CAP_MARGIN       = 10

@@ -87,6 +87,46 @@ foreach entry $::sram_clocks {
     puts [format "cts: %s clock from %s through %s, leaf driver %.1f um away" [$inst getName] \
         [$parent getName] [get_full_name $buffer] [expr {$best_distance / double($dbu)}]]
 }
+
+# ----------------------------------------------------------------------
+# Fast output registers early on their branch
+# ----------------------------------------------------------------------
+# The tree builder puts each fast output register at the leaves' depth,
+# about 60 ps behind its clock gate's output. Each one is taken up its
+# branch by the buffers that PORT_CLOCK_LEVELS gives it, and never past
+# the gate that it stands behind, so that it keeps its gating and its
+# output leaves the partition sooner. The levels are bounded by sign-off's
+# limit of 5% of the period (41.7 ps) between a port register and the
+# mean arrival: two levels took quant_valid 42.0 ps ahead of it.
+source $::env(PART_SCRIPTS)/port_registers.tcl
+
+foreach entry [port_registers $block] {
+    lassign $entry port register path
+    set pin [$register findITerm CLK]
+    set net [$pin getNet]
+    set levels 0
+    while {$levels < [dict get $::env(PORT_CLOCK_LEVELS) $port]} {
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+            break
+        }
+        set net [[$driver findITerm A] getNet]
+        incr levels
+    }
+    $pin disconnect
+    $pin connect $net
+
+    # The register stands at its pin, far from the branch, so a buffer
+    # beside the branch's driver carries the clock there with a sharp edge.
+    lassign [[net_driver $net] getLocation] x y
+    set name portclk_$port
+    insert_buffer -buffer_cell $::env(PORT_CLOCK_BUFFER) -load_pins [get_pins [$register getName]/CLK] \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] \
+        -buffer_name $name -net_name ${name}_net
+    puts [format "ports: %s register %s clocked from %s, %d levels up" $port [$register getName] \
+        [$net getName] $levels]
+}
+
 source $::env(PART_SCRIPTS)/../common/spare_padding.tcl
 detailed_placement
 

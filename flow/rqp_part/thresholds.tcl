@@ -125,13 +125,68 @@ proc threshold_rounds {label candidates floors hold_floor} {
 }
 
 # ----------------------------------------------------------------------
+# SLVT on paths below the setup margin
+# ----------------------------------------------------------------------
+# Routing can leave a few lane products short of the margin. Every cell
+# on such a path takes its SLVT twin, round by round, and a swap on a
+# path that then misses hold is undone.
+proc speed_up_rounds {floor hold_floor rounds} {
+    set ::sped [dict create]
+    set kept [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        set chosen 0
+        foreach end [find_timing_paths -path_delay max -slack_max $floor \
+                         -group_path_count 2000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set inst [$pin instance]
+                set name [get_full_name $inst]
+                set master [get_property $inst ref_name]
+                if {[dict exists $::sped $name] || [dict exists $kept $name] || [regexp {^(ICG|SDF)} $master]} continue
+                if {[sta::is_clock $pin] || [set twin [threshold_twin $master L|R SL]] eq ""} continue
+                set odb_inst [[ord::get_db_block] findInst $name]
+                if {$odb_inst eq "NULL" || [$odb_inst isDoNotTouch]} continue
+                replace_cell $name $twin
+                dict set ::sped $name $master
+                incr chosen
+            }
+        }
+        set undone 0
+        foreach end [find_timing_paths -path_delay min -slack_max $hold_floor \
+                         -group_path_count 2000 -endpoint_path_count 1] {
+            foreach pin [[$end path] pins] {
+                set name [get_full_name [$pin instance]]
+                if {[dict exists $::sped $name]} {
+                    replace_cell $name [dict get $::sped $name]
+                    dict unset ::sped $name
+                    dict set kept $name 1
+                    incr undone
+                }
+            }
+        }
+        puts [format "thresholds: SLVT below %s ps, round %d, swapped %d, undone %d" $floor $round $chosen $undone]
+        if {!$chosen} break
+    }
+}
+
+set hold_floor [expr {min([worst_hold], $::env(HOLD_MARGIN))}]
+speed_up_rounds $::env(SETUP_MARGIN) $hold_floor 4
+report_worst_slack -max -digits 1
+
+# ----------------------------------------------------------------------
 # Rounds of falling slack
 # ----------------------------------------------------------------------
 # RVT first, then LVT for the SLVT cells that RVT would make too slow.
-set hold_floor [expr {min([worst_hold], $::env(HOLD_MARGIN))}]
+# Cells that the rounds above made SLVT keep it.
+proc unsped {candidates} {
+    lmap entry $candidates {
+        if {[dict exists $::sped [get_full_name [lindex $entry 0]]]} continue
+        set entry
+    }
+}
+
 set ::swapped [dict create]
-threshold_rounds "LVT and SLVT to RVT" [threshold_candidates L|SL R] {300 200 140 100 70 50 35 25} $hold_floor
-threshold_rounds "SLVT to LVT" [threshold_candidates SL L] {100 50 25 15} $hold_floor
+threshold_rounds "LVT and SLVT to RVT" [unsped [threshold_candidates L|SL R]] {300 200 140 100 70 50 35 25} $hold_floor
+threshold_rounds "SLVT to LVT" [unsped [threshold_candidates SL L]] {100 50 25 15} $hold_floor
 puts [format "thresholds: %d cells swapped, setup floor %s ps, hold floor %.1f ps" \
     [dict size $::swapped] $::env(RECOVER_SLACK) $hold_floor]
 
