@@ -55,8 +55,6 @@ File                             Content and origin
 ``rqp_top_scan_order.txt``       Flop order of every chain, scan-in first
 ``rqp_top_spares.csv``           Spare cells that are still unused, with their places and tie
                                  nets (section 8)
-``rqp_top_mask_layers_1.2.txt``  Mask layers that differ from release 1.2's, and from
-``rqp_top_mask_layers_1.3.txt``  release 1.3's (section 2.3)
 ``memory_test.rst``              Memory-test registers and procedure (section 7)
 ``timing_model_check.rpt``       Model against the flat timing of the routed design
 ``power/``                       Sign-off report, drop reports and power reports (section 6)
@@ -90,21 +88,6 @@ corner a session, with the partition's own timing model of that corner in
 each partition instance. The constraints are those of ``func`` without the
 driving cells, which would otherwise count into every arc. The partition's
 models are made in the same way from its own layout.
-
-2.3 Mask Layers of the Metal Changes
-------------------------------------
-
-Releases 1.3 and 1.4 change the top in metal only (metal revisions 0x02
-and 0x03, ``eco/README.rst``). ``rqp_top_mask_layers_1.2.txt`` and
-``rqp_top_mask_layers_1.3.txt`` are notes for the mask shop of the layers
-that differ between the top's GDS of the release and that of release 1.2
-and of release 1.3, each rebuilt from this repository.
-``scripts/gds_layer_xor.py`` flattens both top cells and takes the XOR of
-every layer and datatype, with the layer names of the kit's layer
-properties. Each row gives the shapes of both files and the count and area
-of the difference. A layer without difference keeps its mask. The note is
-not a sign-off check. The partition's GDS is unchanged, since its DEF is
-release 1.2's byte for byte.
 
 3. Physical Interface
 =====================

@@ -55,10 +55,10 @@ HANDOFF_WORKLOADS     ?= workload quarter idle
 HANDOFF_DOC           ?= doc/handoff.rst
 
 # Run names for the manifest
-HANDOFF_RUN_PART      ?= release-6
-HANDOFF_RUN_TOP       ?= release-6
-HANDOFF_RUN_POWER     ?= release-6
-HANDOFF_RUN_POWER_TOP ?= release-6
+HANDOFF_RUN_PART      ?= release-7
+HANDOFF_RUN_TOP       ?= release-7
+HANDOFF_RUN_POWER     ?= release-7
+HANDOFF_RUN_POWER_TOP ?= release-7
 
 # ----------------------------------------------------------------------
 # Outputs and tools
