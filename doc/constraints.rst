@@ -288,10 +288,15 @@ outside the bands take pins only where M4 is full.
 After the floorplan each DFFHQNx is replaced by the SDFHx of the same
 drive and threshold, under the same name, and the SE pins of the scan
 flops and of every clock gate are tied to ``scan_en``. After global
-placement the scan flops are cut into 8 horizontal stripes of equal
-count, and each stripe forms one chain from ``scan_in[i]`` to
-``scan_out[i]``, running west along its upper half and back east along
-its lower half. No chain ends on the first stage of a synchronizer.
+placement the spare islands are created (``doc/floorplan.rst``, section
+9), and the scan flops, the 38 spare flops included, are cut into 8
+horizontal stripes of equal count. Each stripe forms one chain from
+``scan_in[i]`` to ``scan_out[i]``, running west along its upper half and
+back east along its lower half, so its last flop is the easternmost of
+the lower half. No chain ends on the first stage of a synchronizer or on
+a spare flop, which has no reset and a tied D and would leave
+``scan_out`` unknown after reset. Where the easternmost flop is one of
+these, the nearest flop before it that is neither is moved to the end.
 
 The kit's scan flop has only a QN output, so the path from SI to QN
 inverts. A chain of n flops therefore delivers its input inverted n

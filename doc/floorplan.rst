@@ -219,19 +219,27 @@ shifted bit whatever the skew between the two trees. The second stage of
 every synchronizer follows its first stage in its chain, so no chain ends
 on a first stage.
 
+The 22 spare flops of the top's islands (section 9) are scan flops of
+``clk`` and join the chains as well. After the tree is built, each
+island's clock gate is hung on the nearest leaf of ``clk``, before the
+chains are ordered by the tree, so the spare flops follow the flops of
+that leaf. No chain ends on a spare flop, and no lockup latch follows
+one, because a spare flop has no reset, its D is tied, and its clock
+stops outside shift.
+
 The chains are listed below. The kit's scan flop has only a QN output, so
 every stage inverts the shifted bit.
 
 ======== ======= ======= ============================================
 Chain    Flops   Lockups Clocks
 ======== ======= ======= ============================================
-32 to 38 296     0       ``clk``
-39       291     2       ``clk``, then ``pclk``, then ``clk``
+32 to 38 299     0       ``clk``
+39       298     2       ``clk``, then ``pclk``, then ``clk``
 ======== ======= ======= ============================================
 
 The shift simulation of the project's own checks passed through all 40
-chains of the final netlist with the partition's routed netlist, 22,135
-scan flops in all.
+chains of the final netlist with the partition's routed netlist, 22,315
+flops in all, of which 174 are spare flops (run scan-spares-1).
 
 8. Clock Trees
 ==============
@@ -338,23 +346,23 @@ NOR2         ``NOR2x1_ASAP7_75t_L``   2     low
 AOI22        ``AOI22x1_ASAP7_75t_L``  1     high
 OAI22        ``OAI22x1_ASAP7_75t_L``  1     low
 XOR2         ``XOR2x1_ASAP7_75t_L``   1     low
-Flop         ``DFFHQNx1_ASAP7_75t_L`` 2     low, clock included
-Clock gate   ``ICGx1_ASAP7_75t_L``    1     low, clock included
+Flop         ``SDFHx1_ASAP7_75t_L``   2     D low, scan pins in a chain
+Clock gate   ``ICGx1_ASAP7_75t_L``    1     ENA and SE on ``scan_en``
 ============ ======================== ===== =====================
 
 The islands are created by ``flow/common/spares.tcl`` right after global
-placement, once the scan chains are stitched, so that no spare joins a
-chain. The hook clusters the placed logic cells by k-means (started from
+placement, before the scan chains are stitched, so that the spare flops
+join the chains. The hook clusters the placed logic cells by k-means (started from
 cells spread evenly through the list sorted by position, so that a run
 repeats exactly) and puts one island at the centre of each cluster. Each
 island therefore lies among the logic that it serves, in the lanes and the
 quantizer of the partition or in the spine of the top, and never in a
-corner. Every input is tied through the island's tie cells (nets
-``spare_iNN_one`` and ``spare_iNN_zero``) and every output is left open.
-The gates, the tie cells and the tie nets are marked dont_touch, so that no
-repair resizes, buffers or removes them. The flops are not, because the
-tree builder stops on a flop that it may not touch. Their clock pins are
-tied, so the tree builder never sees them. Legalization keeps two sites
+corner. Every input of the gates is tied through the island's tie cells
+(nets ``spare_iNN_one`` and ``spare_iNN_zero``) and every output is left
+open. The gates, the tie cells and the tie nets are marked dont_touch, so
+that no repair resizes, buffers or removes them. The flops and the clock
+gate are not, because the tree builder stops on a clock sink that it may
+not touch. Legalization keeps two sites
 free on either side of each spare cell, and no decap cell is placed within
 1 um of one, so that a change can reach the pins with short wires.
 
@@ -432,35 +440,38 @@ takes about a third of that. A longer reach can be split by the ``BUFx2``
 of an island on the way, since neighbouring islands of the top are
 30.5 um apart.
 
-All flops of the design but the spares are mux-D scan flops on chains,
-while the islands hold plain ``DFFHQNx1_ASAP7_75t_L``. A spare flop put to
-use stands off every chain unless spare gates are wired into a scan
-multiplexer in front of it (an ``AOI22`` and an inverter, with their wires
-and delay), and an island holds one ``AOI22`` for its two flops. In the
-next base in which every layer is drawn again, the two flops of each
-island become ``SDFHx1_ASAP7_75t_L``, with SE and SI on the island's own
-tie-low net. A later metal change then joins such a flop to a chain by
-moving SE onto the nearest ``scan_en`` branch and SI and the next stage's
-SI into the chain, with no gate added. The cost is given below, from the
-cells' LEF widths.
+Every flop of the design is a mux-D scan flop on a chain, the spare flops
+included. The two flops of an island are ``SDFHx1_ASAP7_75t_L`` with D on
+the island's tie-low net, SE on the ``scan_en`` net of the nearest scan
+flop, and SI and QN in a chain (section 7, and ``doc/constraints.rst``,
+section 6.5). They are clocked from the island's clock gate, whose ENA
+and SE are both on ``scan_en``. The gate's CLK stays tied through the
+clock-tree build and is then hung on the nearest leaf of the ``clk`` tree
+that drives scan flops (``flow/common/spare_clocks.tcl``), so the gates
+change neither the tree nor its balance. The flops therefore get clock
+edges only while shifting, idle power is not raised, and the flops count
+as gated. ENA is not tied low, because the
+sign-off timer then holds the gated clock constant even with SE at 1, and
+the shift paths into and out of the spare flops were timed in no mode
+(``runs/scan-spares-1.rst``). A metal change that puts a spare flop to use
+moves its D onto the new logic and keeps SI and SE, so the chain keeps its
+length and last flop (``eco/README.rst``).
+
+The cost against plain spare flops with tied clocks is given below, from
+the cells' LEF widths.
 
 ======================================  ========================  ======================
-Figure                                  Now                       Next base
+Figure                                  Plain flop, clock tied    Scan flop, gated clock
 ======================================  ========================  ======================
 Flop of the island                      ``DFFHQNx1_ASAP7_75t_L``  ``SDFHx1_ASAP7_75t_L``
 Flop width (um)                         1.080                     1.350
 Island, 13 spares and 2 ties (um2)      1.939                     2.085
 Partition, 19 islands (um2)             36.8                      39.6
 Top, 11 islands (um2)                   21.3                      22.9
-Inputs on the tie-low net of an island  20                        24
-Tie cells of an island                  2                         2
 ======================================  ========================  ======================
 
 No tie cell is added, and the partition's utilization rises by 0.04
-points. The scan checks must then count a spare scan flop that a change
-has joined to a chain among that chain's flops, and an unused one apart.
-Nothing of this is built now, because the base layers of release 1.2 are
-fixed.
+points.
 
 10. Decoupling Cells
 ====================

@@ -332,34 +332,32 @@ figures equalled those of sign-off, and the partition's differed by at most
 The block has full scan in 40 chains. Chains 0 to 31 run through the
 partitions (``u_partp`` holds chains ``8p`` to ``8p + 7``), and chains 32 to
 39 through the top's own flops. Chain 39 carries the 113 ``pclk`` flops
-between two lockup latches. Release 1.3 added the four ``pclk`` flops of
-its metal change to chain 39 and its core-clock flop to chain 32, each
-behind a scan multiplexer built from spare gates (section 8). The chains
-traced through the final netlists are listed below.
+between two lockup latches. Each spare-cell island holds two spare scan
+flops, which lie on the chains of their level and are clocked through the
+island's clock gate while ``scan_en`` is 1 (section 8). The chains traced
+through the final netlists of run scan-spares-1 are listed below.
 
-=========  ======  ========  ======================================  ========
-Chains     Flops   Lockups   Clocks in shift order                   Inverted
-=========  ======  ========  ======================================  ========
-8p         617     0         ``clk``                                 yes
-8p+1..7    618     0         ``clk``                                 no
-32         297     0         ``clk``                                 yes
-33 to 38   296     0         ``clk``                                 no
-39         296     2         ``clk`` 91, ``pclk`` 113, ``clk`` 92    no
-=========  ======  ========  ======================================  ========
+============================  ======  ========  ======================================  ========
+Chains                        Flops   Lockups   Clocks in shift order                   Inverted
+============================  ======  ========  ======================================  ========
+8p, 8p+2, 8p+5                622     0         ``clk``                                 no
+8p+1, 8p+3, 8p+4, 8p+6, 8p+7  623     0         ``clk``                                 yes
+32 to 38                      299     0         ``clk``                                 yes
+39                            298     2         ``clk`` 92, ``pclk`` 113, ``clk`` 93    no
+============================  ======  ========  ======================================  ========
 
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
-``scan_out``. The chains hold 22,141 flops: 22,136 scan flops and the
-five spare flops that the metal change of release 1.3 put to use. The
-only flops on no chain are the 169 unused spare flops of the block
-(section 8). The chains were traced by ``make handoff`` in run
-release-4.
+``scan_out``. The chains hold 22,315 flops: 22,141 scan flops of
+the design and the 174 spare flops of the islands (38 in each partition
+and 22 at the top). No chain ends on a spare flop, because a spare flop
+has no reset and its D is tied, so it is unknown until shifted.
 
 Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
-gate and holds every SRAM enable low. The longest chain needs 618 shift
+gate and holds every SRAM enable low. The longest chain needs 623 shift
 cycles to load. The shift simulation of the project's own checks passed
-through all 40 chains of the final netlists (run release-4). The partition
+through all 40 chains of the final netlists (run scan-spares-1). The partition
 alone has chains 0 to 7 of the first row, with its ports ``scan_in[7:0]``
 and ``scan_out[7:0]``.
 
@@ -473,14 +471,18 @@ Name                     Cell                       Use
 =======================  =========================  ================================
 
 ``KIND`` is one of ``inv``, ``buf``, ``nand2``, ``nor2``, ``aoi22``, ``oai22``,
-``xor2``, ``dff`` and ``icg``. Because their clocks are tied, the unused
-spare flops and clock gates are unclocked in timing. The spare flops are
-not scan flops. An unused one lies on no chain, so the scan description
-and the shift simulation count it apart, and the clock-gate coverage
-counts it as an ungated flop. A spare that a metal change put to use has
-left the tie nets. It leaves the spare-cell list, and a spare flop in use
-counts as a design flop in every check. It must lie on a chain, which it
-joins through a scan multiplexer of spare gates in front of its D pin.
+``xor2``, ``dff`` and ``icg``. The spare flops are scan flops on the
+chains, with D on the island's tie-low net, SE on ``scan_en`` and their
+clock from the island's clock gate. That gate takes CLK from the nearest
+leaf of the ``clk`` tree and has ENA and SE both on ``scan_en``, so the
+spare flops are clocked while shifting and unclocked in mode ``func``. The spare-cell list
+gives every input of a spare with its net, and the check requires the
+shift pins of the flops and the gate to be driven by logic. A spare flop
+is in use once its D has left the tie nets, and a spare clock gate once
+its ENA has left the ``scan_en`` net (tied high, for example). A spare in
+use leaves the list, and a spare flop in use keeps its SI and SE and its
+place in its chain. The clock-gate coverage counts an unused spare flop as
+an ungated flop.
 
 The metal changes use 48 of the top's 143 spares and leave 95, as the
 table below gives by kind. Revision 0x02 (release 1.3) took 44 in islands

@@ -52,12 +52,29 @@ takes the revision's name:
    loads reach that pin alone, or else its whole new cone.
 #. The cones are mapped onto a Liberty of the spare kinds, and
    ``scripts/eco_place.py`` puts them on the nearest free spares. Spares
-   of earlier revisions are not taken.
+   of earlier revisions are not taken. A changed register takes a spare
+   flop, whose D moves onto its cone and whose CLK moves to the leaf of
+   the nearest flop of its clock without a gate.
 #. ``flow/rqp_top/eco.tcl`` reconnects the spares on the start's routed
    database and routes only the nets whose pins changed, on M2 to M7, with
    every other net held as special wiring while the router runs.
 #. The final report times the change on wires extracted from its DEF, and
    the flow writes the GDS (``runs/eco-timing-1.rst``).
+
+The spare flops are scan flops on the chains (Obernai-RQP Top Floorplan,
+section 9), so a revision neither adds a scan multiplexer nor restitches a
+chain. The flop keeps SI, SE and its place in its chain, and
+``scripts/eco_scan_chains.py`` writes the start's chain report again after
+it has traced every spare flop that the revision uses onto exactly one
+chain, ending none, between elements of the clock that the revision gives
+it. The top's spare flops all sit in chains of ``clk``, so a new ``pclk``
+register would need a lockup latch around its flop, and that check fails
+on it. The flop's clock is not taken from its island's clock gate, whose
+ENA would then have to be tied high, because the router's timer passes no
+rising edge through a gate with ENA held at 1 and would leave the new
+register untimed. The gate then clocks the island's other flop alone.
+``scripts/eco_alias.py`` fails when a spare flop in use has lost its SI or
+SE.
 
 ``make check-base`` holds the base's final DEFs to
 ``flow/rqp_top/base.sha256`` before the first revision starts, and

@@ -103,7 +103,7 @@ $(call eco_dir,$(1))/start.v: $(call eco_results,$(ECO_START_$(1)))/6_final.def 
 # Cones of the changed registers, proved, then mapped onto the spares
 $(call eco_dir,$(1))/patch.json: $(call eco_dir,$(1))/synth/rqp_top.v $(call eco_dir,$(1))/start.v \
                                  scripts/eco_cones.py scripts/netlist.py
-	python3 scripts/eco_cones.py --scan --base $(call eco_dir,$(1))/start.v --new $$< \
+	python3 scripts/eco_cones.py --base $(call eco_dir,$(1))/start.v --new $$< \
 	  $(ECO_LIB_ARGS) --out $$@ --rtl $(call eco_dir,$(1))/cones.v \
 	  | tee $(call eco_dir,$(1))/cones.log; test $$$${PIPESTATUS[0]} -eq 0
 

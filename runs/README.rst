@@ -37,6 +37,8 @@ tables corrected, to the same DEFs (record release-6). Run
 speed-1 is a study of the released function at a core period of 833.3
 ps, taken to global route, with a control at the released 888.8 ps; its
 figures are on wires estimated from the global routes (record speed-1).
+Run scan-spares-1 put the spare flops of both levels on the scan chains,
+judged by sign-off's timing groups alone (record scan-spares-1).
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -93,4 +95,6 @@ speed-1         rqp_part   GRT, 833.3 ps     -66.2     -308.2   +4.7       0    
 speed-1         rqp_top    GRT, 833.3 ps     -43.0     -56.4    +11.1      0         n/a    n/a
 speed-1         rqp_part   GRT, 888.8 ps     -23.6     -23.6    +15.0      0         n/a    n/a
 speed-1         rqp_top    GRT, 888.8 ps     +2.0      0        +11.0      0         n/a    n/a
+scan-spares-1   rqp_part   GDS, timing only  +19.4     0        +9.1       n/a       n/a    n/a
+scan-spares-1   rqp_top    GDS, timing only  +14.7     0        +7.4       n/a       n/a    n/a
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -5,8 +5,9 @@
 """Print the share of flops of a flat gate netlist whose clock comes from a
 clock gate, directly or through buffers and inverters, and exit 1 below the
 limit. Unused spare flops (instances named spare_* with D on a tie net)
-have a tied clock and count as ungated, and the share without them is
-printed beside it. A spare flop in use counts as any other flop."""
+count as ungated, although their island's clock gate passes the clock
+while shifting, and the share without them is printed beside it. A spare
+flop in use counts as any other flop."""
 
 import argparse
 import re

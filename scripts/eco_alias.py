@@ -8,7 +8,8 @@ holds, as its placement report gives it.
 
 The next revision's cone search then finds those registers by name, as it
 finds the base's own. The alias file maps each such name back to the spare
-instance of the database.
+instance of the database. A spare flop in use keeps its SI and SE in its
+scan chain, and a netlist in which either is open or tied fails.
 """
 
 import argparse
@@ -36,9 +37,15 @@ def main():
         text = handle.read()
     for register, spare in sorted(alias.items()):
         pattern = re.compile(r"(?<=\s)" + re.escape(spare) + r"(?=\s*\()")
-        text, count = pattern.subn(lambda match: "\\" + register + " ", text)
-        if count != 1:
-            sys.exit(f"eco_alias: spare {spare} found {count} times in {args.netlist}")
+        found = list(pattern.finditer(text))
+        if len(found) != 1:
+            sys.exit(f"eco_alias: spare {spare} found {len(found)} times in {args.netlist}")
+        statement = text[found[0].end():text.index(";", found[0].end())]
+        for pin in ("SI", "SE"):
+            net = re.search(r"\." + pin + r"\s*\(\s*([^()\s]*)\s*\)", statement)
+            if not net or not net.group(1) or re.match(r"^\d+'b|^spare_i\d+_(one|zero)$", net.group(1)):
+                sys.exit(f"eco_alias: spare flop {spare} has left its scan chain ({pin} open or tied)")
+        text = pattern.sub(lambda match: "\\" + register + " ", text)
 
     with open(args.out, "w") as handle:
         handle.write(text)

@@ -8,10 +8,9 @@ The patch comes from eco_cones.py (its JSON) and from its mapping onto
 the spare library. Gates are drawn towards the base cells that they
 connect, then each takes the nearest free spare of its kind, and pairs
 of one kind swap while that shortens the patch's wires. New registers
-join a scan chain between two flops of their clock, take the clock
-leaf of the nearest flop of that clock without a gate, and the scan
-enable of the nearest scan flop. The result is an odb script that
-reconnects the spares, and a report.
+take spare scan flops, which keep their place in the scan chains, and
+the clock leaf of the nearest flop of their clock without a gate. The
+result is an odb script that reconnects the spares, and a report.
 """
 
 import argparse
@@ -26,12 +25,10 @@ sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import eco_cones  # noqa: E402
 import netlist as nl  # noqa: E402
 
-FIRST_STAGE = re.compile(r"\.meta\b|\.meta\\?\[|_reset\.stage\b")
-
 KINDS = {
     "INVx2_ASAP7_75t_L": "inv", "BUFx2_ASAP7_75t_L": "buf", "NAND2x1_ASAP7_75t_L": "nand2",
     "NOR2x1_ASAP7_75t_L": "nor2", "AOI22x1_ASAP7_75t_L": "aoi22", "OAI22x1_ASAP7_75t_L": "oai22",
-    "XOR2x1_ASAP7_75t_L": "xor2", "DFFHQNx1_ASAP7_75t_L": "dff", "ICGx1_ASAP7_75t_L": "icg",
+    "XOR2x1_ASAP7_75t_L": "xor2", "SDFHx1_ASAP7_75t_L": "dff", "ICGx1_ASAP7_75t_L": "icg",
 }
 
 # ----------------------------------------------------------------------
@@ -134,7 +131,7 @@ def main():
     for register in registers:
         port = "r_" + eco_cones.identifier(register)[2:]
         sink = f"{register}/D"
-        objects[f"r:{register}"] = {"kind": "dff", "cell": "DFFHQNx1_ASAP7_75t_L",
+        objects[f"r:{register}"] = {"kind": "dff", "cell": "SDFHx1_ASAP7_75t_L",
                                     "pins": {"D": "o_" + eco_cones.identifier(sink)[2:], "QN": port}}
     for register in registers:
         objects[f"r:{register}"]["domain"] = patch["register_clocks"][register]
@@ -302,37 +299,21 @@ def main():
                     assigned[first] = old
 
     # ------------------------------------------------------------------
-    # Clocks, scan chains and scan enable
+    # Clocks
     # ------------------------------------------------------------------
     flops = {}
     for name, (cell, pin_map) in base.netlist.instances.items():
         if cells[cell]["kind"] == "ff" and where(name) and not name.startswith("spare_"):
             root, enables = eco_cones.clock_path(base, name)
             flops[name] = {"root": root, "gated": bool(enables), "clock": base.pin_net(name, "CLK"),
-                           "place": where(name), "scan": "SI" in pin_map}
+                           "place": where(name)}
 
-    def chain_source(instance):
-        """The flop or latch whose output reaches this flop's scan input, and the net at SI."""
-        net = base.pin_net(instance, "SI")
-        start = net
-        for _ in range(50):
-            driver = base.driver.get(net)
-            if driver is None:
-                return None, start
-            cell, pin_map = base.netlist.instances[driver[0]]
-            info = cells[cell]
-            if info["kind"] in ("ff", "latch"):
-                return driver[0], start
-            inputs_used = [pin for pin in info["inputs"] if pin in pin_map]
-            if info["kind"] != "comb" or len(inputs_used) != 1:
-                return None, start
-            net = base.resolve(pin_map[inputs_used[0]][0])
-        return None, start
-
-    clocks, scan = {}, {}
-    groups = defaultdict(list)
-    for register in registers:
-        groups[patch["register_clocks"][register]].append(register)
+    # A new register keeps the spare flop's SI and SE, so it stays where
+    # the stitch put it in its chain. Its clock moves from the island's
+    # clock gate to the leaf of the nearest flop of its clock without a
+    # gate, because the gate's ENA would have to be tied high, and the
+    # timer then passes no edge through it.
+    clocks = {}
     for register in registers:
         domain = patch["register_clocks"][register]
         place = assigned[f"r:{register}"][1]
@@ -341,51 +322,11 @@ def main():
         if not candidates:
             sys.exit(f"eco_place: no flop without a gate on {domain}")
         clocks[register] = flops[min(candidates)[1]]["clock"]
-    # Links between two flops without a clock gate come first, since the
-    # new flops hang on such leaves and the shift path's hold follows the
-    # clock arrivals at both ends.
-    for domain, members in sorted(groups.items()):
-        best = None
-        for name, info in flops.items():
-            if not info["scan"] or info["root"] != domain:
-                continue
-            source, si_net = chain_source(name)
-            if source is None or source not in flops or flops[source]["root"] != domain:
-                continue
-            # A synchronizer's first stage keeps its output wire short, so
-            # the chain is never tapped behind one.
-            if FIRST_STAGE.search(source):
-                continue
-            gated = info["gated"] or flops[source]["gated"]
-            order, here, length = [], flops[source]["place"], 0.0
-            remaining = list(members)
-            while remaining:
-                nearest = min(remaining, key=lambda register: distance(assigned[f"r:{register}"][1], here))
-                length += distance(assigned[f"r:{nearest}"][1], here)
-                here = assigned[f"r:{nearest}"][1]
-                order.append(nearest)
-                remaining.remove(nearest)
-            length += distance(here, info["place"])
-            if best is None or (gated, length) < best[0]:
-                best = ((gated, length), source, name, si_net, order)
-        if best is None:
-            sys.exit(f"eco_place: no chain link between two flops of {domain}")
-        (_, length), source, target, si_net, order = best
-        scan[domain] = {"from": source, "to": target, "net": si_net, "order": order, "length": round(length, 1)}
-    first_in_chain = {}
-    for domain, link in scan.items():
-        previous = link["net"]
-        for register in link["order"]:
-            first_in_chain[register] = previous
-            previous = "r_" + eco_cones.identifier(register)[2:]
-        link["tail"] = previous
 
-    scan_users = [assigned[key][1] for key in nets.get("scan_enable", [])]
-    scan_enable_net = None
-    if scan_users:
-        middle = (sum(p[0] for p in scan_users) / len(scan_users), sum(p[1] for p in scan_users) / len(scan_users))
-        nearest = min((distance(info["place"], middle), name) for name, info in flops.items() if info["scan"])
-        scan_enable_net = base.pin_net(nearest[1], "SE")
+    def register_net(register):
+        spare = assigned[f"r:{register}"][0]
+        net = base.pin_net(spare, "QN") if spare in base.netlist.instances else None
+        return net or args.prefix + "q_" + eco_cones.identifier(register)[2:]
 
     # ------------------------------------------------------------------
     # Net names in the database
@@ -401,16 +342,13 @@ def main():
                 placed = [(distance(net_place(candidate), middle), candidate) for candidate in chosen[net]
                           if net_place(candidate)]
                 return min(placed)[1] if placed else source["base_net"]
-            if "scan_in" in source:
-                previous = first_in_chain[source["scan_in"]]
-                return database_net(previous) if previous.startswith("r_") else previous
-            if "scan_enable" in source:
-                return scan_enable_net
+            if "scan_in" in source or "scan_enable" in source:
+                sys.exit("eco_place: the patch holds a scan multiplexer, which a spare scan flop does not need")
             if "register" in source:
-                return args.prefix + "q_" + eco_cones.identifier(source["register"])[2:]
+                return register_net(source["register"])
         if net.startswith("r_"):
             register = [name for name in registers if "r_" + eco_cones.identifier(name)[2:] == net][0]
-            return args.prefix + "q_" + eco_cones.identifier(register)[2:]
+            return register_net(register)
         if net in ("1'b0", "1'b1"):
             sys.exit("eco_place: the mapped patch holds a constant")
         return args.prefix + re.sub(r"[^A-Za-z0-9_]", "_", net)
@@ -423,6 +361,8 @@ def main():
         item = objects[key]
         spare = assigned[key][0]
         for pin, net in sorted(item["pins"].items()):
+            if key.startswith("r:") and pin == "QN":
+                continue
             lines.append(f"eco_pin $block {{{spare}}} {pin} {{{database_net(net)}}}")
         if key.startswith("r:"):
             register = key[2:]
@@ -435,8 +375,6 @@ def main():
         port = "o_" + eco_cones.identifier(sink)[2:]
         for load, pin in patch["rectified"].get(sink, {}).get("loads", [[instance, "D"]]):
             lines.append(f"eco_pin $block {{{database_name(load)}}} {pin} {{{database_net(port)}}}")
-    for domain, link in sorted(scan.items()):
-        lines.append(f"eco_pin $block {{{database_name(link['to'])}}} SI {{{database_net(link['tail'])}}}")
     with open(args.tcl, "w") as handle:
         handle.write("\n".join(lines) + "\n")
 
@@ -452,15 +390,14 @@ def main():
     report = {"spares": [{"object": key, "kind": kind, "spare": spare, "x": place[0], "y": place[1]}
                          for key, kind, spare, place in rows],
               "by_island": {island: dict(kinds) for island, kinds in sorted(island_use.items())},
-              "left": dict(sorted(left.items())), "clocks": clocks, "scan": scan,
-              "scan_enable": scan_enable_net, "estimated_length_um": round(total_length, 1),
+              "left": dict(sorted(left.items())), "clocks": clocks,
+              "domains": {register: patch["register_clocks"][register] for register in registers},
+              "estimated_length_um": round(total_length, 1),
               "fast_nets_um": fast}
     with open(args.report, "w") as handle:
         json.dump(report, handle, indent=1, sort_keys=True)
     print(f"eco_place: {len(rows)} spares in {len(island_use)} islands, patch about {total_length:.0f} um "
           f"before routing; left {dict(sorted(left.items()))}")
-    for domain, link in sorted(scan.items()):
-        print(f"eco_place: {domain} flops join the chain between {link['from']} and {link['to']}")
 
 
 if __name__ == "__main__":

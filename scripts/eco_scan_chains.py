@@ -2,11 +2,13 @@
 # ======================================================================
 # eco_scan_chains.py : chain report of the metal-only change
 # ======================================================================
-"""Write the chain report of the changed top from the base's report and
-the placement of the change. Each scan link of the placement is found by
-tracing the base's final netlist, where its two flops must be neighbours
-on one chain and on the link's clock. The new flops then lengthen that
-chain, and its last flop changes only where a link ends a chain."""
+"""Write the chain report of the changed top from the start's report and
+the placement of the change. Every spare flop is a scan flop in a chain,
+and a change that puts one to use keeps its SI and SE, so the chains keep
+their flops, lengths and last flops. Each spare flop that the placement
+uses is found by tracing the start's netlist. It must lie on exactly one
+chain, end none, and have neighbours on the clock that the change gives
+it, since a flop of another clock would need a lockup latch."""
 
 import argparse
 import json
@@ -36,8 +38,8 @@ def plain(name):
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--base-netlist", required=True, type=pathlib.Path, help="final netlist of the base")
-    parser.add_argument("--base-report", required=True, type=pathlib.Path, help="chain report of the base")
+    parser.add_argument("--base-netlist", required=True, type=pathlib.Path, help="final netlist of the start")
+    parser.add_argument("--base-report", required=True, type=pathlib.Path, help="chain report of the start")
     parser.add_argument("--place", required=True, type=pathlib.Path, help="placement of the change (place.json)")
     parser.add_argument("--top", default="rqp_top")
     parser.add_argument("--out", required=True, type=pathlib.Path)
@@ -58,76 +60,60 @@ def main():
         print(f"eco scan chains: no chain in {args.base_report} FAIL")
         return 1
 
-    # A change without new flops leaves every chain as it was. Its chains
-    # may pass through an earlier change's scan muxes, which the trace
-    # below does not follow, so the start's report is kept as it stands.
-    if not place.get("scan"):
-        args.out.parent.mkdir(parents=True, exist_ok=True)
-        args.out.write_text(args.base_report.read_text())
-        print(f"eco scan chains: no new flop, {len(rows)} chains of {args.base_report} kept, {args.out} pass")
-        return 0
-
-    # Base chains of the report, traced
+    # Chains of the start, traced
     faults = []
     chains = {}
     for port, (flops, _, last) in sorted(rows.items()):
         try:
             chain, _ = scan_description.trace(top, f"scan_in[{port}]", modules, "scan_out")
         except ValueError as error:
-            faults.append(f"base chain {port} cannot be traced: {error}")
+            faults.append(f"start chain {port} cannot be traced: {error}")
             continue
-        elements = [(name, clock) for kind, name, clock in chain.elements if kind == "flop"]
-        end = elements[-1][0] if elements else "its scan-in port"
-        if len(elements) != flops or end.split("/")[-1] != plain(last):
-            faults.append(f"base chain {port} traces to {len(elements)} flops ending at {end}, "
+        elements = [(kind, name, clock) for kind, name, clock in chain.elements]
+        names = [name for kind, name, _ in elements if kind == "flop"]
+        end = names[-1] if names else "its scan-in port"
+        if len(names) != flops or end.split("/")[-1] != plain(last):
+            faults.append(f"start chain {port} traces to {len(names)} flops ending at {end}, "
                           f"the report gives {flops} ending at {plain(last)}")
         chains[port] = elements
 
-    # Links of the change
-    spare_of = {entry["object"][2:]: entry["spare"] for entry in place.get("spares", [])
-                if entry["object"].startswith("r:")}
-    for clock, link in sorted(place.get("scan", {}).items()):
-        before, after = plain(link["from"]), plain(link["to"]) if link.get("to") else None
-        order = [spare_of.get(name) for name in link["order"]]
-        if None in order or not order:
-            faults.append(f"{clock} link: a flop of {link['order']} has no spare in {args.place}")
+    # Spare flops of the change
+    domains = place.get("domains", {})
+    used = 0
+    for entry in place.get("spares", []):
+        if not entry["object"].startswith("r:"):
             continue
-        found = []
-        for port, elements in chains.items():
-            names = [name for name, _ in elements]
-            if before not in names:
-                continue
-            position = names.index(before)
-            following = names[position + 1] if position + 1 < len(names) else None
-            if following == after:
-                found.append((port, position))
+        register, spare = entry["object"][2:], entry["spare"]
+        clock = domains.get(register)
+        found = [(port, position) for port, elements in chains.items()
+                 for position, (kind, name, _) in enumerate(elements) if kind == "flop" and name == spare]
         if len(found) != 1:
-            faults.append(f"{clock} link: {before} is followed by {after or 'the scan-out port'} "
-                          f"on {len(found)} base chains, not one")
+            faults.append(f"spare flop {spare} for {register} lies on {len(found)} chains, not one")
             continue
         port, position = found[0]
-        clocks = {chains[port][position][1]} | ({chains[port][position + 1][1]} if after else set())
-        if clocks != {clock}:
-            faults.append(f"{clock} link: chain {port} runs on {' and '.join(sorted(clocks))} there, "
-                          "so the new flops would need a lockup latch")
+        elements = chains[port]
+        if position == len(elements) - 1:
+            faults.append(f"spare flop {spare} ends chain {port}")
             continue
-        rows[port][0] += len(order)
-        if after is None:
-            rows[port][2] = order[-1]
-        print(f"eco scan chains: {clock} link {before} -> {' '.join(order)} -> {after or 'scan-out'} "
-              f"lies on chain {port}, now {rows[port][0]} flops")
+        neighbours = [elements[index] for index in (position - 1, position + 1) if 0 <= index < len(elements)]
+        clocks = {neighbour_clock for _, _, neighbour_clock in neighbours}
+        if any(kind == "lockup" for kind, _, _ in neighbours) or clock is None or clocks != {clock}:
+            faults.append(f"spare flop {spare} for {register} on {clock} lies between elements on "
+                          f"{' and '.join(sorted(clocks))} in chain {port}, so it would need a lockup latch")
+            continue
+        used += 1
+        print(f"eco scan chains: {register} on spare flop {spare} keeps its place {position + 1} "
+              f"of chain {port}")
 
     for fault in faults:
         print(f"eco scan chains: {fault} FAIL")
     if faults:
         return 1
 
-    # Report in the stitch's layout
-    lines = [f"{'port':<6} {'flops':>6} {'lockups':>8}  last"]
-    lines += [f"{port:<6d} {flops:6d} {lockups:8d}  {last}" for port, (flops, lockups, last) in sorted(rows.items())]
     args.out.parent.mkdir(parents=True, exist_ok=True)
-    args.out.write_text("\n".join(lines) + "\n")
-    print(f"eco scan chains: {len(rows)} chains, {sum(row[0] for row in rows.values())} flops, {args.out} pass")
+    args.out.write_text(args.base_report.read_text())
+    print(f"eco scan chains: {len(rows)} chains of {args.base_report} kept with {used} spare flops in use, "
+          f"{args.out} pass")
     return 0
 
 

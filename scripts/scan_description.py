@@ -7,8 +7,8 @@ scan-out port, and write the chains with their lengths, clocks, lockup
 latches and flop order. The counts are held against the chain stitch's
 own report or log.
 
-A spare flop taken into use by a metal change has no scan pin. Its chain
-runs through a scan multiplexer built of spare gates into its D pin, so a
+Spare flops are scan flops in the chains, used by a metal change or not,
+and no chain may end on one, since it has no reset and its D is tied. A
 chain is followed through any gate whose output, with the scan enable at 1
 and the tie cells' constants, is its input or the input's inverse."""
 
@@ -267,9 +267,6 @@ def forward(module, net, modules, scan_out):
                 found.append(("flop", instance, inverted))
             elif LOCKUP.match(master) and pin == "D":
                 found.append(("lockup", instance, inverted))
-            elif instance.startswith(SPARE_PREFIX) and PLAIN_FLOP.match(master) and not LOCKUP.match(master) \
-                    and pin == "D":
-                found.append(("flop", instance, inverted))
             elif gate and pin in gate[0] and pins.get("Y"):
                 inputs, function = gate
                 chain = [other for other in inputs if pins.get(other) == [current]]
@@ -407,39 +404,43 @@ def main():
             continue
         chains[index] = (chain, end)
 
-    # Every scan flop of the design lies on exactly one chain, and so does
-    # every spare flop in use. Unused spares are tied off and counted apart.
+    # Every scan flop of the design lies on exactly one chain, spare flops
+    # included.
     def count_flops(module, context=""):
-        counts = {"scan": 0, "plain": 0, "unused": 0}
-        used = []
+        counts = {"scan": 0, "plain": 0}
+        spares, used = [], []
         for name, (master, _) in module.instances.items():
             if master in modules:
-                inner, inner_used = count_flops(modules[master], context + name + "/")
+                inner, inner_spares, inner_used = count_flops(modules[master], context + name + "/")
                 for key in counts:
                     counts[key] += inner[key]
+                spares += inner_spares
                 used += inner_used
-            elif name.startswith(SPARE_PREFIX) and PLAIN_FLOP.match(master) and not LOCKUP.match(master):
+            elif SCAN_FLOP.match(master) and name.startswith(SPARE_PREFIX):
+                spares.append(context + name)
                 if spare_flop_used(module, name):
                     used.append(context + name)
-                else:
-                    counts["unused"] += 1
             elif SCAN_FLOP.match(master):
                 counts["scan"] += 1
             elif PLAIN_FLOP.match(master) and not LOCKUP.match(master):
                 counts["plain"] += 1
-        return counts, used
+        return counts, spares, used
 
-    counts, used_spares = count_flops(top)
-    scan_flops, plain_flops, spare_flops = counts["scan"], counts["plain"], counts["unused"]
-    expected = scan_flops + len(used_spares)
+    counts, spares, used_spares = count_flops(top)
+    scan_flops, plain_flops = counts["scan"], counts["plain"]
+    expected = scan_flops + len(spares)
     on_chains = [name for chain, _ in chains.values() for kind, name, _ in chain.elements if kind == "flop"]
     if len(on_chains) != len(set(on_chains)):
         faults.append("a flop lies on two chains")
     if len(on_chains) != expected:
         faults.append(f"{len(on_chains)} flops on chains against {scan_flops} scan flops "
-                      f"and {len(used_spares)} spare flops in use")
-    for name in sorted(set(used_spares) - set(on_chains)):
-        faults.append(f"spare flop {name} is in use and on no chain")
+                      f"and {len(spares)} spare flops")
+    for name in sorted(set(spares) - set(on_chains)):
+        faults.append(f"spare flop {name} is on no chain")
+    for index, (chain, _) in sorted(chains.items()):
+        flops = [name for kind, name, _ in chain.elements if kind == "flop"]
+        if flops and flops[-1].split("/")[-1].startswith(SPARE_PREFIX):
+            faults.append(f"chain {index} ends on spare flop {flops[-1]}, which is unknown after reset")
     if plain_flops:
         faults.append(f"{plain_flops} flops without scan")
 
@@ -462,8 +463,7 @@ def main():
              f"scan enable {args.scan_enable}, 1 while shifting",
              "Every scan flop inverts from SI to QN. The column inverted tells whether",
              "scan_out carries scan_in inverted after the chain's length in shift cycles.",
-             *(["A spare flop in use takes its chain into D through a multiplexer of spare gates."]
-               if used_spares else []),
+             "Spare flops (spare_*) have no reset and stay unknown until shifted.",
              "",
              f"{'chain':>5}  {'scan-in':<12} {'scan-out':<12} {'flops':>5}  {'lockups':>7}  "
              f"{'inverted':<8}  {'clocks in shift order':<28} first flop / last flop"]
@@ -477,8 +477,8 @@ def main():
         for _, name, clock in lockups:
             lines.append(f"{'':>7}lockup {name} on {clock}")
     lines.append("")
-    lines.append(f"{len(chains)} chains, {len(on_chains)} flops of which {len(used_spares)} spare flops in use, "
-                 f"{plain_flops} flops without scan, {spare_flops} unused spare flops left out")
+    lines.append(f"{len(chains)} chains, {len(on_chains)} flops of which {len(spares)} spare flops "
+                 f"({len(used_spares)} in use), {plain_flops} flops without scan")
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines) + "\n")
 
@@ -491,14 +491,11 @@ def main():
                     order.write(f"  {kind:<6} {clock:<6} {name}\n")
 
     if used_spares:
-        print(f"scan description: {len(used_spares)} spare flops in use, expected on the chains: "
-              + " ".join(used_spares))
-    if spare_flops:
-        print(f"scan description: {spare_flops} unused spare flops ({SPARE_PREFIX}*) left out of the chains")
+        print(f"scan description: {len(used_spares)} spare flops in use: " + " ".join(used_spares))
     for fault in faults:
         print(f"scan description: {fault} FAIL")
     print(f"scan description: {len(chains)} chains, {len(on_chains)} of {expected} flops "
-          f"({scan_flops} scan flops, {len(used_spares)} spare flops in use), "
+          f"({scan_flops} scan flops, {len(spares)} spare flops), "
           f"{len(faults)} faults, {args.out} " + ("PASS" if not faults else "FAIL"))
     return 0 if not faults else 1
 

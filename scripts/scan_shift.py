@@ -9,10 +9,10 @@ scan_out repeats its scan_in. The delay is the chain's length. Stages may
 invert, because the kit's scan flop has only QN, so the pattern is matched
 in either polarity. Exit 1 on a chain that does not shift, when the chains
 do not hold every scan flop of the design, or on a flop without scan.
-Spare flops (instances named spare_*) with D on a tie net are unused, so
-they are counted apart and left out of both checks. A spare flop whose D
-has left the tie nets serves the design and must shift in a chain through
-its multiplexer of spare gates, which the simulation runs as it is."""
+Spare flops (instances named spare_*) are scan flops clocked through their
+island's clock gate, which passes the clock while scan_en is 1, so they
+shift in the chains whether a metal change has put them to use or not.
+Those with D on a tie net are counted as unused."""
 
 import argparse
 import pathlib
@@ -70,7 +70,7 @@ def read_modules(paths):
 
 
 def flop_counts(modules, name, seen=()):
-    """Scan flops, other flops, spare flops in use and unused spare flops."""
+    """Scan flops, flops without scan, spare scan flops in use and unused."""
     if name in seen:
         raise SystemExit(f"module {name} instantiates itself")
     counts = [0, 0, 0, 0]
@@ -78,7 +78,7 @@ def flop_counts(modules, name, seen=()):
         if master in modules:
             for index, count in enumerate(flop_counts(modules, master, seen + (name,))):
                 counts[index] += count
-        elif FLOP.match(master) and instance.startswith(SPARE_PREFIX):
+        elif SCAN_FLOP.match(master) and instance.startswith(SPARE_PREFIX):
             used = pins.get("D") and pins["D"] not in modules[name]["ties"]
             counts[2 if used else 3] += 1
         elif SCAN_FLOP.match(master):
@@ -207,7 +207,7 @@ def main():
 
     # shift longer than all scan flops of the design could make one chain
     scan_flops, plain_flops, used_spares, spare_flops = flop_counts(modules, arguments.top)
-    chained = scan_flops + used_spares
+    chained = scan_flops + used_spares + spare_flops
     cycles = chained + 2 * OVERLAP
     bench = out / "scan_shift_tb.sv"
     write_bench(bench, arguments.top, ports, clocks, arguments.chains, cycles,
@@ -226,9 +226,8 @@ def main():
         print(f"scan shift: {len(outputs[0])} of {cycles} shift cycles in {log} FAIL")
         return 1
     print(f"scan shift: {arguments.top} from {' '.join(arguments.netlist)}, {arguments.chains} chains, "
-          f"{scan_flops} scan flops, {plain_flops} other flops, {used_spares} spare flops in use, "
-          f"{spare_flops} unused spare flops, "
-          f"{len(outputs[0])} shift cycles, log {log}")
+          f"{scan_flops} scan flops, {plain_flops} other flops, {used_spares + spare_flops} spare flops "
+          f"({used_spares} in use), {len(outputs[0])} shift cycles, log {log}")
     faults = 0
     shifting = 0
     total = 0
@@ -247,18 +246,16 @@ def main():
         expected = "as" if inverted == bool(length % 2) else "not as"
         print(f"  chain {chain}: {length} flops, output {polarity}, {expected} the QN stages give")
     if total != chained:
-        print(f"  the chains hold {total} flops against {scan_flops} scan flops and {used_spares} spare flops "
-              "in use FAIL")
+        print(f"  the chains hold {total} flops against {scan_flops} scan flops and {used_spares + spare_flops} "
+              "spare flops FAIL")
         faults += 1
     if plain_flops:
         print(f"  {plain_flops} flops are not scan flops, against full scan FAIL")
         faults += 1
-    if spare_flops:
-        print(f"  {spare_flops} unused spare flops ({SPARE_PREFIX}*) are left out of full scan")
 
     verdict = "FAIL" if faults else "pass"
     print(f"scan shift check: {shifting} of {arguments.chains} chains shift, holding {total} of "
-          f"{chained} flops ({scan_flops} scan flops, {used_spares} spare flops in use) {verdict}")
+          f"{chained} flops ({scan_flops} scan flops, {used_spares + spare_flops} spare flops) {verdict}")
     return 1 if faults else 0
 
 

@@ -6,8 +6,15 @@
 them. A spare whose output reaches another pin has been taken into use by
 a metal change and leaves the list, but each of its inputs must still be
 driven. Every other spare must be tied: each input on a net that a tie
-cell drives, and no other driver on it. Exit 1 on a fault, and when the
-DEF holds no spare."""
+cell drives, and no other driver on it.
+
+Spare flops and clock gates sit in the scan chains and on the clock tree,
+so their shift pins (SI, SE and CLK of a flop, SE and CLK of a gate) are
+driven by logic and their outputs are loaded while they are unused. A
+spare flop is in use once its D has left the tie nets, and until then D
+alone must be tied. A spare clock gate holds ENA on the net of its SE,
+or on another buffer of the same net, until a change moves it, and its
+other pins are then checked as those of a gate in use. Exit 1 on a fault, and when the DEF holds no spare."""
 
 import argparse
 import collections
@@ -29,6 +36,7 @@ KIND_MASTER = {
     "aoi22": r"^AOI22", "oai22": r"^OAI22", "xor2": r"^XOR2", "dff": r"^(DFF|SDF)", "icg": r"^ICG",
     "tiehi": r"^TIEHI", "tielo": r"^TIELO",
 }
+FUNCTION_PIN = {"dff": "D", "icg": "ENA"}
 TIE_VALUE = {"TIEHI": "1", "TIELO": "0"}
 TIE_NET = {"tiehi": "one", "tielo": "zero"}
 COLUMNS = ["instance", "cell", "kind", "island", "x_um", "y_um", "orientation", "tie_nets"]
@@ -196,14 +204,39 @@ def check_tie_cell(spare, pins, pin_net):
             spare["faults"].append(f"output {pin} is on {net or 'no net'}, not {expected}")
 
 
+def net_source(layout, directions, pin_net, net):
+    """The net that a net's buffers are fed from, as far back as they go."""
+    seen = set()
+    while net and net not in seen:
+        seen.add(net)
+        drivers = [(instance, pin) for instance, pin in layout["nets"].get(net, [])
+                   if driver_kind(layout, directions, instance, pin) == "driver" and instance != "PIN"]
+        if len(drivers) != 1 or not re.match(r"^(BUF|HB)", layout["components"][drivers[0][0]]["master"]):
+            return net
+        net = pin_net.get((drivers[0][0], "A"))
+    return net
+
+
 def check_spare(spare, pins, layout, directions, pin_net, counts, notes):
     name = spare["name"]
     own = {f"spare_i{spare['island']}_tiehi", f"spare_i{spare['island']}_tielo"}
-    others = {}
-    for pin in pins:
+    others, sources_of = {}, {}
+    for pin, direction in pins.items():
         net = pin_net.get((name, pin))
         others[pin] = [connection for connection in layout["nets"].get(net, []) if connection != (name, pin)]
-    spare["used"] = any(others[pin] for pin, direction in pins.items() if direction != "input")
+        sources_of[pin] = collections.defaultdict(list)
+        for instance, other_pin in others[pin]:
+            sources_of[pin][driver_kind(layout, directions, instance, other_pin)].append((instance, other_pin))
+    function = FUNCTION_PIN.get(spare["kind"])
+    if spare["kind"] == "icg" and function in pins:
+        enable = pin_net.get((name, function))
+        spare["used"] = enable is None or net_source(layout, directions, pin_net, enable) != \
+            net_source(layout, directions, pin_net, pin_net.get((name, "SE")))
+        function = None if spare["used"] else function
+    elif function in pins:
+        spare["used"] = bool(pin_net.get((name, function))) and not sources_of[function]["tie"]
+    else:
+        spare["used"] = any(others[pin] for pin, direction in pins.items() if direction != "input")
     tied = 0
 
     for pin, direction in sorted(pins.items()):
@@ -217,11 +250,18 @@ def check_spare(spare, pins, layout, directions, pin_net, counts, notes):
             counts["floating"] += 1
             spare["faults"].append(f"input {pin} is on no net")
             continue
-        sources = collections.defaultdict(list)
-        for instance, other_pin in others[pin]:
-            sources[driver_kind(layout, directions, instance, other_pin)].append((instance, other_pin))
+        sources = sources_of[pin]
         ties = sources["tie"]
         drivers = sources["driver"] + sources["unknown"]
+
+        # shift pins of a flop or gate on logic, never on a tie
+        if function in pins and (pin != function or spare["kind"] == "icg"):
+            if ties:
+                spare["faults"].append(f"shift input {pin} is on tie net {net}, off the scan chains or clock tree")
+            elif not drivers:
+                counts["floating"] += 1
+                spare["faults"].append(f"shift input {pin} is on net {net} with no driver")
+            continue
 
         # inputs of a spare in use on logic or a tie, of any other on a tie
         if spare["used"] and not ties and not drivers:
@@ -247,7 +287,8 @@ def check_spare(spare, pins, layout, directions, pin_net, counts, notes):
 
     # A spare in use with every input still tied gives a constant, which
     # a change never asks of a spare, so its inputs were left behind.
-    inputs = [pin for pin, direction in pins.items() if direction == "input"]
+    inputs = [pin for pin, direction in pins.items() if direction == "input"
+              and (function not in pins or pin == function)]
     if spare["used"] and inputs and tied == len(inputs):
         loads = sum(len(others[pin]) for pin, direction in pins.items() if direction != "input")
         spare["faults"].append(f"is in use with {loads} pins on its output, but every input is still tied")

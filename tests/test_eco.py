@@ -210,11 +210,11 @@ def test_report_fails_on_changed_supply_wiring(tmp_path):
 # ------------------------------------------------------------------------------
 
 CHANGED = """
-module top (clk, a, y);
-  input clk; input a; output y;
+module top (clk, a, scan_en, scan_in, y, scan_out);
+  input clk; input a; input scan_en; input scan_in; output y; output scan_out;
   wire q;
-  DFF spare_i01_dff_0 (.CLK(clk), .D(a), .QN(q));
-  DFF spare_i01_dff_1 (.CLK(clk), .D(1'b0), .QN());
+  DFF spare_i01_dff_0 (.CLK(clk), .D(a), .SE(scan_en), .SI(scan_in), .QN(q));
+  DFF spare_i01_dff_1 (.CLK(clk), .D(1'b0), .SE(scan_en), .SI(q), .QN(scan_out));
   assign y = q;
 endmodule
 """
@@ -240,6 +240,12 @@ def test_alias_names_used_spare_flops(tmp_path):
     assert "spare_i01_dff_1" in named.instances
     assert "spare_i01_dff_0" not in named.instances
     assert '"u_regs.flag$_DFF_P_": "spare_i01_dff_0"' in (tmp_path / "alias.json").read_text()
+
+
+def test_alias_fails_on_a_spare_flop_off_its_chain(tmp_path):
+    result = alias(tmp_path, CHANGED.replace(".SI(scan_in)", ".SI(1'b0)"))
+    assert result.returncode != 0
+    assert "spare flop spare_i01_dff_0 has left its scan chain (SI open or tied)" in result.stdout + result.stderr
 
 
 def test_alias_fails_on_a_missing_spare(tmp_path):

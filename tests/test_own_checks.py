@@ -69,52 +69,47 @@ def test_scan_shift_fails_on_broken_chain(tmp_path):
     assert "chain 1: scan_out[1] does not follow scan_in[1]" in result.stdout
 
 
-def test_scan_shift_leaves_spare_flops_out(tmp_path):
-    result = check("check-scan", tmp_path, SCAN_NETLISTS=CASES / "scan_spares.v", SCAN_TOP="scan_spares",
-                   SCAN_CHAINS=2, SCAN_CLOCKS="clk")
-    assert result.returncode == 0, result.stdout + result.stderr
-    assert "3 scan flops, 0 other flops, 0 spare flops in use, 2 unused spare flops" in result.stdout
-    assert "  2 unused spare flops (spare_*) are left out of full scan" in result.stdout
-    assert "2 of 2 chains shift, holding 3 of 3 flops (3 scan flops, 0 spare flops in use) pass" in result.stdout
-
-
-def test_scan_shift_fails_on_plain_flop_beside_spares(tmp_path):
-    netlist = tmp_path / "scan_stray.v"
-    netlist.write_text((CASES / "scan_spares.v").read_text().replace("spare_i00_dff_1 (", "u_stray ("))
-    result = check("check-scan", tmp_path, SCAN_NETLISTS=netlist, SCAN_TOP="scan_spares", SCAN_CHAINS=2,
-                   SCAN_CLOCKS="clk")
-    assert result.returncode != 0
-    assert "  1 flops are not scan flops, against full scan FAIL" in result.stdout
-    assert "  1 unused spare flops (spare_*) are left out of full scan" in result.stdout
-
-
-def scan_spare_mux(tmp_path, old=None, new=None):
-    netlist = CASES / "scan_spare_mux.v"
+def scan_spares(tmp_path, old=None, new=None):
+    netlist = CASES / "scan_spares.v"
     if old:
         text = netlist.read_text()
         assert old in text
-        netlist = tmp_path / "scan_spare_mux.v"
+        netlist = tmp_path / "scan_spares.v"
         netlist.write_text(text.replace(old, new))
-    return check("check-scan", tmp_path, SCAN_NETLISTS=netlist, SCAN_TOP="scan_spare_mux", SCAN_CHAINS=2,
+    return check("check-scan", tmp_path, SCAN_NETLISTS=netlist, SCAN_TOP="scan_spares", SCAN_CHAINS=2,
                  SCAN_CLOCKS="clk")
 
 
-def test_scan_shift_runs_through_a_spare_flop_in_use(tmp_path):
-    result = scan_spare_mux(tmp_path)
+def test_scan_shift_runs_through_spare_flops(tmp_path):
+    result = scan_spares(tmp_path)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "3 scan flops, 0 other flops, 1 spare flops in use, 1 unused spare flops" in result.stdout
+    assert "3 scan flops, 0 other flops, 2 spare flops (0 in use)" in result.stdout
     assert "  chain 0: 3 flops, output inverted" in result.stdout
-    assert "2 of 2 chains shift, holding 4 of 4 flops (3 scan flops, 1 spare flops in use) pass" in result.stdout
+    assert "  chain 1: 2 flops, output true" in result.stdout
+    assert "2 of 2 chains shift, holding 5 of 5 flops (3 scan flops, 2 spare flops) pass" in result.stdout
 
 
-def test_scan_shift_fails_on_spare_flop_in_use_left_out(tmp_path):
-    result = scan_spare_mux(tmp_path, ".SI(eco_q)", ".SI(a0)")
+def test_scan_shift_runs_through_a_spare_flop_in_use(tmp_path):
+    result = scan_spares(tmp_path, ".D(spare_i00_zero), .SE(scan_en), .SI(a0)", ".D(d), .SE(scan_en), .SI(a0)")
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "3 scan flops, 0 other flops, 2 spare flops (1 in use)" in result.stdout
+    assert "2 of 2 chains shift, holding 5 of 5 flops (3 scan flops, 2 spare flops) pass" in result.stdout
+
+
+def test_scan_shift_fails_on_spare_flop_off_the_chains(tmp_path):
+    result = scan_spares(tmp_path, ".SI(s1)", ".SI(scan_in[1])")
     assert result.returncode != 0
-    assert "  chain 0: 2 flops, output true" in result.stdout
-    assert "  the chains hold 3 flops against 3 scan flops and 1 spare flops in use FAIL" in result.stdout
+    assert "  chain 1: 1 flops, output inverted" in result.stdout
+    assert "  the chains hold 4 flops against 3 scan flops and 2 spare flops FAIL" in result.stdout
 
 
-def test_scan_shift_fails_on_multiplexer_without_scan_select(tmp_path):
-    result = scan_spare_mux(tmp_path, ".B2(scan_en_buffered)", ".B2(spare_i00_zero)")
+def test_scan_shift_fails_on_spare_flop_without_shift_clock(tmp_path):
+    result = scan_spares(tmp_path, ".ENA(scan_en), .SE(scan_en)", ".ENA(spare_i00_zero), .SE(spare_i00_zero)")
     assert result.returncode != 0
     assert "chain 0: scan_out[0] does not follow scan_in[0]" in result.stdout
+
+
+def test_scan_shift_fails_on_plain_flop_beside_spares(tmp_path):
+    result = scan_spares(tmp_path, " TIEHIx1", " DFFHQNx1_ASAP7_75t_L u_stray (.CLK(clk), .D(d), .QN());\n TIEHIx1")
+    assert result.returncode != 0
+    assert "  1 flops are not scan flops, against full scan FAIL" in result.stdout

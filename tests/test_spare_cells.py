@@ -40,7 +40,7 @@ def rows(tmp_path):
 def test_clean_islands_pass(tmp_path):
     result = run(tmp_path, CLEAN)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "8 spares left and 0 in use in 2 islands, 18 inputs of spares left, 0 not tied or driven, 0 faults" \
+    assert "8 spares left and 0 in use in 2 islands, 24 inputs of spares left, 0 not tied or driven, 0 faults" \
         in result.stdout
     assert "spare cells in use" not in result.stdout
     assert "  all          1      0      1      0      1      0      1      3      1       8     4" in result.stdout
@@ -50,7 +50,8 @@ def test_clean_islands_pass(tmp_path):
     assert listed["spare_i00_icg_0"] == {
         "instance": "spare_i00_icg_0", "cell": "ICGx1_ASAP7_75t_L", "kind": "icg", "island": "00",
         "x_um": "6.858", "y_um": "1.35", "orientation": "FS",
-        "tie_nets": "CLK=spare_i00_zero ENA=spare_i00_zero SE=spare_i00_one"}
+        "tie_nets": "CLK=clk ENA=scan_en SE=scan_en"}
+    assert listed["spare_i00_dff_0"]["tie_nets"] == "CLK=spare_i00_gclk D=spare_i00_zero SE=scan_en SI=scan_in"
     assert listed["spare_i01_tielo"]["tie_nets"] == "L=spare_i01_zero"
 
 
@@ -82,11 +83,66 @@ def test_level_without_spares_fails(tmp_path):
 
 
 def test_input_on_a_functional_net_fails(tmp_path):
-    layout = variant(tmp_path, ("( spare_i01_dff_1 D ) ( spare_i01_dff_1 CLK )", "( spare_i01_dff_1 D )"),
-                     ("- clk ( PIN clk ) ( u_reg CLK )", "- clk ( PIN clk ) ( u_reg CLK ) ( spare_i01_dff_1 CLK )"))
+    layout = variant(tmp_path, ("( spare_i01_xor2_0 A ) ", ""),
+                     ("- d ( PIN d ) ( u_reg D )", "- d ( PIN d ) ( u_reg D ) ( spare_i01_xor2_0 A )"))
     result = run(tmp_path, layout)
     assert result.returncode == 1
-    assert "spare_i01_dff_1 input CLK is on net clk with no tie driver, driven by PIN/clk FAIL" in result.stdout
+    assert "spare_i01_xor2_0 input A is on net d with no tie driver, driven by PIN/d FAIL" in result.stdout
+
+
+def test_spare_flop_off_the_chain_fails(tmp_path):
+    layout = variant(tmp_path, ("( spare_i01_dff_1 SI ) ", ""), ("( spare_i01_dff_1 D )", "( spare_i01_dff_1 D ) "
+                                                                 "( spare_i01_dff_1 SI )"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i01_dff_1 shift input SI is on tie net spare_i01_zero, off the scan chains or clock tree FAIL" \
+        in result.stdout
+
+
+def test_spare_gate_without_clock_fails(tmp_path):
+    layout = variant(tmp_path, ("( spare_i00_icg_0 CLK ) ", ""))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i00_icg_0 input CLK is on no net FAIL" in result.stdout
+
+
+def test_spare_gate_with_enable_on_a_buffer_of_scan_enable_stays_unused(tmp_path):
+    layout = variant(tmp_path, ("( spare_i00_icg_0 ENA ) ", ""),
+                     ("    - u_out INVx2", "    - u_scan_buffer BUFx2_ASAP7_75t_L + PLACED ( 3780 270 ) N ;\n"
+                                          "    - u_out INVx2"),
+                     ("    - scan_in ( PIN scan_in )", "    - scan_en_buffered ( u_scan_buffer Y ) "
+                                                     "( spare_i00_icg_0 ENA ) + USE SIGNAL ;\n"
+                                                     "    - scan_in ( PIN scan_in )"),
+                     ("( u_reg SE )", "( u_reg SE ) ( u_scan_buffer A )"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "8 spares left and 0 in use" in result.stdout
+    assert rows(tmp_path)["spare_i00_icg_0"]["tie_nets"] == "CLK=clk ENA=scan_en_buffered SE=scan_en"
+
+
+def test_spare_gate_with_enable_tied_high_is_in_use(tmp_path):
+    layout = variant(tmp_path, ("( spare_i00_icg_0 ENA ) ", ""),
+                     ("( spare_i00_nand2_0 B )\n", "( spare_i00_nand2_0 B ) ( spare_i00_icg_0 ENA )\n"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "7 spares left and 1 in use" in result.stdout
+    assert "spare_i00_icg_0" not in rows(tmp_path)
+
+
+def test_spare_gate_with_enable_off_scan_enable_and_open_fails(tmp_path):
+    layout = variant(tmp_path, ("( spare_i00_icg_0 ENA ) ", ""))
+    result = run(tmp_path, layout)
+    assert result.returncode == 1
+    assert "spare_i00_icg_0 input ENA is on no net FAIL" in result.stdout
+
+
+def test_spare_flop_with_data_from_logic_is_in_use(tmp_path):
+    layout = variant(tmp_path, ("( spare_i00_dff_0 D ) ", ""),
+                     ("- d ( PIN d ) ( u_reg D )", "- d ( PIN d ) ( u_reg D ) ( spare_i00_dff_0 D )"))
+    result = run(tmp_path, layout)
+    assert result.returncode == 0, result.stdout + result.stderr
+    assert "7 spares left and 1 in use" in result.stdout
+    assert "spare_i00_dff_0" not in rows(tmp_path)
 
 
 def test_spare_in_use_with_every_input_tied_fails(tmp_path):
@@ -100,9 +156,8 @@ def test_spare_in_use_with_every_input_tied_fails(tmp_path):
 
 
 def test_names_and_cells_off_the_convention_fail(tmp_path):
-    layout = variant(tmp_path, ("spare_i01_dff_1 DFF", "spare_i01_flop_1 DFF"),
-                     ("( spare_i01_dff_1 D ) ( spare_i01_dff_1 CLK )",
-                      "( spare_i01_flop_1 D ) ( spare_i01_flop_1 CLK )"),
+    layout = variant(tmp_path, ("spare_i01_dff_1 SDF", "spare_i01_flop_1 SDF"),
+                     ("( spare_i01_dff_1 D )", "( spare_i01_flop_1 D )"),
                      ("spare_i00_inv_0 INVx2", "spare_i00_inv_0 BUFx2"))
     result = run(tmp_path, layout)
     assert result.returncode == 1
@@ -119,7 +174,7 @@ def test_missing_layout_fails(tmp_path):
 def test_spares_in_use_leave_the_list(tmp_path):
     result = run(tmp_path, USED)
     assert result.returncode == 0, result.stdout + result.stderr
-    assert "5 spares left and 3 in use in 2 islands, 13 inputs of spares left, 0 not tied or driven, 0 faults" \
+    assert "5 spares left and 3 in use in 2 islands, 17 inputs of spares left, 0 not tied or driven, 0 faults" \
         in result.stdout
     left, used = result.stdout.split("spare cells in use, by island and kind:")
     assert "  all          0      0      0      0      1      0      1      2      1       5     4" in left
@@ -134,7 +189,7 @@ def test_floating_spare_beside_spares_in_use_fails(tmp_path):
     result = run(tmp_path, layout)
     assert result.returncode == 1
     assert "spare_i01_dff_1 input D is on no net FAIL" in result.stdout
-    assert "5 spares left and 3 in use in 2 islands, 13 inputs of spares left, 1 not tied or driven, 1 faults" \
+    assert "5 spares left and 3 in use in 2 islands, 17 inputs of spares left, 1 not tied or driven, 1 faults" \
         in result.stdout
 
 

@@ -8,7 +8,8 @@
 # SPARE_ISLANDS islands of the mix below are created, each at the centre
 # of one cluster of the placed logic cells, so that every island lies
 # among the cells that it can serve. Every input is tied low or high by
-# the island's own tie cells and every output is left open.
+# the island's own tie cells and every output is left open, except for
+# the island's flops and clock gate, which shift in the chains (below).
 set spare_islands $::env(SPARE_ISLANDS)
 set spare_mix {
     inv    INVx2_ASAP7_75t_L    2 zero
@@ -18,7 +19,7 @@ set spare_mix {
     aoi22  AOI22x1_ASAP7_75t_L  1 one
     oai22  OAI22x1_ASAP7_75t_L  1 zero
     xor2   XOR2x1_ASAP7_75t_L   1 zero
-    dff    DFFHQNx1_ASAP7_75t_L 2 zero
+    dff    SDFHx1_ASAP7_75t_L   2 zero
     icg    ICGx1_ASAP7_75t_L    1 zero
 }
 set spare_padding $::env(SPARE_PADDING)
@@ -26,6 +27,10 @@ set spare_padding $::env(SPARE_PADDING)
 set block [ord::get_db_block]
 set db    [ord::get_db]
 set dbu   [$block getDbUnitsPerMicron]
+set clock_net NULL
+if {$::env(SPARE_CLOCK) ne ""} {
+    set clock_net [[$block findBTerm $::env(SPARE_CLOCK)] getNet]
+}
 
 # ----------------------------------------------------------------------
 # Logic cells
@@ -40,6 +45,13 @@ foreach inst [$block getInsts] {
     lappend points [list [expr {$x + [$master getWidth] / 2}] [expr {$y + [$master getHeight] / 2}]]
 }
 set count [llength $points]
+
+set scan_flops {}
+foreach inst [$block getInsts] {
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+        lappend scan_flops $inst
+    }
+}
 if {$count < $spare_islands} {
     utl::error FLW 90 "Only $count logic cells for $spare_islands spare islands."
 }
@@ -154,13 +166,56 @@ foreach centre $centres {
         $tie setPlacementStatus PLACED
         set x [expr {$x + [[$tie getMaster] getWidth] + 2 * $spare_padding * $site_width}]
     }
+
+    # Island clock gate and scan flops
+    # The gate is clocked from the tree with ENA and SE both on scan_en,
+    # so the island's flops get clock edges only while shifting. With ENA
+    # tied low the timer holds the gated clock constant even when SE is 1,
+    # and the flops' shift paths would go untimed in every mode. A metal
+    # change that needs the flops clocked moves ENA onto the island's
+    # tie-high net. Scan enable is taken from the nearest scan flop.
+    # Without SPARE_CLOCK the gate's CLK stays tied until spare_clocks.tcl
+    # hangs it on a leaf of the built tree.
+    set nearest NULL
+    set nearest_distance 1e30
+    foreach flop $scan_flops {
+        lassign [$flop getLocation] fx fy
+        set distance [expr {abs($fx - $cx) + abs($fy - $cy)}]
+        if {$distance < $nearest_distance} {
+            set nearest $flop
+            set nearest_distance $distance
+        }
+    }
+    set enable [[$nearest findITerm SE] getNet]
+    set gate [$block findInst ${tag}_icg_0]
+    foreach pin {ENA SE} {
+        [$gate findITerm $pin] disconnect
+    }
+    if {$clock_net ne "NULL"} {
+        [$gate findITerm CLK] disconnect
+        [$gate findITerm CLK] connect $clock_net
+    }
+    [$gate findITerm ENA] connect $enable
+    [$gate findITerm SE] connect $enable
+    set gated [odb::dbNet_create $block ${tag}_gclk]
+    $gated setSigType CLOCK
+    [$gate findITerm GCLK] connect $gated
+    foreach flop [lsearch -all -inline -glob [lmap inst $spares {$inst getName}] ${tag}_dff_*] {
+        set inst [$block findInst $flop]
+        foreach pin {CLK SE SI} {
+            [$inst findITerm $pin] disconnect
+        }
+        [$inst findITerm CLK] connect $gated
+        [$inst findITerm SE] connect $enable
+    }
     incr island
 }
 
-# Gates, ties and tie nets stay as they are through repair. Flops stay
-# free, because the tree builder stops on a flop that it may not touch.
+# Gates, ties and tie nets stay as they are through repair. Flops and
+# clock gates stay free, because the tree builder stops on a clock sink
+# that it may not touch.
 foreach inst [concat $spares $ties] {
-    if {![string match *_dff_* [$inst getName]]} {
+    if {![string match *_dff_* [$inst getName]] && ![string match *_icg_* [$inst getName]]} {
         $inst setDoNotTouch 1
     }
 }

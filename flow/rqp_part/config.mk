@@ -107,13 +107,19 @@ export POST_DETAIL_PLACE_TCL = $(PART_FLOW_DIR)/place_results.tcl
 # Spare cells, about 1% of the partition's cells (doc/floorplan.rst).
 export SPARE_ISLANDS    = 19
 export SPARE_PADDING    = 2
+# The islands' clock gates stand on clk through placement, so that the
+# placed netlist's spare flops have a clock for the equivalence proof.
+# cts_pre.tcl takes them off before the tree is built, and they join its
+# leaves after it (flow/common/spare_clocks.tcl), so the builder does not
+# see them.
+export SPARE_CLOCK      = clk
 
 # ----------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------
 export SCAN_CHAINS      = 8
-# First stages of synchronizers, which no chain may end on.
-export SCAN_NOT_LAST    = *u_sync*
+# First stages of synchronizers and spare flops, which no chain may end on.
+export SCAN_NOT_LAST    = *u_sync* spare_i*
 
 # ----------------------------------------------------------------------
 # Clock tree

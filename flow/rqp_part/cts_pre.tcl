@@ -16,6 +16,15 @@ foreach inst [[ord::get_db_block] getInsts] {
     $iterm disconnect
 }
 
+# The spare islands' clock gates leave clk until the tree is built, since
+# on it they reshaped the tree's upper levels and the MAC lanes missed
+# setup by up to 17 ps.
+foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_i*_icg_* [$inst getName]]} {
+        [$inst findITerm CLK] disconnect
+    }
+}
+
 # The coarse clock gates stand at the roots of their branches and drive
 # the inferred gates, so the builder balances each gated branch through
 # two gate levels against the free-running registers.

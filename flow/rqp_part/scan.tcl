@@ -27,13 +27,14 @@ proc scan_output_net {block inst} {
 }
 
 # Tie cells and the port buffers behind them that drive nothing after
-# an edit are removed, with their nets.
+# an edit are removed, with their nets. Spare cells stay.
 proc scan_drop_idle_ties {block} {
     set removed 1
     while {$removed} {
         set removed 0
         foreach inst [$block getInsts] {
             if {![regexp {^(TIE|BUF)} [[$inst getMaster] getName]]} continue
+            if {[string match spare_i* [$inst getName]]} continue
             set idle 1
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] ne "SIGNAL" || ![$iterm isOutputSignal]} continue
@@ -95,10 +96,12 @@ proc scan_swap_flops {} {
 # ----------------------------------------------------------------------
 # Chain stitching, after global placement
 # ----------------------------------------------------------------------
-# The scan flops are cut into horizontal stripes of equal count, one
-# chain each, north to south. A chain runs west along the upper half of
-# its stripe and back east along the lower half, so both of its ends
-# lie near the scan pins on the east edge.
+# The scan flops, spare flops included, are cut into horizontal stripes
+# of equal count, one chain each, north to south. A chain runs west
+# along the upper half of its stripe and back east along the lower
+# half, so both of its ends lie near the scan pins on the east edge.
+# The last flop is the easternmost of the lower half that matches none
+# of the patterns not_last.
 proc scan_stitch_chains {chains not_last} {
     set block [ord::get_db_block]
 
@@ -120,9 +123,16 @@ proc scan_stitch_chains {chains not_last} {
         set east   [lsort -integer -increasing -index 1 [lrange $stripe $middle end]]
         set order  [lmap entry [concat $west $east] { lindex $entry 0 }]
 
-        # move a synchronizer's first stage away from the chain's end
+        # Synchronizer first stages and spare flops kept off the end
+        # A spare flop has no reset and a tied D, so it would leave
+        # scan_out unknown after reset.
         for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
-            if {![string match $not_last [[lindex $order $index] getName]]} break
+            set name [[lindex $order $index] getName]
+            set excluded 0
+            foreach pattern $not_last {
+                if {[string match $pattern $name]} { set excluded 1 }
+            }
+            if {!$excluded} break
         }
         set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 

@@ -78,6 +78,9 @@ export PRE_DETAIL_PLACE_TCL = $(TOP_FLOW_DIR)/../common/spare_padding.tcl
 # Spare cells, about 1% of the top's cells (doc/floorplan.rst).
 export SPARE_ISLANDS   = 11
 export SPARE_PADDING   = 2
+# The islands' clock gates join the tree after it is built
+# (flow/common/spare_clocks.tcl), so the builder does not see them.
+export SPARE_CLOCK     =
 
 # ----------------------------------------------------------------------
 # Clock tree and repair

@@ -371,6 +371,13 @@ foreach gate_name $::env(LATE_GATES) {
 }
 
 # ----------------------------------------------------------------------
+# Spare clock gates on the tree
+# ----------------------------------------------------------------------
+# They join after the free-running sinks have moved, so that no early
+# leaf is stretched across the islands.
+source $flow_dir/../common/spare_clocks.tcl
+
+# ----------------------------------------------------------------------
 # Chains in the order of the tree
 # ----------------------------------------------------------------------
 scan_order_by_tree $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \

@@ -186,6 +186,29 @@ proc scan_first_stage {inst first_stage_patterns} {
     return 0
 }
 
+# A chain must not end on a synchronizer's first stage, nor on a spare
+# flop, which has no reset and a tied D and would leave scan_out unknown
+# after reset. The last flop that may end a chain and follows no first
+# stage is moved to the end.
+proc scan_may_end {inst first_stage_patterns} {
+    return [expr {![string match spare_i* [$inst getName]] && ![scan_first_stage $inst $first_stage_patterns]}]
+}
+
+proc scan_settle_end {order first_stage_patterns} {
+    for {set index [expr {[llength $order] - 1}]} {$index > 0} {incr index -1} {
+        set inst [lindex $order $index]
+        set before [lindex $order [expr {$index - 1}]]
+        if {$inst eq "lockup" || ![scan_may_end $inst $first_stage_patterns]} {
+            continue
+        }
+        if {$before ne "lockup" && [scan_first_stage $before $first_stage_patterns]} {
+            continue
+        }
+        return [concat [lreplace $order $index $index] [list $inst]]
+    }
+    utl::error FLW 44 "No flop may end the chain that starts at [[lindex $order 0] getName]."
+}
+
 # ----------------------------------------------------------------------
 # Lockup latch
 # ----------------------------------------------------------------------
@@ -210,15 +233,24 @@ proc scan_lockup {after name master_name} {
 # Chain plans
 # ----------------------------------------------------------------------
 # The scan flops of each clock of the list, which must cover them all.
+# Spare flops belong to the first clock, whose tree their island's gate
+# joins once it is built (spare_clocks.tcl).
 proc scan_domains {clocks} {
     set block [ord::get_db_block]
     set domains {}
     set assigned {}
+    set spares {}
+    foreach inst [$block getInsts] {
+        if {[string match spare_i*_dff_* [$inst getName]] && [string match SDFH* [[$inst getMaster] getName]]} {
+            lappend spares $inst
+            dict set assigned $inst 1
+        }
+    }
     foreach clock $clocks {
-        set members {}
+        set members [expr {$clock eq [lindex $clocks 0] ? $spares : {}}]
         foreach cell [all_registers -clock $clock -cells] {
             set inst [$block findInst [get_full_name $cell]]
-            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]]} {
+            if {$inst ne "NULL" && [string match SDFH* [[$inst getMaster] getName]] && ![dict exists $assigned $inst]} {
                 lappend members $inst
                 dict set assigned $inst 1
             }
@@ -251,15 +283,18 @@ proc scan_plan {main guests_by_clock chains first_stage_patterns arrange} {
     set orders {}
     for {set chain 0} {$chain < $chains - 1} {incr chain} {
         set piece [lrange $main [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-        lappend orders [scan_keep_synchronizers [{*}$arrange $piece] $first_stage_patterns]
+        lappend orders [scan_settle_end \
+            [scan_keep_synchronizers [{*}$arrange $piece] $first_stage_patterns] $first_stage_patterns]
     }
 
     # The last chain leaves its first clock for each other clock and
     # returns, with a lockup latch at every change.
     set order [scan_keep_synchronizers \
         [{*}$arrange [lrange $main [expr {($chains - 1) * $length}] end]] $first_stage_patterns]
+    # The first latch takes its clock from the flop before it, so that
+    # flop must not be a spare flop, whose clock stops outside shift.
     set middle [expr {[llength $order] / 2}]
-    if {[scan_first_stage [lindex $order [expr {$middle - 1}]] $first_stage_patterns]} {
+    while {![scan_may_end [lindex $order [expr {$middle - 1}]] $first_stage_patterns]} {
         incr middle
     }
     set last [lrange $order 0 [expr {$middle - 1}]]
@@ -267,7 +302,7 @@ proc scan_plan {main guests_by_clock chains first_stage_patterns arrange} {
         lappend last lockup {*}[scan_keep_synchronizers $flops $first_stage_patterns] lockup
     }
     lappend last {*}[lrange $order $middle end]
-    lappend orders $last
+    lappend orders [scan_settle_end $last $first_stage_patterns]
     return $orders
 }
 

@@ -10,18 +10,18 @@ source [file join [file dirname [file normalize [info script]]] layout.tcl]
 source $flow_dir/scan.tcl
 
 # ----------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------
+# They come before the chains, so that their scan flops join them.
+source $flow_dir/../common/spares.tcl
+
+# ----------------------------------------------------------------------
 # Chains
 # ----------------------------------------------------------------------
 scan_stitch_chains $::env(SCAN_FIRST_PORT) $::env(SCAN_CHAINS) $::env(SCAN_CLOCKS) \
     $::env(SCAN_FIRST_STAGES) $::env(SCAN_LOCKUP_CELL) $reports_dir/scan_chains_placed.txt
 buffer_ports -inputs
 global_connect
-
-# ----------------------------------------------------------------------
-# Spares
-# ----------------------------------------------------------------------
-# They come after the chains, which they stay out of.
-source $flow_dir/../common/spares.tcl
 
 # ----------------------------------------------------------------------
 # Check after global placement

@@ -1,5 +1,4 @@
-// The three chains of scan_description_block.v after a metal change that puts a spare flop
-// behind a multiplexer of spare gates between t0_b and t0_c
+// The chains of scan_description_block.v with two spare flops of an island between t0_a and t0_b
 module scan_description_leaf (clk,
     scan_en,
     d,
@@ -69,13 +68,11 @@ module scan_description_top (clk,
  wire c0_out;
  wire c1_out;
  wire t1_a_qn;
- wire scan_en_buffered;
- wire eco_enable;
- wire eco_select_n;
- wire eco_d;
- wire eco_q;
  wire spare_i00_one;
  wire spare_i00_zero;
+ wire spare_i00_gclk;
+ wire spare_i00_dff_0_qn;
+ wire spare_i00_dff_1_qn;
 
  ICGx1_ASAP7_75t_L clock_gate (.CLK(clk_local),
     .ENA(d),
@@ -86,7 +83,25 @@ module scan_description_top (clk,
     .SE(scan_en),
     .SI(scan_in[0]),
     .QN(t0_a_qn));
- BUFx2_ASAP7_75t_L scan_buffer (.A(t0_a_qn),
+ TIEHIx1_ASAP7_75t_L spare_i00_tiehi (.H(spare_i00_one));
+ TIELOx1_ASAP7_75t_L spare_i00_tielo (.L(spare_i00_zero));
+ ICGx1_ASAP7_75t_L spare_i00_icg_0 (.CLK(clk),
+    .ENA(scan_en),
+    .SE(scan_en),
+    .GCLK(spare_i00_gclk));
+ SDFHx1_ASAP7_75t_L spare_i00_dff_0 (.CLK(spare_i00_gclk),
+    .D(spare_i00_zero),
+    .SE(scan_en),
+    .SI(t0_a_qn),
+    .QN(spare_i00_dff_0_qn));
+ SDFHx1_ASAP7_75t_L spare_i00_dff_1 (.CLK(spare_i00_gclk),
+    .D(spare_i00_zero),
+    .SE(scan_en),
+    .SI(spare_i00_dff_0_qn),
+    .QN(spare_i00_dff_1_qn));
+ XOR2x1_ASAP7_75t_L spare_i00_xor2_0 (.A(spare_i00_zero),
+    .B(spare_i00_one));
+ BUFx2_ASAP7_75t_L scan_buffer (.A(spare_i00_dff_1_qn),
     .Y(t0_buffered));
  SDFHx1_ASAP7_75t_L t0_b (.CLK(clk_local),
     .D(d),
@@ -95,31 +110,10 @@ module scan_description_top (clk,
     .QN(t0_b_qn));
  INVx1_ASAP7_75t_L scan_inverter (.A(t0_b_qn),
     .Y(t0_inverted));
- BUFx2_ASAP7_75t_L scan_en_buffer (.A(scan_en),
-    .Y(scan_en_buffered));
- TIEHIx1_ASAP7_75t_L spare_i00_tiehi (.H(spare_i00_one));
- TIELOx1_ASAP7_75t_L spare_i00_tielo (.L(spare_i00_zero));
- NOR2x1_ASAP7_75t_L spare_i00_nor2_0 (.A(t0_c_qn),
-    .B(scan_en_buffered),
-    .Y(eco_enable));
- AOI22x1_ASAP7_75t_L spare_i00_aoi22_0 (.A1(eco_enable),
-    .A2(d),
-    .B1(t0_inverted),
-    .B2(scan_en_buffered),
-    .Y(eco_select_n));
- INVx2_ASAP7_75t_L spare_i00_inv_0 (.A(eco_select_n),
-    .Y(eco_d));
- DFFHQNx1_ASAP7_75t_L spare_i00_dff_0 (.CLK(clk_local),
-    .D(eco_d),
-    .QN(eco_q));
- DFFHQNx1_ASAP7_75t_L spare_i00_dff_1 (.CLK(spare_i00_zero),
-    .D(spare_i00_zero));
- XOR2x1_ASAP7_75t_L spare_i00_xor2_0 (.A(spare_i00_zero),
-    .B(spare_i00_zero));
  SDFHx1_ASAP7_75t_L t0_c (.CLK(gclk),
-    .D(eco_q),
+    .D(d),
     .SE(scan_en),
-    .SI(eco_q),
+    .SI(t0_inverted),
     .QN(t0_c_qn));
  scan_description_leaf u_leaf (.clk(clk_local),
     .scan_en(scan_en),
