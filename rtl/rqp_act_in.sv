@@ -68,10 +68,12 @@ module rqp_act_in (
     .gclk    (port_clk)
   );
 
+  // port_clk ticks only on an accept or a reset, so the count needs no
+  // enable, and act_valid reaches none of its D pins.
   always_ff @(posedge port_clk) begin
     if (!rst_n) begin
       beat_count <= '0;
-    end else if (port_accept) begin
+    end else begin
       beat_count <= last_beat ? 11'd0 : beat_count + 11'd1;
     end
   end

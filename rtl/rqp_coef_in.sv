@@ -52,10 +52,12 @@ module rqp_coef_in (
     .gclk    (port_clk)
   );
 
+  // port_clk ticks only on an accept, a reset or a discard, so the count
+  // needs no enable, and coef_valid reaches none of its D pins.
   always_ff @(posedge port_clk) begin
     if (!rst_n || discard) begin
       beat_count <= '0;
-    end else if (port_accept) begin
+    end else begin
       beat_count <= beat_count + 10'd1;
     end
   end
