@@ -26,9 +26,11 @@ step() {
 # ------------------------------------------------------------------
 # Steps
 # ------------------------------------------------------------------
-# Three independent groups run side by side, 4 + 4 + 8 threads: the
-# function at each level, and the layout steps, which run in order
-# because each starts from the one before.
+# Two independent groups run side by side: the function of both levels,
+# on 6 threads, and the layout steps, on 8, each group in order because
+# each step starts from the one before. The two function runs simulate
+# the same bench and go one after the other, since side by side they
+# took no less time.
 order=(unit-tests lock signoff-part signoff-top place-part equiv-part early-part early-top
        place-top floorplan-top own-checks)
 
@@ -37,11 +39,8 @@ start=$SECONDS
 (
     step unit-tests     python3 -m pytest -q tests
     step lock           signoff lock
-    step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_part
-) &
-
-(
-    step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 4 --out build/ci/signoff_top
+    step signoff-part   signoff run signoff/rqp_part.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_part
+    step signoff-top    signoff run signoff/rqp_top.toml --only lock,design,bench,coverage,mutants -j 6 --out build/ci/signoff_top
 ) &
 
 (
