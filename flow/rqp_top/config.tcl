@@ -137,11 +137,13 @@ set free_clock_sizes {
 # ----------------------------------------------------------------------
 # Flat timing
 # ----------------------------------------------------------------------
-# The functional budget of the scan outputs, in ps, and the margin that
-# the flow adds to it where a partition drives them.
+# The functional budget of the scan outputs, in ps, the margin that the
+# flow adds to it where a partition drives them, and the margin below the
+# core inputs' minimum delay.
 array set ::env {
     SCAN_OUTPUT_BUDGET  400
-    FLAT_OUTPUT_MARGIN  50
+    FLAT_OUTPUT_MARGIN  70
+    FLAT_INPUT_MARGIN   15
 }
 
 # ----------------------------------------------------------------------

@@ -25,6 +25,7 @@ proc read_modes {{output_margins 1}} {
     if {$output_margins} {
         hold_partition_scan_outputs
         hold_core_outputs
+        hold_core_inputs
     }
 }
 
@@ -39,7 +40,8 @@ proc hold_partition_scan_outputs {} {
 
 # The core outputs are timed the same way in flat timing, where the
 # reorder buffer's long east paths came out 1.2 ps short, so the flow
-# holds them to the same margin.
+# holds them to the same margin. At 833.3 ps a 50 ps margin left a chain
+# from the reorder buffer 3.2 ps short at scan_out[35], flat.
 proc hold_core_outputs {} {
     set margin $::env(FLAT_OUTPUT_MARGIN)
     foreach {budget ports} {
@@ -50,6 +52,15 @@ proc hold_core_outputs {} {
     } {
         set_output_delay {*}[at_mean_arrival clk] -max [expr {$budget + $margin}] [get_ports $ports]
     }
+}
+
+# The same earlier mean arrival takes as much from the hold slack of the
+# core inputs. At 833.3 ps the activation port registers held at +20.3 ps
+# at the top alone and at -9.5 ps in flat timing, so the flow gives every
+# core input a minimum delay FLAT_INPUT_MARGIN ps below the constraints'.
+proc hold_core_inputs {} {
+    set ports [get_ports {act_data[*] act_valid coef_data[*] coef_valid out_ready scale_ready}]
+    set_input_delay {*}[at_mean_arrival clk] -min [expr {-$::env(FLAT_INPUT_MARGIN)}] $ports
 }
 
 # Repair brings no flops, latches or clock gates, and none of the

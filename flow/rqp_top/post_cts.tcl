@@ -370,6 +370,66 @@ foreach gate_name $::env(LATE_GATES) {
         $gate_name $stages $before $arrival $target]
 }
 
+# The input ports' handshake flops of TREE_SINKS end up on the chain ahead
+# of the root-gated registers (382 against 434 ps at SS in one layout),
+# which took as much from their input paths' setup (coef_valid missed by
+# 9.6 ps). The flops of each leaf net are brought back to the same target
+# by a chain of the same buffers.
+proc ungated_clock {pin} {
+    set net [$pin getNet]
+    while {$net ne "NULL"} {
+        if {[llength [$net getBTerms]]} {
+            return 1
+        }
+        set driver [net_driver $net]
+        if {$driver eq "NULL" || ![is_tree_cell $driver]} {
+            return 0
+        }
+        set net [[$driver findITerm A] getNet]
+    }
+    return 0
+}
+
+set groups [dict create]
+foreach inst [$block getInsts] {
+    if {[string match SDF* [[$inst getMaster] getName]] && [tree_sink [$inst getName]] &&
+        [ungated_clock [$inst findITerm CLK]]} {
+        set pin [$inst findITerm CLK]
+        dict lappend groups [[$pin getNet] getName] $pin
+    }
+}
+set group_index 0
+dict for {net_name pins} $groups {
+    set before [mean_late_arrival $pins]
+    set arrival $before
+    set stages 0
+    lassign [[[lindex $pins 0] getInst] getLocation] x y
+    while {$stages < $::env(LATE_GATE_STAGES) && $arrival < $target} {
+        set name port_flops_${group_index}_delay_$stages
+        set buffer [odb::dbInst_create $block $delay_master $name]
+        set net [odb::dbNet_create $block ${name}_clk]
+        $net setSigType CLOCK
+        [$buffer findITerm A] connect [[lindex $pins 0] getNet]
+        [$buffer findITerm Y] connect $net
+        foreach pin $pins {
+            $pin disconnect
+            $pin connect $net
+        }
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+        estimate_parasitics -placement
+        set previous $arrival
+        set arrival [mean_late_arrival $pins]
+        incr stages
+        if {$arrival + ($arrival - $previous) / 2 >= $target} {
+            break
+        }
+    }
+    utl::info FLW 60 [format "%d handshake flops on %s: %d delay buffers, mean arrival at SS %.1f -> %.1f ps." \
+        [llength $pins] $net_name $stages $before $arrival]
+    incr group_index
+}
+
 # ----------------------------------------------------------------------
 # Spare clock gates on the tree
 # ----------------------------------------------------------------------
