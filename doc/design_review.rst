@@ -232,10 +232,11 @@ requirement was eased by any fix. The findings are listed in the table below.
 | G10  | ``scan_out`` has no receiver in functional     | Low      | No change: the limits time every port in     | Partition sign-off slack            |
 |      | mode.                                          |          | both modes.                                  |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| G11  | A spare scan flop shifts only with its clock   | High     | Spare flops are clocked from their island's  | Scan shift simulation, idle power   |
-|      | pin on the tree, and on the free-running clock |          | spare clock gate, whose enable is tied low   |                                     |
-|      | it would toggle in idle.                       |          | and whose test enable is ``scan_en``, so     |                                     |
-|      |                                                |          | they clock only in shift.                    |                                     |
+| G11  | A spare scan flop shifts only with its clock   | High     | Spare flops are clocked from their island's  | Scan shift simulation, idle power,  |
+|      | pin on the tree, and on the free-running clock |          | spare clock gate, with ENA and SE both on    | sign-off ``constrained``            |
+|      | it would toggle in idle.                       |          | ``scan_en``, so they clock only in shift.    |                                     |
+|      |                                                |          | With ENA tied low the timer held the gated   |                                     |
+|      |                                                |          | clock constant in shift too.                 |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | G12  | Spare flops stitched in lengthen some chains   | Low      | The scan description is written from the     | Scan shift simulation through all   |
 |      | and flip their inversion parity.               |          | final netlist, and the shift check takes     | chains, shift hold at FF            |
@@ -255,9 +256,12 @@ requirement was eased by any fix. The findings are listed in the table below.
 | G16  | Added decap must count as physical-only, or    | Low      | Decap is counted with fill and tap cells.    | The floorplan check                 |
 |      | the utilization check reads above 52%.         |          |                                              |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
-| G17  | Clocking input port registers later to remove  | Medium   | Hold buffers at the ports are cut only where | Top sign-off slack, both modes      |
-|      | hold buffers takes the same time from the      |          | setup keeps its margin.                      |                                     |
-|      | inputs' setup budget.                          |          |                                              |                                     |
+| G17  | Clocking input port registers earlier to       | Medium   | None were cut. Taking the port registers'    | Top sign-off slack, both modes,     |
+|      | remove hold buffers takes the same time from   |          | leaf buffers a level up their branch made    | hold-buffer census of the release   |
+|      | the inputs' setup budget.                      |          | them later, not earlier (run top-d), and     | run                                 |
+|      |                                                |          | flat timing needs 15 ps more hold margin at  |                                     |
+|      |                                                |          | the inputs than the top alone. The count is  |                                     |
+|      |                                                |          | listed as open.                              |                                     |
 +------+------------------------------------------------+----------+----------------------------------------------+-------------------------------------+
 | G18  | Figures that carry the period must follow      | Medium   | Every period-bound SDC value follows 833.3   | SDC review, the ir check            |
 |      | 833.3 ps. The macro's 4.5 mW for an access in  |          | ps. The requirements give 4.5 mW without a   |                                     |
