@@ -37,7 +37,7 @@ launched on the rising edge of the clock named in the table.
 ==================  =====  ====  ======  =====  ==============================================
 Port                Width  Dir   Clock   Edge   Description
 ==================  =====  ====  ======  =====  ==============================================
-``clk``             1      in            North  Core clock, 1.125 GHz
+``clk``             1      in            North  Core clock, 1.125 GHz, 1.2 GHz in the grade of release 2.0
 ``rst_n``           1      in    async   North  Core reset, active low
 ``pclk``            1      in            North  APB clock, 100 MHz
 ``presetn``         1      in    async   North  APB reset, active low

@@ -16,7 +16,9 @@ this block stands in front of it. The block rotates each BF16 activation token
 by a block-diagonal matrix of trained 32 x 32 INT8 blocks, finds the token's
 absolute maximum after rotation, and sends the array the token as INT4 values
 in channel order together with one BF16 scale, the absolute maximum over 7.
-The kit is ASAP7 and the core clock is 1.125 GHz. The hidden size ``d`` is a
+The kit is ASAP7 and the core clock is 1.125 GHz. Release 2.0 is built and
+signed off at a speed grade of 1.2 GHz, which meets that limit with the
+same port budgets. The hidden size ``d`` is a
 multiple of 128 from 1,024 to 8,192.
 
 The design has two levels, which keep these names in all files, limits and
@@ -282,7 +284,7 @@ longest wire in the loop runs from a partition's pin edge to the spine
 centre, or back, which is at most about 50 um across the spine and 100 um
 along it. At about 45 ps for each 60 um of repeated M4, an estimate from the
 kit's tables, 150 um costs about 115 ps. With a clock-to-output time of about
-65 ps and a setup time, a stage needs about a quarter of the 888.8 ps period,
+65 ps and a setup time, a stage needs about a quarter of the 833.3 ps period,
 so the two spare cycles are not needed at the planned floorplan and stay as
 margin. An assertion in the scale unit checks the loop length and that the
 scale FIFO never overflows, in all simulations.
@@ -333,7 +335,7 @@ fabric word a cycle.
 =========  ========  ===============================  ============
 Clock      Port      Mode ``func``                    Mode ``shift``
 =========  ========  ===============================  ============
-``clk``    ``clk``   888.8 ps (1.125 GHz)             10 ns
+``clk``    ``clk``   833.3 ps (1.2 GHz grade)         10 ns
 ``pclk``   ``pclk``  10 ns, asynchronous to ``clk``   10 ns
 =========  ========  ===============================  ============
 
@@ -415,15 +417,16 @@ stage of a synchronizer.
 
 Each top port is registered at the boundary, and each ready is driven from
 a register. The external delays leave the internal budgets listed below, each
-the 888.8 ps period (10 ns for APB) less the external delay and 27 ps of
-uncertainty.
+the 833.3 ps period of the grade (10 ns for APB) less the external delay and
+27 ps of uncertainty. At the 888.8 ps limit each core budget is 55.5 ps
+wider.
 
 ===============================================  ==============  ===============
 Ports                                            External delay  Internal budget
 ===============================================  ==============  ===============
-``act_data``, ``act_valid``, ``act_ready``       400 ps          461.8 ps
-``coef_data``, ``coef_valid``, ``coef_ready``    480 ps          381.8 ps
-``out_*``, ``scale_*``                           360 ps          501.8 ps
+``act_data``, ``act_valid``, ``act_ready``       400 ps          406.3 ps
+``coef_data``, ``coef_valid``, ``coef_ready``    480 ps          326.3 ps
+``out_*``, ``scale_*``                           360 ps          446.3 ps
 APB4 ports                                       4 ns            5,973 ps
 ===============================================  ==============  ===============
 
@@ -432,8 +435,10 @@ register's setup, and an output budget covers the clock-to-output time of the
 register and the wire to the pin, both measured against the mean clock
 arrival at the port registers. Each of these paths is a wire, a buffer and a
 register of the kit, about 100 ps to 150 ps at SS (an estimate). Even the
-tightest budget, 381.8 ps on the coefficients from the distant DMA fabric,
-therefore leaves more than half of itself as margin. The coefficient input register stands at the
+tightest budget, 326.3 ps on the coefficients from the distant DMA fabric,
+therefore leaves more than half of itself as margin for a plain port
+register. The coefficient port's handshake flops take the accept in the
+same cycle, which uses most of it (section 9.1). The coefficient input register stands at the
 north end of the spine, next to its pins, for that reason.
 
 The partition's port budgets are derived in the constraints document from
