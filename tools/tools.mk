@@ -52,8 +52,16 @@ EXTRACT_RUN     = $(EXTRACT_EXE) -exit -no_splash -no_init -threads $(THREADS)
 # ----------------------------------------------------------------------
 # Equivalence of the placed partition with its RTL
 # ----------------------------------------------------------------------
-.PHONY: equiv-part
+.PHONY: equiv-part equiv-part-final
 equiv-part: place-part
 	python3 tools/equiv.py --design designs/rqp_part.json --netlist $(PART_RESULTS)/3_place.v \
 	  --hints $(PART_OBJECTS)/synth/hints --out $(PART_OBJECTS)/equiv --clock clk \
 	  --remove-port scan_out --hold scan_en=0
+
+# The routed partition against its RTL; the spare flops, which the RTL
+# lacks, hold in the functional mode and are dropped by the proof
+equiv-part-final:
+	python3 tools/equiv.py --design designs/rqp_part.json --netlist $(PART_DIR)/final/rqp_part.v \
+	  --hints $(PART_OBJECTS)/synth/hints --out $(PART_OBJECTS)/equiv_final --clock clk \
+	  --remove-port scan_out --hold scan_en=0
+
