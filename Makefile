@@ -57,7 +57,7 @@ signoff-top: signoff-part final-top
 signoff-checks: signoff-top
 	python3 scripts/clock_gate_coverage.py $(BUILD)/rqp_part/final/rqp_part.v
 	python3 scripts/clock_gate_coverage.py $(TOP_FINAL)/6_final.v
-	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing \
+	$(MAKE) -k checks check-floorplan-top check-mbist-part check-mbist-top check-flat-timing equiv-part-final \
 	  power-part power-top power-block check-lane-droop $(FINAL_CHECK_VARS)
 
 signoff: signoff-checks
