@@ -1,16 +1,120 @@
 .. ============================================================================
 .. release.rst
-.. Releases 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
+.. Releases 2.0, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 1.4.1
-================
+1. Release 2.0
+==============
 
 1.1 Release
+-----------
+
+Release 2.0 is a new base with every layer open, built at a speed grade
+of 1.2 GHz: a core clock of 833.3 ps in the functional mode of both
+levels, the HBM3E bin of 9.6 Gb/s a pin. The function, register map and
+ID (0x52515003) are those of release 1.4.1, so software sees no change,
+and the grade is not visible in a register. The locked limits of the
+specification allow a period of up to 888.8 ps (1.125 GHz), and each
+level's configuration adds the goal ``period_ns`` at most 0.8334, so the
+same sign-off runs judge the specification's clock and the grade. The
+port budgets stay outside delays of 400, 480 and 360 ps and 4 ns (APB) at
+the top and 150 ps at the partition, with 27 ps and 10 ps of uncertainty,
+5% OCV, the 10 ns shift clock, and the floorplan, outline, macros and
+reserved M6 tracks of release 1.4.1.
+
+The layouts were built from a clean clone of commit ``e7e64b5`` by one
+command, ``make signoff SIGNOFF_FLAGS=--record THREADS=5 TOP_THREADS=4
+SIGNOFF_CORES=8`` (run release-7, ``runs/release-7.rst``). Both levels end
+``SIGNOFF OPEN``. Every sign-off check passes except ``equiv``, which
+leaves the spare scan flops undecided (section 1.3), and at the top
+``levels``, which carries the partition's open item. One own check fails:
+the idle power of the top's own cells is 20.4% of full load, against 15%.
+``make signoff-release`` and ``make handoff`` were not run, because the
+release bars and the hand-off admit no such open item. Release 1.4.1
+builds with ``make signoff`` at commit ``a572c2c`` (run release-6).
+
+The verdicts are listed below.
+
+=============  ==========================================  ==========================
+Configuration  Whole run with ``--record``                 Open items
+=============  ==========================================  ==========================
+``rqp_part``   SIGNOFF OPEN, 27 passed, 5 not applicable   ``equiv`` (tool)
+``rqp_top``    SIGNOFF OPEN, 27 passed, 5 not applicable   ``equiv`` (tool),
+                                                           ``levels``
+=============  ==========================================  ==========================
+
+1.2 Changes From 1.4.1
+----------------------
+
+The changes are listed below.
+
+* Revisions 0x02 and 0x03 are folded into the RTL, model, bench, test
+  cases and design description. Their folders, configurations and
+  checksums and the base checksum of release 1.2 are gone. The change
+  flow's template, scripts and tests stay for a later metal revision of
+  2.0, with no revision listed (``eco/README.rst``). The RTL changes after
+  its freeze for this reason: with every layer open, the function that
+  releases 1.3 and 1.4 added in metal now stands in the sources.
+* No input port reaches a root clock gate's enable. Each input port has a
+  leaf gate of its own for its port register and beat count, and its
+  handshake flops run on the free-running clock, so every root enable
+  takes registered terms only, with every cycle count unchanged
+  (specification, section 9.1). The scale branch's root enable no longer
+  holds ``scale_pop``.
+* The partition's fast output registers (``max_valid``, ``quant_valid``,
+  ``coef_ready``) stand at their pins and are clocked up to two buffers
+  earlier on their branch. After routing, cells on paths below the setup
+  margin take SLVT before the threshold recovery.
+* At the top, the input ports' free-running flops and gates stay on the
+  tree builder's chain, and the flow holds the core inputs 15 ps and the
+  outputs 70 ps beyond their budgets for flat timing.
+* The spare flops of both levels are scan flops on the chains, clocked by
+  their island's clock gate while shifting (``runs/scan-spares-1.rst``).
+* The lanes' supply droop is estimated from the full-load activity
+  (``doc/floorplan.rst``, section 10), and no decap was added.
+* CI runs the function of both levels beside the layout steps.
+* The speed study's scripts are removed, and ``runs/speed-1.rst`` stays
+  as its record.
+
+1.3 Open Items
+--------------
+
+Sign-off's ``equiv`` leaves undecided the spare scan flops that the RTL
+lacks, 36 of 38 in the partition and 11 of 22 at the top. With
+``scan_en`` at 0 their gate never clocks them, and they reach only the SI
+pins of chain flops, which ``scan_en`` at 0 deselects. Every other
+register and every output, clock, reset and macro input is proved. The
+item is listed in ``signoff/pending`` as a fault of the command, and
+``make equiv-part-final`` (the project's equivalence proof of the routed
+partition, EQUIVALENT) and the spare-cell check stand in. A chain that
+ended on its spares might leave them unobservable to the check, but a
+chain ending on a spare flop drives ``scan_out`` unknown after reset
+(review row G13), so that was not tried.
+
+The idle power of the top's own cells is 0.342 mW, 20.4% of its full-load
+1.682 mW (release 1.4.1: 0.180 mW of 1.506 mW, 11.9%). Its clock buffers
+take 0.213 mW of it. The tree builder's chain that carries the registers'
+insertion delay now stays, because the input ports' gates and handshake
+flops hang on it, and the spare gates add their clock pins to the leaves.
+The ratio is listed in ``signoff/pending`` with this cause. Taking those
+sinks off the chain onto a short branch of their own is the next step,
+and was not tried.
+
+The top has 1,177 hold buffers, 721 of them on input ports (release
+1.4.1: 789 and 482), listed by run in ``runs/grade-1.rst``. None was cut.
+
+The flow's own target for the partition's scan outputs is missed by up to
+45.1 ps in its report, while the outputs meet the 150 ps budget at
+sign-off and flat timing at the top.
+
+2. Release 1.4.1
+================
+
+2.1 Release
 -----------
 
 Release 1.4.1 is release 1.4's layout, metal revision 0x03 on revision
@@ -53,7 +157,7 @@ The clone stood beside the folder that holds the locked limits, so every
 run judged ``lock``. ``frozen`` passed 11 of 11 items on each revision,
 and the layer XOR found M1 unchanged in both.
 
-1.2 Changes From 1.4
+2.2 Changes From 1.4
 --------------------
 
 The changes are listed below.
@@ -72,17 +176,17 @@ Study                           ``scripts/speed_study.sh`` and ``speed_timing.sh
                                 833.3 ps to global route; nothing released reads them
 ==============================  ==============================================================
 
-1.3 Figures Against the Targets
+2.3 Figures Against the Targets
 -------------------------------
 
 Every figure of the four sign-off reports of release-6 equals that of
 release-5 but the RTL simulation's run time, and every own check's
 result lines equal release-5's but their run times. The figures of
-section 2.3 therefore stand for release 1.4.1 as measured by run
+section 3.3 therefore stand for release 1.4.1 as measured by run
 release-6 (commit ``a572c2c``): setup +21.9 ps and hold +10.9 ps in the
 partition, +25.0 ps and +9.6 ps at the top, and +21.3 ps and +9.6 ps flat.
 
-1.4 Hand-off Set
+2.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathered the set into ``build/handoff`` from the
@@ -104,7 +208,7 @@ the verdict ``PASS``. Its checks gave the figures of release 1.4:
 * M2 to M7 and V1 to V6 redrawn against releases 1.2 and 1.3, and the
   other 36 layers unchanged.
 
-1.5 Open Items
+2.5 Open Items
 --------------
 
 * A core reset alone, asserted up to about one ``pclk`` period after an
@@ -120,10 +224,10 @@ the verdict ``PASS``. Its checks gave the figures of release 1.4:
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-2. Release 1.4
+3. Release 1.4
 ==============
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4 is metal revision 0x03 on release 1.3 (revision 0x02): a core
@@ -167,9 +271,9 @@ with ``tool:`` reasons. The layer XOR of the GDS files found the M1 mask
 unchanged (``make check-masks-rev02``, ``check-masks-rev03``, both
 passing). A ``--release`` run admits no open item, so the one of revision
 0x03 failed on it, and release 1.4 was not signed off. Release 1.4.1
-corrects the configurations (section 1).
+corrects the configurations (section 2).
 
-2.2 Changes From 1.3
+3.2 Changes From 1.3
 --------------------
 
 The changes are listed below.
@@ -194,7 +298,7 @@ Change flow                     The final report of a revision agrees with sign-
                                 worst paths (``runs/eco-timing-1.rst``)
 ==============================  ==============================================================
 
-2.3 Figures Against the Targets
+3.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -222,7 +326,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-2.4 Hand-off Set
+3.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathered the set into ``build/handoff`` from the layouts
@@ -233,7 +337,7 @@ table that the run itself wrote) and holds 61 files with the manifest.
 The first attempt, at commit ``24ca4fe``, wrote nothing, because the
 manifest took only a ``PASS`` verdict. The manifest then took the
 ``OPEN`` verdict of revision 0x03, whose one open item was listed as a
-``tool:`` row (section 2.1), and named that item. The partition's files are
+``tool:`` row (section 3.1), and named that item. The partition's files are
 release 1.2's layout. The top carries two mask lists, against release
 1.2's GDS and against release 1.3's: M2 to M7 and V1 to V6 differ in both,
 and the other 36 layers keep their masks. The spare list names 48 spares
@@ -245,11 +349,11 @@ levels in a plain OpenSTA session (at most 1 ps from sign-off), and the
 scan chains traced through the final netlists (40 chains, 22,141 flops,
 five of them spares in use).
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 * ``frozen`` ``layer/M1`` of both revisions stood open, because their
-  configurations listed M1 among the frozen layers (section 2.1); the
+  configurations listed M1 among the frozen layers (section 3.1); the
   layer XOR held the M1 mask. Release 1.4.1 closes the item.
 * A core reset alone, asserted up to about one ``pclk`` period after an
   event, clears that event before it crosses (ERROR.special, ERROR.zero),
@@ -264,10 +368,10 @@ five of them spares in use).
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-3. Release 1.3
+4. Release 1.3
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.3 is release 1.2 with a functional change made in metal alone:
@@ -308,7 +412,7 @@ run passed every check. That make rule no longer writes the GDS
 the top, seeds 1 to 3, passed each (3 of 3 items, 137 of the die's 682
 windows a draw, about 44 minutes each at two threads).
 
-3.2 Changes From 1.2
+4.2 Changes From 1.2
 --------------------
 
 The changes are listed below. No base layer changed: the ``frozen``
@@ -332,7 +436,7 @@ Own checks                      Spares in use count as design flops in the scan 
                                 compared with the new synthesis (``scripts/eco_check.py``)
 ==============================  ==============================================================
 
-3.3 Figures Against the Targets
+4.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -360,7 +464,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-3.4 Hand-off Set
+4.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -381,7 +485,7 @@ sign-off), the scan chains traced through the final netlists (40 chains,
 22,141 flops, five of them spares in use), and every spare's inputs tied
 or driven.
 
-3.5 Open Items
+4.5 Open Items
 --------------
 
 * A core reset alone sets ERROR.special in most cases after an odd number
@@ -403,10 +507,10 @@ or driven.
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-4. Release 1.2
+5. Release 1.2
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.2 is the base for tape-out. Its layouts were built from a clean
@@ -433,7 +537,7 @@ limits, so its ``lock`` check had nothing to compare and was not
 applicable. ``signoff lock`` in the working checkout of the same commit
 gave ``LOCK PASS``.
 
-4.2 Changes From 1.1
+5.2 Changes From 1.1
 --------------------
 
 Release 1.2 adds cells but changes no function, and the testbench is as
@@ -461,7 +565,7 @@ Bench verdicts (own checks)     Each own check that reads a bench run judges its
                                 the ``order`` run is a listed miss (section 4.5)
 ==============================  ==============================================================
 
-4.3 Figures Against the Targets
+5.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -497,7 +601,7 @@ The power runs count no leakage for the decaps. The estimate of
 ``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
 0.75 uW to the top, which moves no ratio by more than 0.1 point.
 
-4.4 Hand-off Set
+5.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -513,7 +617,7 @@ session (at most 0.34 ps from sign-off), the scan chains traced through
 the final netlists (40 chains, 22,136 flops, the 174 spare flops left
 out), and every spare's inputs tied.
 
-4.5 Open Items
+5.5 Open Items
 --------------
 
 ``signoff/pending`` holds one row of the project's own, ``bench_order``.
@@ -536,10 +640,10 @@ cells' pins, the
 decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
 the top and in flat timing.
 
-5. Release 1.1
+6. Release 1.1
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
@@ -565,7 +669,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-5.2 Changes From 1.0
+6.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -591,7 +695,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-5.3 Figures Against the Targets
+6.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -621,7 +725,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-5.4 Hand-off Set
+6.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -638,7 +742,7 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-5.5 Open Items
+6.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
@@ -650,10 +754,10 @@ typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-6. Release 1.0
+7. Release 1.0
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
@@ -678,7 +782,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-6.2 Figures Against the Targets
+7.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -708,7 +812,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-6.3 Hand-off Set
+7.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -723,7 +827,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-6.4 Open Items
+7.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's

@@ -38,7 +38,11 @@ speed-1 is a study of the released function at a core period of 833.3
 ps, taken to global route, with a control at the released 888.8 ps; its
 figures are on wires estimated from the global routes (record speed-1).
 Run scan-spares-1 put the spare flops of both levels on the scan chains,
-judged by sign-off's timing groups alone (record scan-spares-1).
+judged by sign-off's timing groups alone (record scan-spares-1). Runs
+part-a to part-f and top-a to top-k closed both levels at 833.3 ps, judged
+by sign-off's slack and clock checks and flat timing (record grade-1).
+Run release-7 built release 2.0 at 833.3 ps from a clean clone (record
+release-7).
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -97,4 +101,11 @@ speed-1         rqp_part   GRT, 888.8 ps     -23.6     -23.6    +15.0      0    
 speed-1         rqp_top    GRT, 888.8 ps     +2.0      0        +11.0      0         n/a    n/a
 scan-spares-1   rqp_part   GDS, timing only  +19.4     0        +9.1       n/a       n/a    n/a
 scan-spares-1   rqp_top    GDS, timing only  +14.7     0        +7.4       n/a       n/a    n/a
+part-a          rqp_part   GDS, 833.3 ps     +21.1     0        +3.6       n/a       n/a    n/a
+part-f          rqp_part   GDS, 833.3 ps     +19.2     0        +13.2      n/a       n/a    n/a
+top-b           rqp_top    GDS, 833.3 ps     +9.3      0        +6.9       n/a       n/a    n/a
+top-f           rqp_top    GDS, 833.3 ps     -9.6      n/a      n/a        n/a       n/a    n/a
+top-k           rqp_top    GDS, 833.3 ps     +21.1     0        +7.6       n/a       n/a    n/a
+release-7       rqp_part   GDS, sign-off     +19.2     0        +13.2      0         0      4,185
+release-7       rqp_top    GDS, sign-off     +21.1     0        +7.6       0         0      1,962
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -86,7 +86,7 @@ toggle on its spare flop as a listed synchronizer.
 5. Release Bars, DRC Draws and Hand-off
 =======================================
 
-See the release notes (``doc/release.rst``, section 3) for the results of
+See the release notes (``doc/release.rst``, section 4) for the results of
 ``signoff run --release`` at both levels, the DRC draws of seeds 1 to 3
 at the top, and ``make handoff``, which were run on the layouts of this
 clone.

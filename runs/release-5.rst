@@ -197,4 +197,4 @@ with this bench (``eco/README.rst``, section 4):
 
 The hand mutants of revision 0x03 were run in Verilator only. The
 ``--release`` runs and the hand-off set are in the release notes
-(``doc/release.rst``, section 2).
+(``doc/release.rst``, section 3).

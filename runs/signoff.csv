@@ -1,38 +1,38 @@
 name,figure,value
 rqp_part,bench_lanes,16
-rqp_part,bench_power_from_ns,1331.6
-rqp_part,bench_power_to_ns,22981.9
+rqp_part,bench_power_from_ns,1275.6
+rqp_part,bench_power_to_ns,21609.4
 rqp_part,bench_token_cycles,4096
-rqp_part,cell_area_um2,4139.44
+rqp_part,cell_area_um2,4185.16
 rqp_part,core_area_um2,13392.1
 rqp_part,die_area_um2,13392.1
 rqp_part,excepted_endpoints,0
 rqp_part,exceptions,2
-rqp_part,hold_slack_ns,0.010906
-rqp_part,period_ns,0.8888
-rqp_part,power_mw,41.0128
-rqp_part,setup_slack_ns,0.021892
-rqp_part,synth_cells,19133
-rqp_part,timed_endpoints,22466
-rqp_part,wire_length_um,154002
+rqp_part,hold_slack_ns,0.013201
+rqp_part,period_ns,0.8333
+rqp_part,power_mw,42.3911
+rqp_part,setup_slack_ns,0.019178
+rqp_part,synth_cells,19754
+rqp_part,timed_endpoints,22468
+rqp_part,wire_length_um,154596
 rqp_top,bench_lanes,16
-rqp_top,bench_power_from_ns,1331.6
-rqp_top,bench_power_to_ns,22981.9
+rqp_top,bench_power_from_ns,1275.6
+rqp_top,bench_power_to_ns,21609.4
 rqp_top,bench_token_cycles,4096
-rqp_top,cell_area_um2,1943.24
+rqp_top,cell_area_um2,1961.68
 rqp_top,core_area_um2,66968.3
 rqp_top,die_area_um2,67133.2
-rqp_top,excepted_endpoints,198
+rqp_top,excepted_endpoints,202
 rqp_top,exceptions,12
-rqp_top,hold_slack_ns,0.010502
-rqp_top,max_delays_ns,0.8888
-rqp_top,period_ns,0.8888
-rqp_top,power_mw,175.548
-rqp_top,setup_slack_ns,0.031933
-rqp_top,synth_cells,7273
-rqp_top,timed_endpoints,12748
+rqp_top,hold_slack_ns,0.007556
+rqp_top,max_delays_ns,0.8333
+rqp_top,period_ns,0.8333
+rqp_top,power_mw,181.292
+rqp_top,setup_slack_ns,0.02109
+rqp_top,synth_cells,7617
+rqp_top,timed_endpoints,12771
 rqp_top,token_cycles_ratio,1
-rqp_top,wire_length_um,200333
+rqp_top,wire_length_um,203124
 rqp_top-rev02,bench_lanes,16
 rqp_top-rev02,bench_power_from_ns,1331.6
 rqp_top-rev02,bench_power_to_ns,22981.9
