@@ -14,10 +14,10 @@ Obernai-RQP is handed to engine integration as two hardened levels. The top
 ``rqp_top`` is the block that the engine places, with the four partitions
 ``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
 partition is delivered as well, so that its layout and timing can be read
-inside the top. Both levels were built from a clean clone of commit
-``06ef251`` and signed off in the release run release-3, which also passed
-``signoff run --release`` at both levels. The figures measured on the
-layouts come from that run. ``make handoff`` gathers the set into
+inside the top. The figures in this document come from the runs that
+each names. No set was made for release 2.0 (run release-7), whose
+sign-off runs end ``SIGNOFF OPEN`` on items that the hand-off does not
+take (``doc/release.rst``, section 1.3). ``make handoff`` gathers the set into
 ``build/handoff`` from the signed-off layouts, and the rules and every
 input path stand in ``flow/handoff.mk``.
 
