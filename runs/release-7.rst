@@ -15,15 +15,24 @@ A clean clone of commit ``e7e64b5`` ran one command::
 
 It built the partition and the top at 833.3 ps from the clone's own
 files, ran a whole sign-off run with ``--record`` on each level, and then
-every own check. It started at 06:57 UTC. The clone stood beside the
+every own check. It started at 06:57 UTC and ended at 08:37 UTC (101
+minutes). The clone stood beside the
 folder of the locked limits, so ``lock`` was judged in both runs. A first
 attempt from a clone of ``fa50a38`` (06:10 UTC) stopped after the
 partition's sign-off run, whose ``equiv`` check failed on the spare scan
 flops, before that item was listed in ``signoff/pending``.
 
-``make signoff`` ends with a failure, because the own check of the top's
-power ratios fails (section 3). ``make signoff-release`` and ``make
-handoff`` were not run: the release bars admit no open item, and the
+``make signoff`` ends with exit 2, because the own check of the top's
+power ratios fails (section 3). Every other own check passes.
+
+.. code-block:: text
+
+   power ratios: idle / full 20.4% (limit 15%) FAIL
+   make[1]: *** [flow/checks.mk:130: power-top] Error 1
+   lane droop: 4.82% of VDD against 10% PASS
+   flat timing PASS
+
+``make signoff-release`` and ``make handoff`` were not run: the release bars admit no open item, and the
 hand-off takes an ``OPEN`` verdict only when every open item is a
 ``tool:`` row, which the top's ``levels`` item is not.
 
@@ -82,6 +91,7 @@ Idle and quarter over full, block      5.3%, 30.7% (45.268 mW full)       5.5%, 
 Same, the top's own cells              20.4%, 39.9% (1.682 mW full),      11.9%, 35.6% (1.506 mW)
                                        over its 15% limit
 IR drop, partition and top             0.263%, 1.163%                     0.274%, 1.126%
+Lane droop estimate (bound)            4.82% of VDD (155%)                not estimated (45.5%)
 Top power, whole block                 181.29 mW                          175.55 mW
 Top hold buffers (input ports)         1,177 (721)                        789 (482)
 SRAM enabled without a request         0 of 6,373,256                     0 of 6,358,316
