@@ -96,10 +96,12 @@ chain ending on a spare flop drives ``scan_out`` unknown after reset
 (review row G13), so that was not tried.
 
 The idle power of the top's own cells is 0.342 mW, 20.4% of its full-load
-1.682 mW (release 1.4.1: 0.180 mW of 1.506 mW, 11.9%). Its clock buffers
-take 0.213 mW of it. The tree builder's chain that carries the registers'
-insertion delay now stays, because the input ports' gates and handshake
-flops hang on it, and the spare gates add their clock pins to the leaves.
+1.682 mW (release 1.4.1: 0.180 mW of 1.506 mW, 11.9%). The free-running
+trunk and chain buffers of ``clk`` take 0.202 mW in 53 cells, against
+0.095 mW in 10 cells in release 1.4.1 (the idle power runs of release-7
+and release-6, by instance). The tree builder's chain that carries the
+registers' insertion delay now stays, because the input ports' gates and
+handshake flops hang on it.
 The ratio is listed in ``signoff/pending`` with this cause. Taking those
 sinks off the chain onto a short branch of their own is the next step,
 and was not tried.

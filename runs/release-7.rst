@@ -110,10 +110,13 @@ was written by this run, and ``runs/signoff-rqp_part.txt`` and
 4. Open Items
 =============
 
-The top's own idle power misses its ratio (0.342 mW, 20.4%). Its clock
-buffers take 0.213 mW in idle. The tree builder's chain to the registers'
-insertion delay stays, because the input ports' gates and handshake flops
-hang on it, and the spare gates add their clock pins to the leaves. The
+The top's own idle power misses its ratio (0.342 mW, 20.4%). The
+free-running trunk and chain buffers of ``clk`` take 0.202 mW in 53 cells
+in idle, against 0.095 mW in 10 cells in release-6. The tree builder's
+chain to the registers' insertion delay stays, because the input ports'
+gates and handshake flops hang on it. Moving them to the early leaves
+with short delay chains of their own, so that the chain is removed, is
+the next step and was not tried. The
 hold buffers were not cut (``runs/grade-1.rst``). The flow's own target
 for the partition's scan outputs is missed by up to 45.1 ps in its report
 while the 150 ps budget is met. No DRC draw beyond sign-off's sampled
