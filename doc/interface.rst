@@ -478,9 +478,19 @@ APB                 Live, accesses complete normally              ``pready`` is 
 No port accepts a transfer while the logic behind it is in reset. The
 activation and coefficient ports stay not ready and the output and scale
 ports offer nothing during a core reset, and APB completes no access during
-``presetn``. A memory-test start that has not reached the core when either
-reset is asserted is lost without an answer. The SRAM contents survive a core reset
-but are never read as valid data afterwards.
+``presetn``. A memory-test start written while the handshake between the
+registers and the core is held in reset, that is while ``rst_n`` alone is
+asserted and in the first ``pclk`` cycles after either reset ends, is kept
+by the registers and sent to the core once the handshake leaves its reset.
+It then runs or is refused as in section 6, so ERROR.refused or
+STATUS.busy follows it. A start that is already crossing to the core when a
+reset reaches the registers, and a start kept by the registers when
+``presetn`` is asserted, are lost without an answer. A start whose write
+completes at one of the first four rising edges of ``pclk`` after
+``rst_n`` falls can still be crossing then, because the core reset reaches
+the registers through the core's synchronizer and then the registers' own.
+The SRAM contents survive a core reset but are never read as valid data
+afterwards.
 
 An event that is still crossing from the core to the registers is core
 state, and ``rst_n`` alone clears it with the rest. ERROR.special or
@@ -498,7 +508,8 @@ and the pair is sent once both resets have ended.
 
 An APB access that begins right after ``presetn`` rises is held with
 ``pready = 0`` until the synchronized reset has ended, and then completes
-normally. Activation or coefficient beats held valid through a core reset are
+normally. A memory-test start written as the first access after either
+reset runs, or is refused, as any other start does (section 7.2). Activation or coefficient beats held valid through a core reset are
 first accepted once the core has taken its first configuration, and
 activation beats additionally wait for ``enable = 1`` and a completed set.
 

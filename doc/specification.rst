@@ -356,9 +356,12 @@ the clock, the SRAM enables are low, and both clocks run at 10 ns.
 Configuration, the memory-test start, status and events cross between
 ``pclk`` and ``clk`` through request and acknowledge handshakes built from
 ``rqp_sync``. The data of a crossing is held stable while its request is up,
-so each crossing path is bounded by a maximum delay of one ``clk`` period and
-is not checked for hold. The core takes new configuration values only at a
-token boundary, as given in Obernai-RQP Interface, section 5.3.
+so each crossing path is bounded by a maximum delay of one ``clk`` period and,
+in the functional mode, is not checked for hold. In the shift mode both
+clocks come from the tester in phase and every path between them keeps its
+hold check (Obernai-RQP Constraints and Floorplan, section 4). The core
+takes new configuration values only at a token boundary, as given in
+Obernai-RQP Interface, section 5.3.
 
 Each event crosses as a toggle. The core side flips a flop of its own on each
 event (``special_toggle`` for an infinity or NaN input, ``zero_toggle`` for a
@@ -400,6 +403,16 @@ each reset alone and of both together is given in Obernai-RQP Interface,
 section 7. A reset of one domain leaves the other running, both sides of
 every handshake return to idle, and the registers are sent to the core again
 when either reset ends.
+
+The registers keep taking writes while the ``pclk`` side's handshake reset
+is asserted: during a core reset alone, and in the first ``pclk`` cycles
+after either reset ends, until the other domain's reset has passed its
+synchronizer. A configuration written then is sent with the pair that the
+end of the reset sends. A memory-test start written then is kept in
+``bist_start_held``, which only the register reset clears, and raises the
+request once the handshake reset ends, so it runs or is refused as any
+other start. The flop is on the register branch, and its value holds the
+branch's gate open until the request is raised.
 
 7.5 Scan
 --------

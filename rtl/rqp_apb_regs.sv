@@ -320,6 +320,22 @@ module rqp_apb_regs (
   logic bist_req_c;
   logic bist_ack;
   logic bist_result;
+  logic bist_start_held;
+
+  // The register file takes a start while the handshake reset still holds
+  // the request: in the first cycles after presetn ends, during a core
+  // reset and in the first cycles after it. Such a start is kept here,
+  // under presetn alone, and launched once the handshake reset ends, so
+  // that it runs or is refused like any other.
+  always_ff @(posedge gpclk) begin
+    if (!prst_n) begin
+      bist_start_held <= 1'b0;
+    end else if (!handshake_rst_p_n) begin
+      bist_start_held <= bist_start_held | bist_start_write;
+    end else begin
+      bist_start_held <= 1'b0;
+    end
+  end
 
   always_ff @(posedge pclk) begin
     if (!handshake_rst_p_n) begin
@@ -327,7 +343,7 @@ module rqp_apb_regs (
       bist_ack_p_last <= 1'b0;
     end else begin
       bist_ack_p_last <= bist_ack_p;
-      if (bist_start_write && !bist_req && !bist_ack_p) begin
+      if ((bist_start_write || bist_start_held) && !bist_req && !bist_ack_p) begin
         bist_req <= 1'b1;
       end else if (bist_ack_p) begin
         bist_req <= 1'b0;
@@ -477,7 +493,9 @@ module rqp_apb_regs (
   assign handshake_enable = ~handshake_rst_c_n | config_req_c | config_ack | bist_req_c | bist_ack
                           | special_event;
 
-  // The register branch runs only for an access, a launch or a done edge.
-  assign gate_enable = ~handshake_rst_p_n | psel | config_launch | (status_p[3] != bist_done_p);
+  // The register branch runs only for an access, a launch, a held start or
+  // a done edge.
+  assign gate_enable = ~handshake_rst_p_n | psel | config_launch | bist_start_held
+                     | (status_p[3] != bist_done_p);
 
 endmodule

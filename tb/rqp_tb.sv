@@ -2299,6 +2299,76 @@ module rqp_tb;
   // ----------------------------------------------------------------
   // Memory test
   // ----------------------------------------------------------------
+  // ----------------------------------------------------------------
+  // Memory-test start around a reset
+  // ----------------------------------------------------------------
+  // A start written as the first access after a reset ends runs like any
+  // start of an empty core. One written while rst_n alone is asserted may
+  // be refused at the port, run after the reset or be refused by the core,
+  // but the write must not be taken and dropped.
+  task automatic start_after_reset(input int kind, input real lead);
+    string       what;
+    logic [31:0] status;
+    int          polls;
+    what = $sformatf("start as the first access after %s, %.2f ns after a pclk rise", reset_name(kind), lead);
+    @(posedge pclk);
+    #(lead);
+    pulse_reset(kind);
+    apb_write(ADDR_BIST_CTRL, 32'd1, 4'h1, 1'b0, what);
+    polls = 0;
+    do begin
+      read_status(status);
+      polls++;
+    end while (status[STATUS_BIST_BUSY] !== 1'b1 && polls < 40);
+    check(status[STATUS_BIST_BUSY] === 1'b1, $sformatf("%s: bist_busy not seen (0x%08h)", what, status));
+    if (status[STATUS_BIST_BUSY] === 1'b1) begin
+      memory_running = 1'b1;
+      memory_done    = 1'b0;
+      model_discard_sets();
+      wait_bist_done(what, status);
+      check(status[STATUS_BIST_PASS] === 1'b1, $sformatf("%s: STATUS.pass 0 (0x%08h)", what, status));
+    end else begin
+      memory_test_window = 1'b0;
+    end
+  endtask
+
+  task automatic start_during_core_reset();
+    logic [31:0] unused;
+    logic [31:0] status;
+    logic [31:0] error_bits;
+    logic        error;
+    logic        completed;
+    int          polls;
+    rst_n = 1'b0;
+    repeat (2) @(posedge pclk);
+    memory_test_window = 1'b1;
+    u_apb.access(1'b1, ADDR_BIST_CTRL, 32'd1, 4'h1, unused, error, completed);
+    check(completed, "start during rst_n: write got no pready");
+    #(reset_ns);
+    rst_n = 1'b1;
+    if (error) begin
+      memory_test_window = 1'b0;
+      return;
+    end
+    polls = 0;
+    do begin
+      read_status(status);
+      apb_read(ADDR_ERROR, error_bits, error);
+      polls++;
+    end while (status[STATUS_BIST_BUSY] !== 1'b1 && error_bits[ERROR_REFUSED] !== 1'b1 && polls < 40);
+    check(status[STATUS_BIST_BUSY] === 1'b1 || error_bits[ERROR_REFUSED] === 1'b1,
+          $sformatf("start during rst_n taken without pslverr, then neither run nor refused (STATUS 0x%08h)", status));
+    if (status[STATUS_BIST_BUSY] === 1'b1) begin
+      memory_running = 1'b1;
+      memory_done    = 1'b0;
+      model_discard_sets();
+      wait_bist_done("start during rst_n", status);
+    end else begin
+      memory_test_window = 1'b0;
+      clear_errors("refusal of a start during rst_n");
+    end
+  endtask
+
   task automatic test_bist();
     int          slot;
     longint      started;
@@ -2373,6 +2443,18 @@ module rqp_tb;
     check_after_reset("rst_n after a memory test", 1'b1, case_d[slot]);
     read_status(status);
     check(status[STATUS_BIST_DONE] === 1'b0, $sformatf("STATUS.done kept through rst_n (0x%08h)", status));
+    group_end();
+
+    // rst_n released at eight points over one pclk period, then presetn
+    group_begin("memory-test start as the first access after each reset");
+    for (int step = 0; step < 8; step++)
+      start_after_reset(0, 0.37 + step * 1.25);
+    start_after_reset(1, 0.37);
+    start_after_reset(1, 5.37);
+    group_end();
+
+    group_begin("memory-test start written during rst_n alone");
+    start_during_core_reset();
     group_end();
   endtask
 
