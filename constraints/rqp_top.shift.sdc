@@ -18,16 +18,17 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------
 # Crossings between pclk and clk
 # ----------------------------------------------------------------------
-# The two clocks stay asynchronous in shift. Each chain holds flops of
-# one clock only, so no scan path crosses, and the functional crossings
-# keep the bound of one core period that they have in functional mode.
+# In shift both clocks come from the tester at one period and in phase,
+# so they are timed as one clock and no hold check between them is
+# removed. The last chain passes from clk to pclk and back through two
+# lockup latches (scan_lockup_0 on clk and scan_lockup_1 on pclk), and
+# both hops are timed. The functional crossings stay timed into the
+# flops' functional inputs too, although scan enable selects the scan
+# input. The bound of one core period stays on both directions, as in
+# functional mode.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
 # The same bound from the APB side into the core.
 set_max_delay 833.3 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
-# Hold between asynchronous clocks has no meaning.
-set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
-# Hold between asynchronous clocks has no meaning.
-set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # ----------------------------------------------------------------------
 # On-chip variation

@@ -96,12 +96,23 @@ period leaves its synchronizer ample room without an exception. In
 ``shift`` both resets take the 4,000 ps budget of every other port from
 the mean arrival.
 
-Every path between ``clk`` and ``pclk`` passes a request and acknowledge
-handshake whose data is stable while the request is up. Each direction
-is bounded by ``set_max_delay -ignore_clock_latency`` of 833.3 ps, with
-``set_false_path -hold``. No clock groups are declared, because they
-would remove the bound. The same exceptions stand in ``shift``, where no
-chain mixes the two clocks.
+Every functional path between ``clk`` and ``pclk`` passes a request and
+acknowledge handshake whose data is stable while the request is up. In
+``func`` each direction is bounded by ``set_max_delay
+-ignore_clock_latency`` of 833.3 ps, with ``set_false_path -hold``. No
+clock groups are declared, because they would remove the bound.
+
+In ``shift`` both clocks come from the tester at 10 ns and in phase, so
+they are timed as one clock. The bound of 833.3 ps stays on both
+directions, and no hold check is removed. The last scan chain passes
+from ``clk`` to ``pclk`` and back through two lockup latches:
+``scan_lockup_0``, on ``clk``, drives the first ``pclk`` flop, and
+``scan_lockup_1``, on ``pclk``, the next ``clk`` flop. Both hops are timed
+for setup and hold in ``shift`` at SS and FF, and the project's flat
+timing check fails when either hop has no timed path or a negative slack.
+The timer also keeps the functional crossings' paths into the flops'
+functional inputs in ``shift``, although scan enable selects the scan
+input there, so they are checked for hold as well.
 
 Inside the partition ``rst_n`` comes from a top register and is timed as
 a synchronous input, and the partition has no crossing.

@@ -22,6 +22,9 @@ SCRIPT = ROOT / "scripts" / "flat_timing.tcl"
 CORNER_CHECKS = {"SS": ("setup", "hold"), "FF": ("hold",)}
 MODES = ("func", "shift")
 PARTITIONS = 4
+# Lockup latches of the last scan chain, whose hops between the clocks are
+# timed in shift
+LOCKUPS = 2
 SESSION_SECONDS = 20 * 60
 
 NUMBER = r"(-?[0-9]+(?:\.[0-9]+)?)"
@@ -29,6 +32,9 @@ WORST = re.compile(rf"^flat_timing (\w+) (\w+) (setup|hold) worst {NUMBER} tns {
 BOUNDARY = re.compile(rf"^flat_timing (\w+) (\w+) (setup|hold) boundary (?:{NUMBER}|none)\s*$")
 DONE = re.compile(r"^flat_timing (\w+) (\w+) done\s*$")
 LINKED = re.compile(r"^flat_timing (\w+) (\w+) partitions ([0-9]+)\b")
+LOCKUP_COUNT = re.compile(r"^flat_timing (\w+) (\w+) lockups ([0-9]+)\s*$")
+LOCKUP = re.compile(rf"^flat_timing (\w+) (\w+) (setup|hold) lockup (\S+) "
+                    rf"(?:none|{NUMBER} (\S+) (\S+) -> (\S+))\s*$")
 
 
 # ----------------------------------------------------------------------
@@ -57,10 +63,51 @@ def parse(text):
             entry = figures.setdefault((mode, corner, check), {})
             entry["boundary"] = None if slack is None else float(slack)
             continue
+        match = LOCKUP_COUNT.match(line)
+        if match:
+            mode, corner, count = match.groups()
+            figures[(mode, corner, "lockups")] = int(count)
+            continue
+        match = LOCKUP.match(line)
+        if match:
+            mode, corner, check, name, slack, start, end, endpoint = match.groups()
+            hops = figures.setdefault((mode, corner, check, "lockup"), {})
+            hops[name] = None if slack is None else (float(slack), start, end, endpoint)
+            continue
+        if line.startswith("flat_timing ") and " lockup" in line:
+            figures.setdefault("unparsed", []).append(line)
+            continue
         match = DONE.match(line)
         if match:
             finished.add(match.groups())
     return figures, finished
+
+
+def judge_lockups(figures, mode, corner, checks):
+    """Hops of the lockup latches in shift: each is timed between two
+    clocks with no negative slack. Returns the summary parts and faults."""
+    parts = []
+    faults = []
+    count = figures.get((mode, corner, "lockups"))
+    if count != LOCKUPS:
+        faults.append(f"{count if count is not None else 'no'} lockup count, {LOCKUPS} expected")
+    for check in checks:
+        hops = figures.get((mode, corner, check, "lockup"), {})
+        if len(hops) != LOCKUPS:
+            faults.append(f"{len(hops)} of {LOCKUPS} lockup hops reported for {check}")
+        worst = None
+        for name, hop in sorted(hops.items()):
+            if hop is None:
+                faults.append(f"{check} of {name} not timed")
+                continue
+            slack, start, end, _ = hop
+            if start == end:
+                faults.append(f"{check} of {name} within {start}, not between the clocks")
+            if slack < 0:
+                faults.append(f"negative {check} slack on {name}")
+            worst = slack if worst is None else min(worst, slack)
+        parts.append(f"lockup {check} " + ("none" if worst is None else f"{worst:.1f} ps"))
+    return parts, faults
 
 
 def judge(figures, finished, modes=MODES):
@@ -90,9 +137,16 @@ def judge(figures, finished, modes=MODES):
                     faults.append(f"negative {check} slack")
                 if "boundary" not in entry:
                     faults.append(f"no {check} boundary figure")
+            if mode == "shift":
+                hop_parts, hop_faults = judge_lockups(figures, mode, corner, checks)
+                parts += hop_parts
+                faults += hop_faults
             verdict = "pass" if not faults else "FAIL (" + ", ".join(faults) + ")"
             passed = passed and not faults
             lines.append(f"{mode:<6} {corner:<3} " + " | ".join(parts) + f"  {verdict}")
+    for line in figures.get("unparsed", []):
+        lines.append(f"unparsed: {line}")
+        passed = False
     lines.append("flat timing " + ("PASS" if passed else "FAIL"))
     return lines, passed
 

@@ -101,4 +101,35 @@ foreach check $checks {
         -digits 1 > $out_dir/${check}_boundary.rpt
 }
 
+# ----------------------------------------------------------------------
+# Scan hops between the clocks
+# ----------------------------------------------------------------------
+# In shift the last chain passes from clk to pclk and back through its
+# lockup latches. Each latch's hop into the flop of the other clock is
+# reported for every check of the corner; a hop without a timed path is
+# printed as none.
+if {$mode eq "shift"} {
+    set lockups [lsort [lmap cell [get_cells -quiet scan_lockup_*] { get_name $cell }]]
+    puts "flat_timing $mode $corner lockups [llength $lockups]"
+    foreach lockup $lockups {
+        foreach check $checks {
+            set delay [dict get {setup max hold min} $check]
+            set ends [find_timing_paths -from [get_cells $lockup] -path_delay $delay \
+                          -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+            if {![llength $ends]} {
+                puts "flat_timing $mode $corner $check lockup $lockup none"
+                continue
+            }
+            set end [lindex $ends 0]
+            puts [format "flat_timing %s %s %s lockup %s %.1f %s %s -> %s" $mode $corner $check $lockup \
+                      [get_property $end slack] \
+                      [get_name [get_property $end startpoint_clock]] \
+                      [get_name [get_property $end endpoint_clock]] \
+                      [get_full_name [get_property $end endpoint]]]
+            report_checks -from [get_cells $lockup] -path_delay $delay -format full_clock_expanded \
+                -fields {slew cap fanout} -digits 1 >> $out_dir/${check}_lockup.rpt
+        }
+    }
+}
+
 puts "flat_timing $mode $corner done"
