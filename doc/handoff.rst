@@ -435,7 +435,7 @@ and 3 for ``u_tok1``. The test is run as follows.
    start means that the block was not empty, and the sequence starts again
    from step 2.
 #. Poll STATUS until ``done`` is 1, then read ``pass`` and BIST_FAIL. The
-   test takes about 2,600 core cycles.
+   test's length is given in Obernai-RQP Interface, section 6.
 #. Send a whole coefficient set, then write 1 to CTRL.enable.
 
 The test discards every coefficient set, and ``act_ready`` and

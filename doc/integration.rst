@@ -86,7 +86,8 @@ sets. It is run as follows.
    start means that the block was not empty, and the sequence starts again
    from step 2. STATUS.done may still show an earlier test until the start
    has been taken, which is why it is not polled first. The test keeps
-   STATUS.busy at 1 for about 2.3 us.
+   STATUS.busy at 1 for the length given in Obernai-RQP Interface,
+   section 6.
 #. Poll STATUS until ``done`` is 1, then read ``pass`` and BIST_FAIL.
 #. Send a whole coefficient set, then write 1 to CTRL.enable.
 

@@ -163,7 +163,7 @@ The reciprocal is a 16-bit significand ``R`` with an exponent adjustment
 * ``s = 0`` gives ``R = 0``, and all values of the token quantize to 0.
 * ``fs = 0`` gives ``R = 32768`` and ``adj = 1``.
 * Otherwise ``R = RNE(2^23 / (128 + fs))`` and ``adj = 0``. The quotient is
-  never a tie, and ``R`` lies from 32,896 to 65,028.
+  never a tie, and ``R`` lies from 32,897 to 65,028.
 
 The reciprocal stands for ``r = R * 2^(111 - es + adj)``.
 
@@ -310,9 +310,9 @@ average.
 --------------
 
 The registers are 32-bit words at the byte offsets below, decoded from
-``paddr[11:2]``. ``pready`` is driven from a register, so each access has at
-least one wait state and takes at least three ``pclk`` cycles. ``pprot`` is
-ignored. ``pstrb`` selects the bytes written to a read-write register. Unused
+``paddr[11:2]``. ``pready`` is driven from a register. Each access has
+exactly one wait state, and so takes three ``pclk`` cycles, except one held
+across the end of ``presetn`` (section 7.3). ``pprot`` is ignored. ``pstrb`` selects the bytes written to a read-write register. Unused
 bits read 0 and are ignored on writes, and write-only fields read 0. A read
 has no side effect.
 
@@ -364,8 +364,10 @@ In BIST_FAIL the macro index ``m`` is 0 for ``u_coef0``, 1 for ``u_coef1``,
 2 for ``u_tok0`` and 3 for ``u_tok1``. The fail bits are valid while
 STATUS.done is 1 and are cleared when a test starts.
 
-STATUS is a synchronized copy of the core's state and lags it by a few
-``pclk`` cycles. A read taken while a bit changes returns either value.
+STATUS is a synchronized copy of the core's state. A read that completes
+more than 4 ``pclk`` periods after the core's state changes returns the new
+value, and more than 5 for ``done`` and ``pass``. A read taken while a bit
+changes returns either value.
 
 ERROR.special is set when the scale loop combines the maxima of a token that
 had an infinity or NaN input, and it reads 1 at the latest eight ``pclk``
@@ -413,8 +415,9 @@ either reset, until that acknowledge.
 Writing 1 to BIST_CTRL.start, with ``pstrb[0]`` set, sends a start request
 to the core. The core takes the start only while no token is in flight
 anywhere (no partly accepted token, the datapath, the partitions, the reorder
-buffer and the scale FIFO empty), the coefficient loader holds no beat, and no
-test runs. Otherwise the core refuses the start, sets ERROR.refused and
+buffer and the scale FIFO empty), the coefficient loader holds no beat (from
+its acceptance until its partition takes it, 3 core cycles unless the
+partition holds its input, section 4.5), and no test runs. Otherwise the core refuses the start, sets ERROR.refused and
 changes nothing else, so STATUS.done, STATUS.pass and BIST_FAIL keep the
 previous result.
 
@@ -423,8 +426,9 @@ Every coefficient set is discarded, whether active, pending or partly loaded.
 ``set_pending``, the beat counter of the coefficient port and the load
 counter of each partition restart. During the test ``act_ready`` and
 ``coef_ready`` are 0. The test runs March C- on all 18 macros in parallel
-with a solid background, as listed below, in about 2,600 core cycles
-(10 operations a word and a short drain).
+with a solid background, as listed below. STATUS.busy is up for 2,576 core
+cycles after the start is taken: 256 + 4 x 512 + 256 cycles of operations
+(10 a word) and a drain of 16.
 
 ====  ===========  ======================
 Step  Order        Operations
@@ -464,24 +468,51 @@ Core state          All cleared (sets, tokens in flight, scale    Kept, and the 
                     result)
 Core configuration  ``enable = 0`` and ``d = 4096`` until the     Receives the register reset values, taken
                     pair is resent                                as in section 5.3
-Registers           Kept. The reset sets and clears no ERROR      CTRL, HIDDEN and ERROR (all three bits)
-                    bit                                           take their reset values, and no ERROR bit
-                                                                  is set afterwards by the reset
+Registers           Kept                                          CTRL, HIDDEN and ERROR (all three bits)
+                                                                  take their reset values
 Transfers           Both sides return to idle, pair resent        Both sides return to idle, pair resent
 STATUS.applied      0 until the resent pair is taken              0 until the resent pair is taken
-Streams             ``act_ready``, ``coef_ready``,                Admission stops at the next token boundary
-                    ``out_valid`` and ``scale_valid`` are 0
-                    until the core takes its first configuration
-APB                 Live, accesses complete normally              ``pready`` is 0
+STATUS              0 during the reset and in reads that          0 in reads that complete up to 7 ``pclk``
+                    complete up to 4.2 ``pclk`` periods after     periods after ``presetn`` ends. Reads that
+                    it ends. Reads that complete more than 5.2    complete more than 8 periods after it show
+                    periods after it show the core's state, and   the core's state, and in an idle core the
+                    in an idle core the whole value returns       whole value returns within 12 periods
+                    within 9.3 periods
+ERROR               The reset sets and clears no bit. An event    The reset sets no bit afterwards. An event
+                    still crossing is lost (see below)            while ``presetn`` is asserted is lost, and
+                                                                  one within 3 ``pclk`` periods and 3 ``clk``
+                                                                  periods after it ends (32.5 ns at the
+                                                                  functional clocks) may be lost
+Streams             Transfers complete at up to the first four    The core runs on with its configuration
+                    rising edges of ``clk`` after ``rst_n``       until the reset values reach it, 5 to 7
+                    falls (three at the activation and            ``pclk`` periods after ``presetn`` ends.
+                    coefficient ports). After that                Admission stops at the first token
+                    ``act_ready``, ``coef_ready``, ``out_valid``  boundary after that
+                    and ``scale_valid`` are 0 until the core
+                    takes its first configuration
+APB                 Live, accesses complete normally              Accesses complete at up to the third
+                                                                  rising edge of ``pclk`` after ``presetn``
+                                                                  falls. After that ``pready`` is 0
 ==================  ============================================  ============================================
 
-No port accepts a transfer while the logic behind it is in reset. The
-activation and coefficient ports stay not ready and the output and scale
-ports offer nothing during a core reset, and APB completes no access during
-``presetn``. A memory-test start written while the handshake between the
-registers and the core is held in reset, that is while ``rst_n`` alone is
-asserted and in the first ``pclk`` cycles after either reset ends, is kept
-by the registers and sent to the core once the handshake leaves its reset.
+The times after a reset in the table and below come from simulation of the
+RTL at the functional clocks, with both clocks running. A synchronizer whose
+first stage samples a changing input can take one edge more in the device.
+
+No port accepts a transfer while the logic behind it is in reset. Each
+reset acts once it has passed its synchronizer. A stream transfer can still
+complete at up to the first four rising edges of ``clk`` after ``rst_n``
+falls (three at the activation and coefficient ports, whose ready flops
+fall one edge before ``out_valid`` and ``scale_valid``), and an APB access
+at up to the third rising edge of ``pclk`` after ``presetn`` falls. After
+that the activation and coefficient ports stay not ready and the output
+and scale ports offer nothing until the core reset has ended, and APB
+completes no access until ``presetn`` has ended.
+
+A memory-test start written while the handshake between the registers and
+the core is held in reset, that is while ``rst_n`` alone is asserted and in
+the first ``pclk`` cycles after either reset ends, is kept by the registers
+and sent to the core once the handshake leaves its reset.
 It then runs or is refused as in section 6, so ERROR.refused or
 STATUS.busy follows it. A start that is already crossing to the core when a
 reset reaches the registers, and a start kept by the registers when
@@ -509,9 +540,10 @@ and the pair is sent once both resets have ended.
 An APB access that begins right after ``presetn`` rises is held with
 ``pready = 0`` until the synchronized reset has ended, and then completes
 normally. A memory-test start written as the first access after either
-reset runs, or is refused, as any other start does (section 7.2). Activation or coefficient beats held valid through a core reset are
-first accepted once the core has taken its first configuration, and
-activation beats additionally wait for ``enable = 1`` and a completed set.
+reset runs, or is refused, as any other start does (section 7.2).
+Activation or coefficient beats held valid through a core reset are first
+accepted once the core has taken its first configuration, and activation
+beats additionally wait for ``enable = 1`` and a completed set.
 
 8. Requests That Meet
 =====================
@@ -552,8 +584,10 @@ statement that their order is free, is given below.
 | is in flight                             | acknowledge of the transfer in flight, so the core may take an         |
 |                                          | intermediate pair but ends with the last values written.               |
 +------------------------------------------+------------------------------------------------------------------------+
-| Second start written while a start is    | Merged with the start in flight. At most one test runs and no error is |
-| still crossing to the core               | flagged.                                                               |
+| Second start written while a start is    | Written before the acknowledge of the first start has returned to the  |
+| still crossing to the core               | registers, up to 5 ``pclk`` periods after the first start's write:     |
+|                                          | merged with it. At most one test runs and no error is flagged. Written |
+|                                          | 6 or more periods after it: it meets the running test and is refused.  |
 +------------------------------------------+------------------------------------------------------------------------+
 | Clear of an ERROR bit and its event in   | The bit is set.                                                        |
 | the same cycle                           |                                                                        |
