@@ -212,7 +212,7 @@ through the partitions and are wired by the RTL. The scan ports are timed
 against ``clk`` in both modes, so every chain starts and ends on a ``clk``
 flop. The ``clk`` flops are cut into stripes of equal count from south to
 north, and each chain runs east along the lower half of its stripe and
-back west along the upper half. The 109 ``pclk`` flops sit in the middle
+back west along the upper half. The 114 ``pclk`` flops sit in the middle
 of the northmost chain between two lockup latches (DLLx1, open while the
 clock of the flop before it is low), so that each domain captures the
 shifted bit whatever the skew between the two trees. The second stage of
@@ -234,12 +234,12 @@ every stage inverts the shifted bit.
 Chain    Flops   Lockups Clocks
 ======== ======= ======= ============================================
 32 to 38 299     0       ``clk``
-39       298     2       ``clk``, then ``pclk``, then ``clk``
+39       299     2       ``clk``, then ``pclk``, then ``clk``
 ======== ======= ======= ============================================
 
 The shift simulation of the project's own checks passed through all 40
-chains of the final netlist with the partition's routed netlist, 22,315
-flops in all, of which 174 are spare flops (run scan-spares-1).
+chains of the final netlist with the partition's routed netlist, 22,316
+flops in all, of which 174 are spare flops (run release-8).
 
 8. Clock Trees
 ==============

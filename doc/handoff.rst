@@ -15,9 +15,10 @@ Obernai-RQP is handed to engine integration as two hardened levels. The top
 ``rqp_part`` and the two reorder-buffer SRAMs merged into its layout. The
 partition is delivered as well, so that its layout and timing can be read
 inside the top. The figures in this document come from the runs that
-each names. No set was made for release 2.0 (run release-7), whose
-sign-off runs end ``SIGNOFF OPEN`` on items that the hand-off does not
-take (``doc/release.rst``, section 1.3). ``make handoff`` gathers the set into
+each names. No set was made for release 2.0 (run release-7) or release
+2.0.1 (run release-8), whose sign-off runs end ``SIGNOFF OPEN`` on items
+that the hand-off does not take (``doc/release.rst``, sections 1.3 and
+2.3). ``make handoff`` gathers the set into
 ``build/handoff`` from the signed-off layouts, and the rules and every
 input path stand in ``flow/handoff.mk``.
 
@@ -331,11 +332,11 @@ figures equalled those of sign-off, and the partition's differed by at most
 
 The block has full scan in 40 chains. Chains 0 to 31 run through the
 partitions (``u_partp`` holds chains ``8p`` to ``8p + 7``), and chains 32 to
-39 through the top's own flops. Chain 39 carries the 113 ``pclk`` flops
+39 through the top's own flops. Chain 39 carries the 114 ``pclk`` flops
 between two lockup latches. Each spare-cell island holds two spare scan
 flops, which lie on the chains of their level and are clocked through the
 island's clock gate while ``scan_en`` is 1 (section 8). The chains traced
-through the final netlists of run scan-spares-1 are listed below.
+through the final netlists of run release-8 are listed below.
 
 ============================  ======  ========  ======================================  ========
 Chains                        Flops   Lockups   Clocks in shift order                   Inverted
@@ -343,12 +344,12 @@ Chains                        Flops   Lockups   Clocks in shift order           
 8p, 8p+2, 8p+5                622     0         ``clk``                                 no
 8p+1, 8p+3, 8p+4, 8p+6, 8p+7  623     0         ``clk``                                 yes
 32 to 38                      299     0         ``clk``                                 yes
-39                            298     2         ``clk`` 92, ``pclk`` 113, ``clk`` 93    no
+39                            299     2         ``clk`` 92, ``pclk`` 114, ``clk`` 93    yes
 ============================  ======  ========  ======================================  ========
 
 The kit's scan flop has only an inverting output, so a chain inverts the
 shifted bit once per flop, and the column gives the polarity at
-``scan_out``. The chains hold 22,315 flops: 22,141 scan flops of
+``scan_out``. The chains hold 22,316 flops: 22,142 scan flops of
 the design and the 174 spare flops of the islands (38 in each partition
 and 22 at the top). No chain ends on a spare flop, because a spare flop
 has no reset and its D is tied, so it is unknown until shifted.
@@ -357,7 +358,10 @@ Shifting is done with ``scan_en`` at 1 and both clocks running at 10 ns,
 in phase. Both resets are held inactive. ``scan_en`` also opens every clock
 gate and holds every SRAM enable low. The longest chain needs 623 shift
 cycles to load. The shift simulation of the project's own checks passed
-through all 40 chains of the final netlists (run scan-spares-1). The partition
+through all 40 chains of the final netlists (run release-8). In shift the
+two clocks are timed as one, and the hops of chain 39 through its lockup
+latches are checked for setup and hold at SS and FF (Obernai-RQP
+Constraints and Floorplan, section 4). The partition
 alone has chains 0 to 7 of the first row, with its ports ``scan_in[7:0]``
 and ``scan_out[7:0]``.
 

@@ -1,16 +1,80 @@
 .. ============================================================================
 .. release.rst
-.. Releases 2.0, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
+.. Releases 2.0.1, 2.0, 1.4.1, 1.4, 1.3, 1.2, 1.1 and 1.0 of Obernai-RQP
 .. ============================================================================
 
 ========================
 Obernai-RQP Releases
 ========================
 
-1. Release 2.0
-==============
+1. Release 2.0.1
+================
 
 1.1 Release
+-----------
+
+Release 2.0.1 mends two faults of release 2.0 at the top and changes
+nothing else. The partition's layout is that of release 2.0, bit for bit.
+The grade, port budgets, floorplan and ID (0x52515003) are unchanged.
+
+The layouts were built from a clean clone of commit ``95a3b0e`` by one
+command, ``make signoff SIGNOFF_FLAGS=--record THREADS=5 TOP_THREADS=4
+SIGNOFF_CORES=8`` (run release-8, ``runs/release-8.rst``). Both levels end
+``SIGNOFF OPEN`` on the open items of release 2.0: ``equiv``, which leaves
+the spare scan flops undecided (section 2.3), and at the top ``levels``,
+which carries the partition's open item. The own check of the top's idle
+power fails, at 17.5% of full load against 15%. ``make signoff-release``
+and ``make handoff`` were not run, for the reasons of release 2.0. Release
+2.0 builds with ``make signoff`` at commit ``e7e64b5`` (run release-7).
+
+=============  ==========================================  ==========================
+Configuration  Whole run with ``--record``                 Open items
+=============  ==========================================  ==========================
+``rqp_part``   SIGNOFF OPEN, 27 passed, 5 not applicable   ``equiv`` (tool)
+``rqp_top``    SIGNOFF OPEN, 27 passed, 5 not applicable   ``equiv`` (tool),
+                                                           ``levels``
+=============  ==========================================  ==========================
+
+1.2 Changes From 2.0
+--------------------
+
+* A memory-test start written while the ``pclk`` side's handshake reset
+  holds the request (the first ``pclk`` cycles after ``presetn`` ends, a
+  core reset alone and the first cycles after it) made no request and got
+  no answer, so a driver that polls for STATUS.busy or ERROR.refused
+  waited for ever. The register file now keeps such a start in
+  ``bist_start_held``, which only the register reset clears, and raises
+  the request once the handshake reset ends, so the start runs or is
+  refused. The locked bench's ``bist`` run tests it (Interface, sections
+  7.2 and 7.3; specification, section 7.4).
+* The shift constraints cut hold between ``clk`` and ``pclk``, although
+  scan chain 39 passes between them through two lockup latches. In shift
+  the two clocks are now timed as the one tester clock: the one-period
+  bound stays and no hold check is removed. Both lockup hops meet hold by
+  more than 4.8 ns at SS and FF, and the flat timing check reports them
+  and fails on a hop that is not timed (Constraints and Floorplan,
+  section 4).
+* The top was laid out again from synthesis with both changes. Its setup
+  is +14.8 ps and its hold +10.3 ps; flat timing gives +19.0 ps and
+  +10.3 ps. Chain 39 holds 299 flops, 114 of them ``pclk`` flops.
+* The interface gives the exact figures around each reset, the length of
+  the memory test (2,576 core cycles) and the boundary between a merged
+  and a refused second start.
+
+1.3 Open Items
+--------------
+
+The open items of release 2.0 stand (section 2.3), with the top's idle
+ratio at 17.5% (0.294 of 1.676 mW) and 1,343 hold buffers at the top, 739
+of them on input ports (release 2.0: 1,177 and 721). A memory-test start
+whose write completes at one of the first four ``pclk`` rises after
+``rst_n`` falls can still be crossing when the core reset reaches the
+registers, and is lost without an answer (Interface, section 7.2).
+
+2. Release 2.0
+==============
+
+2.1 Release
 -----------
 
 Release 2.0 is a new base with every layer open, built at a speed grade
@@ -30,7 +94,7 @@ The layouts were built from a clean clone of commit ``e7e64b5`` by one
 command, ``make signoff SIGNOFF_FLAGS=--record THREADS=5 TOP_THREADS=4
 SIGNOFF_CORES=8`` (run release-7, ``runs/release-7.rst``). Both levels end
 ``SIGNOFF OPEN``. Every sign-off check passes except ``equiv``, which
-leaves the spare scan flops undecided (section 1.3), and at the top
+leaves the spare scan flops undecided (section 2.3), and at the top
 ``levels``, which carries the partition's open item. One own check fails:
 the idle power of the top's own cells is 20.4% of full load, against 15%.
 ``make signoff-release`` and ``make handoff`` were not run, because the
@@ -47,7 +111,7 @@ Configuration  Whole run with ``--record``                 Open items
                                                            ``levels``
 =============  ==========================================  ==========================
 
-1.2 Changes From 1.4.1
+2.2 Changes From 1.4.1
 ----------------------
 
 The changes are listed below.
@@ -80,7 +144,7 @@ The changes are listed below.
 * The speed study's scripts are removed, and ``runs/speed-1.rst`` stays
   as its record.
 
-1.3 Open Items
+2.3 Open Items
 --------------
 
 Sign-off's ``equiv`` leaves undecided the spare scan flops that the RTL
@@ -113,10 +177,10 @@ The flow's own target for the partition's scan outputs is missed by up to
 45.1 ps in its report, while the outputs meet the 150 ps budget at
 sign-off and flat timing at the top.
 
-2. Release 1.4.1
+3. Release 1.4.1
 ================
 
-2.1 Release
+3.1 Release
 -----------
 
 Release 1.4.1 is release 1.4's layout, metal revision 0x03 on revision
@@ -159,7 +223,7 @@ The clone stood beside the folder that holds the locked limits, so every
 run judged ``lock``. ``frozen`` passed 11 of 11 items on each revision,
 and the layer XOR found M1 unchanged in both.
 
-2.2 Changes From 1.4
+3.2 Changes From 1.4
 --------------------
 
 The changes are listed below.
@@ -178,17 +242,17 @@ Study                           ``scripts/speed_study.sh`` and ``speed_timing.sh
                                 833.3 ps to global route; nothing released reads them
 ==============================  ==============================================================
 
-2.3 Figures Against the Targets
+3.3 Figures Against the Targets
 -------------------------------
 
 Every figure of the four sign-off reports of release-6 equals that of
 release-5 but the RTL simulation's run time, and every own check's
 result lines equal release-5's but their run times. The figures of
-section 3.3 therefore stand for release 1.4.1 as measured by run
+section 4.3 therefore stand for release 1.4.1 as measured by run
 release-6 (commit ``a572c2c``): setup +21.9 ps and hold +10.9 ps in the
 partition, +25.0 ps and +9.6 ps at the top, and +21.3 ps and +9.6 ps flat.
 
-2.4 Hand-off Set
+3.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathered the set into ``build/handoff`` from the
@@ -210,7 +274,7 @@ the verdict ``PASS``. Its checks gave the figures of release 1.4:
 * M2 to M7 and V1 to V6 redrawn against releases 1.2 and 1.3, and the
   other 36 layers unchanged.
 
-2.5 Open Items
+3.5 Open Items
 --------------
 
 * A core reset alone, asserted up to about one ``pclk`` period after an
@@ -226,10 +290,10 @@ the verdict ``PASS``. Its checks gave the figures of release 1.4:
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-3. Release 1.4
+4. Release 1.4
 ==============
 
-3.1 Release
+4.1 Release
 -----------
 
 Release 1.4 is metal revision 0x03 on release 1.3 (revision 0x02): a core
@@ -273,9 +337,9 @@ with ``tool:`` reasons. The layer XOR of the GDS files found the M1 mask
 unchanged (``make check-masks-rev02``, ``check-masks-rev03``, both
 passing). A ``--release`` run admits no open item, so the one of revision
 0x03 failed on it, and release 1.4 was not signed off. Release 1.4.1
-corrects the configurations (section 2).
+corrects the configurations (section 3).
 
-3.2 Changes From 1.3
+4.2 Changes From 1.3
 --------------------
 
 The changes are listed below.
@@ -300,7 +364,7 @@ Change flow                     The final report of a revision agrees with sign-
                                 worst paths (``runs/eco-timing-1.rst``)
 ==============================  ==============================================================
 
-3.3 Figures Against the Targets
+4.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -328,7 +392,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-3.4 Hand-off Set
+4.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathered the set into ``build/handoff`` from the layouts
@@ -339,7 +403,7 @@ table that the run itself wrote) and holds 61 files with the manifest.
 The first attempt, at commit ``24ca4fe``, wrote nothing, because the
 manifest took only a ``PASS`` verdict. The manifest then took the
 ``OPEN`` verdict of revision 0x03, whose one open item was listed as a
-``tool:`` row (section 3.1), and named that item. The partition's files are
+``tool:`` row (section 4.1), and named that item. The partition's files are
 release 1.2's layout. The top carries two mask lists, against release
 1.2's GDS and against release 1.3's: M2 to M7 and V1 to V6 differ in both,
 and the other 36 layers keep their masks. The spare list names 48 spares
@@ -351,11 +415,11 @@ levels in a plain OpenSTA session (at most 1 ps from sign-off), and the
 scan chains traced through the final netlists (40 chains, 22,141 flops,
 five of them spares in use).
 
-3.5 Open Items
+4.5 Open Items
 --------------
 
 * ``frozen`` ``layer/M1`` of both revisions stood open, because their
-  configurations listed M1 among the frozen layers (section 3.1); the
+  configurations listed M1 among the frozen layers (section 4.1); the
   layer XOR held the M1 mask. Release 1.4.1 closes the item.
 * A core reset alone, asserted up to about one ``pclk`` period after an
   event, clears that event before it crosses (ERROR.special, ERROR.zero),
@@ -370,10 +434,10 @@ five of them spares in use).
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-4. Release 1.3
+5. Release 1.3
 ==============
 
-4.1 Release
+5.1 Release
 -----------
 
 Release 1.3 is release 1.2 with a functional change made in metal alone:
@@ -414,7 +478,7 @@ run passed every check. That make rule no longer writes the GDS
 the top, seeds 1 to 3, passed each (3 of 3 items, 137 of the die's 682
 windows a draw, about 44 minutes each at two threads).
 
-4.2 Changes From 1.2
+5.2 Changes From 1.2
 --------------------
 
 The changes are listed below. No base layer changed: the ``frozen``
@@ -438,7 +502,7 @@ Own checks                      Spares in use count as design flops in the scan 
                                 compared with the new synthesis (``scripts/eco_check.py``)
 ==============================  ==============================================================
 
-4.3 Figures Against the Targets
+5.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -466,7 +530,7 @@ Scan                                        full scan                   40 chain
 Memory test on the final netlist            works                       passes at both levels, stuck bit flagged
 ==========================================  ==========================  ==========================================
 
-4.4 Hand-off Set
+5.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -487,7 +551,7 @@ sign-off), the scan chains traced through the final netlists (40 chains,
 22,141 flops, five of them spares in use), and every spare's inputs tied
 or driven.
 
-4.5 Open Items
+5.5 Open Items
 --------------
 
 * A core reset alone sets ERROR.special in most cases after an odd number
@@ -509,17 +573,17 @@ or driven.
   samples of windows, LVS traces metal only, power counts no glitches, and
   the decaps' leakage is an estimate.
 
-5. Release 1.2
+6. Release 1.2
 ==============
 
-5.1 Release
+6.1 Release
 -----------
 
 Release 1.2 is the base for tape-out. Its layouts were built from a clean
 clone of commit ``06ef251`` by ``make signoff SIGNOFF_FLAGS=--record
 THREADS=5 TOP_THREADS=4 SIGNOFF_CORES=8`` (run release-3), which ended
 with every own check passing, the bench checks with the listed miss of
-section 4.5. The commits after ``06ef251`` change documents, run records,
+section 6.5. The commits after ``06ef251`` change documents, run records,
 the pictures and the run names of the hand-off rules only. Release 1.1
 stays buildable from commit ``62afbb7``: ``make all`` from an empty build
 folder at that commit, on the same tools and thread counts, reached GDS at
@@ -539,7 +603,7 @@ limits, so its ``lock`` check had nothing to compare and was not
 applicable. ``signoff lock`` in the working checkout of the same commit
 gave ``LOCK PASS``.
 
-5.2 Changes From 1.1
+6.2 Changes From 1.1
 --------------------
 
 Release 1.2 adds cells but changes no function, and the testbench is as
@@ -564,10 +628,10 @@ Late branches at the top        The registers behind ``u_gate_handshake`` and
 Partition outputs (layout)      The outputs that the top uses without a register leave the
                                 partition faster (``max_valid`` 581 to 408 ps at SS)
 Bench verdicts (own checks)     Each own check that reads a bench run judges its verdict;
-                                the ``order`` run is a listed miss (section 4.5)
+                                the ``order`` run is a listed miss (section 6.5)
 ==============================  ==============================================================
 
-5.3 Figures Against the Targets
+6.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -603,7 +667,7 @@ The power runs count no leakage for the decaps. The estimate of
 ``doc/floorplan.rst`` (section 10) adds 12.8 uW to a partition and
 0.75 uW to the top, which moves no ratio by more than 0.1 point.
 
-5.4 Hand-off Set
+6.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -619,7 +683,7 @@ session (at most 0.34 ps from sign-off), the scan chains traced through
 the final netlists (40 chains, 22,136 flops, the 174 spare flops left
 out), and every spare's inputs tied.
 
-5.5 Open Items
+6.5 Open Items
 --------------
 
 ``signoff/pending`` holds one row of the project's own, ``bench_order``.
@@ -642,10 +706,10 @@ cells' pins, the
 decaps' leakage, and power without glitches. Hold slack is +10.5 ps at
 the top and in flat timing.
 
-6. Release 1.1
+7. Release 1.1
 ==============
 
-6.1 Release
+7.1 Release
 -----------
 
 Release 1.1 is commit ``62afbb7``. Its layouts were built from a clean
@@ -671,7 +735,7 @@ Level         Whole run with ``--record``         ``signoff run --release``
 ``rqp_top``   SIGNOFF PASS, 29 checks passed      SIGNOFF PASS, 30 checks passed
 ============  ==================================  ==================================
 
-6.2 Changes From 1.0
+7.2 Changes From 1.0
 --------------------
 
 The changes of release 1.1 are listed below.
@@ -697,7 +761,7 @@ Partition abstract              Every obstruction clipped to the outline, and bo
 Scan description                A test of its reading of assignments
 ==============================  ==============================================================
 
-6.3 Figures Against the Targets
+7.3 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -727,7 +791,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-6.4 Hand-off Set
+7.4 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -744,22 +808,22 @@ arrival, at SS), the delivered constraints of both levels in a plain
 OpenSTA session (at most 0.22 ps from sign-off), and the scan chains
 traced through the final netlists (40 chains, 22,136 flops).
 
-6.5 Open Items
+7.5 Open Items
 --------------
 
 ``signoff/pending`` holds no row. The setup slack of the top is +8.5 ps, on
 the ``rst_n`` port path, and the hold slack in flat timing +7.8 ps at FF.
 In the project's simulator the testbench's ``order`` run ends in
 ``BENCH FAIL``, as it did in release 1.0, while the sign-off bench passes
-it. Release 1.2 found the cause in the bench (section 4.5). The estimates of the release are the SRAM's
+it. Release 1.2 found the cause in the bench (section 6.5). The estimates of the release are the SRAM's
 typical-only timing view and its missing layout, DRC on a sample of
 windows at each level, an LVS that traces metal to the cells' pins, and
 power without glitches.
 
-7. Release 1.0
+8. Release 1.0
 ==============
 
-7.1 Release
+8.1 Release
 -----------
 
 Release 1.0 is commit ``ef552aa``. Its layouts were built from a clean
@@ -784,7 +848,7 @@ The top was signed off with all four partitions placed as hardened blocks,
 and every power figure comes from the routed netlists driven by the
 testbench's activity.
 
-7.2 Figures Against the Targets
+8.2 Figures Against the Targets
 -------------------------------
 
 Each target of the requirements is compared below with the figure of run
@@ -814,7 +878,7 @@ Memory test on the final netlist            works                       passes a
 Channels between partitions                 at most 10 um               9.96 um, west and east (floorplan check)
 ==========================================  ==========================  ==========================================
 
-7.3 Hand-off Set
+8.3 Hand-off Set
 ----------------
 
 ``make handoff`` gathers the set into ``build/handoff`` from the layouts of
@@ -829,7 +893,7 @@ the check against flat timing at all three corners, and the scan chains
 traced through the final netlists match the stitch (40 chains, 22,136
 flops).
 
-7.4 Open Items
+8.4 Open Items
 --------------
 
 ``signoff/pending`` holds exactly one row, ``power_ratios_top``. The top's

@@ -42,7 +42,9 @@ judged by sign-off's timing groups alone (record scan-spares-1). Runs
 part-a to part-f and top-a to top-k closed both levels at 833.3 ps, judged
 by sign-off's slack and clock checks and flat timing (record grade-1).
 Run release-7 built release 2.0 at 833.3 ps from a clean clone (record
-release-7).
+release-7). Run top-a laid out the top of release 2.0.1 in the working
+checkout, judged by sign-off's timing groups and flat timing, and run
+release-8 built release 2.0.1 from a clean clone (record release-8).
 
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============
 Run             Level      Stage reached     WNS       TNS      Hold WNS   Overflow  DRC    Cell area (um²)
@@ -108,4 +110,7 @@ top-f           rqp_top    GDS, 833.3 ps     -9.6      n/a      n/a        n/a  
 top-k           rqp_top    GDS, 833.3 ps     +21.1     0        +7.6       n/a       n/a    n/a
 release-7       rqp_part   GDS, sign-off     +19.2     0        +13.2      0         0      4,185
 release-7       rqp_top    GDS, sign-off     +21.1     0        +7.6       0         0      1,962
+top-a           rqp_top    GDS, timing only  +14.8     0        +10.3      n/a       n/a    n/a
+release-8       rqp_part   GDS, sign-off     +19.2     0        +13.2      0         0      4,185
+release-8       rqp_top    GDS, sign-off     +14.8     0        +10.3      0         0      1,990
 ==============  =========  ================  ========  =======  =========  ========  =====  ===============

@@ -59,7 +59,7 @@ Level          release-7, whole run with ``--record``          release-6
 38 in the partition and 11 of 22 at the top. Every other register, and
 every output, clock, reset and macro input, is proved. ``levels`` at the
 top carries the partition's open item. Both stand in ``signoff/pending``
-(``doc/release.rst``, section 1.3). ``goals`` passed at both levels, the
+(``doc/release.rst``, section 2.3). ``goals`` passed at both levels, the
 period goal of at most 0.8334 ns included. The own equivalence proof of
 the routed partition against its RTL (``make equiv-part-final``) is
 EQUIVALENT.

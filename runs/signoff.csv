@@ -19,20 +19,20 @@ rqp_top,bench_lanes,16
 rqp_top,bench_power_from_ns,1275.6
 rqp_top,bench_power_to_ns,21609.4
 rqp_top,bench_token_cycles,4096
-rqp_top,cell_area_um2,1961.68
+rqp_top,cell_area_um2,1989.86
 rqp_top,core_area_um2,66968.3
 rqp_top,die_area_um2,67133.2
-rqp_top,excepted_endpoints,202
-rqp_top,exceptions,12
-rqp_top,hold_slack_ns,0.007556
+rqp_top,excepted_endpoints,152
+rqp_top,exceptions,10
+rqp_top,hold_slack_ns,0.010282
 rqp_top,max_delays_ns,0.8333
 rqp_top,period_ns,0.8333
-rqp_top,power_mw,181.292
-rqp_top,setup_slack_ns,0.02109
-rqp_top,synth_cells,7617
-rqp_top,timed_endpoints,12771
+rqp_top,power_mw,181.286
+rqp_top,setup_slack_ns,0.014758
+rqp_top,synth_cells,7435
+rqp_top,timed_endpoints,12776
 rqp_top,token_cycles_ratio,1
-rqp_top,wire_length_um,203124
+rqp_top,wire_length_um,204412
 rqp_top-rev02,bench_lanes,16
 rqp_top-rev02,bench_power_from_ns,1331.6
 rqp_top-rev02,bench_power_to_ns,22981.9
