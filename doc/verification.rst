@@ -170,35 +170,45 @@ between ``clk`` and ``pclk`` against each reset alone and both, at the
 minimum length, from 16 start points over one ``pclk`` period and in each
 cycle of a transfer, with every register read after each reset
 (``eco/README.rst``, section 4). On revision 0x02's RTL that run fails
-where a core reset alone sets ERROR.special.
+where a core reset alone sets ERROR.special. Release 2.0.1 adds two groups
+to the ``bist`` run: a memory-test start as the first access after each
+reset (``rst_n`` released at eight points over one ``pclk`` period, then
+``presetn`` at two) and a start written during ``rst_n`` alone. On the RTL
+of release 2.0 the run fails 5 checks in the project's simulator.
 
 The twelve runs were made on the RTL in Verilator by the sign-off command
 (``--only design,bench``) and in the project's simulator with the bound
-checkers of section 1.2 (``scripts/run_bench.py``). Every run passes in
-both, with the check counts below. The ``zero`` run differs by one check,
-because its closing comparison is made only for clears whose event the
-reads bracket, and the leads of the sweep differ between the simulators.
+checkers of section 1.2 (``scripts/run_bench.py``), both in run release-8.
+Every run passes in both, with the check counts below. The ``zero`` run
+differs by three checks, because its closing comparison is made only for
+clears whose event the reads bracket, and the leads of the sweep differ
+between the simulators. The ``resets`` run differs by 12 checks, whose
+cause was not traced.
 
 ==================  ==============  ============================
 Run                 Verilator       Project's simulator
 ==================  ==============  ============================
 ``workload``        3,107 checks    3,107 checks
 ``quarter``         1,055 checks    1,055 checks
-``idle``            616 checks      616 checks
+``idle``            602 checks      602 checks
 ``random``, seed 1  2,610 checks    2,610 checks
 ``special``         2,948 checks    2,948 checks
-``resets``, seed 2  4,695 checks    4,695 checks
-``apb``             1,490 checks    1,490 checks
-``bist``            532 checks      532 checks
+``resets``, seed 2  48,829 checks   48,817 checks
+``apb``             1,489 checks    1,489 checks
+``bist``            1,205 checks    1,205 checks
 ``stall``, seed 3   3,752 checks    3,752 checks
 ``single``          232 checks      232 checks
 ``order``           1,223 checks    1,223 checks
-``zero``            3,319 checks    3,320 checks
+``zero``            3,320 checks    3,317 checks
 ==================  ==============  ============================
 
 The sign-off coverage and mutant checks were run on the RTL with these
 runs (``--only coverage,mutants``, seed 1). Lines reach 99.5% (1,054 of
-1,059) and branches 99.6% (503 of 505). The points not reached are the
+1,059) and branches 99.6% (503 of 505). In run release-8 they reach 99.5%
+(1,064 of 1,069) and 99.6% (506 of 508), with 29 of 30 mutants and 19 of
+20 in control logic caught. Its survivors, numbered 14 and 101 in that
+draw, are the changes listed as top mutants 15 and 102 in
+``tb/README.rst`` (section 6). The points not reached are the
 branch for a shift of 0 or less in ``rqp_quantize.sv`` and one arm of its
 clamp, and none lies in the logic of ERROR.zero. Of the drawn mutants 29 of
 30 are caught, and 18 of 20 in control logic. The survivors are top
