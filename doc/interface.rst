@@ -472,12 +472,14 @@ Registers           Kept                                          CTRL, HIDDEN a
                                                                   take their reset values
 Transfers           Both sides return to idle, pair resent        Both sides return to idle, pair resent
 STATUS.applied      0 until the resent pair is taken              0 until the resent pair is taken
-STATUS              0 during the reset and in reads that          0 in reads that complete up to 7 ``pclk``
-                    complete up to 4.2 ``pclk`` periods after     periods after ``presetn`` ends. Reads that
-                    it ends. Reads that complete more than 5.2    complete more than 8 periods after it show
-                    periods after it show the core's state, and   the core's state, and in an idle core the
-                    in an idle core the whole value returns       whole value returns within 12 periods
-                    within 9.3 periods
+STATUS              0 in reads that complete more than 5          0 in reads that complete up to 7 ``pclk``
+                    ``pclk`` periods after ``rst_n`` falls,       periods after ``presetn`` ends. Reads that
+                    during the reset, and in reads that complete  complete more than 8 periods after it show
+                    up to 4.2 ``pclk`` periods after it ends.     the core's state, and more than 9 for done
+                    Reads that complete more than 5 ``pclk``      and pass. In an idle core the whole value
+                    periods and 3 ``clk`` periods after it ends   returns within 12 periods
+                    show the core's state, and in an idle core
+                    the whole value returns within 9.3 periods
 ERROR               The reset sets and clears no bit. An event    The reset sets no bit afterwards. An event
                     still crossing is lost (see below)            while ``presetn`` is asserted is lost, and
                                                                   one within 3 ``pclk`` periods and 3 ``clk``
